@@ -1,0 +1,138 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Each fault below was shown by working a concrete case through the
+plan, and the plan was changed to fix it. No requirement was relaxed. DR-12
+came from a second review of the changed issue rules.
+
+A row is closed when the test or run in its last column passes. None of these
+runs has been made yet, and the runs table records each one when it is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A hot bank defers port 1's request, so port 0 runs one cycle behind.
+       Two FETCH_ADDs to one word then issue in the same cycle with port 0
+       first, although port 1 completed its handshake first. A reference
+       model that follows handshake order predicts the wrong old values.
+     - serious
+     - The engine's order is issue order. Two requests issued in one cycle to
+       one word may take either order, and the reference model accepts the
+       order that their results show. The testbench finds the issue cycle as
+       the response cycle less 10, or less 12 for a summed read.
+     - ``+test=hot_bank``, checked against the issue-order reference model
+   * - DR-2
+     - A SUM_LOOKUP accepted at edge h and a FETCH_ADD accepted at h + 1 that
+       waits one cycle at issue both answer at h + 15 on one port, which has
+       no ready. With a registered ready, both ports can also hand over a
+       SUM_LOOKUP or a CONFIG in the same cycle.
+     - serious
+     - Every issue rule acts at the issue stage. One summed read issues in a
+       cycle, no other request issues on a port two cycles after a summed read
+       on that port, and a CONFIG issues alone.
+     - ``+test=sum_mix``, with an assertion that no port carries two
+       responses in one cycle, and the issue stage model (``make model``)
+   * - DR-3
+     - A SUM_LOOKUP issued in cycle t answers at t + 12, and a FETCH_ADD issued
+       at t + 1 on the same port answers at t + 11. A tag queue kept in issue
+       order gives each response the other's tag.
+     - serious
+     - The tag line keeps one slot for each response cycle. The Interface
+       document states this as the one exception to issue order on a port.
+     - ``+test=sum_mix``, checking tag and value of both responses
+   * - DR-4
+     - A deferred FETCH_ADD reads its bank one cycle late. With write-back at a
+       fixed stage, it either writes in the same cycle as the access ahead of
+       it, two writes on one write port, or writes from a register it never
+       passed, and the next FETCH_ADD to that word is one increment short.
+     - serious
+     - Every access writes back, and enters the forwarding sources, three
+       edges after its own read, from the bank's result register.
+     - bank pipeline model (``make model``), and ``+test=hot_bank`` with
+       back-to-back FETCH_ADDs to one word from both ports and deferrals
+   * - DR-5
+     - Port 1 streams LOOKUPs while port 0 holds a CONFIG. A CONFIG that waits
+       for an idle cycle on the other port never issues. A descriptor read at
+       stage 2 in the CONFIG's issue cycle is stale for the requests that
+       issue after it.
+     - serious
+     - A CONFIG issues when its port holds priority, alone, and writes the
+       table in its issue cycle. Both ports read the descriptors again in the
+       next cycle.
+     - ``+test=config`` with the other port at full load, then requests to
+       the rewritten map from both ports, and the issue stage model
+   * - DR-6
+     - In shift mode a stage-valid register holds scan data. When it shifts a
+       0, the clock gate that it enables closes, and the 64 registers behind
+       it miss shift edges.
+     - serious
+     - Every clock gate's test enable is driven by ``scan_en``, so all gates
+       are open during shift.
+     - scan shift simulation through every chain of both levels, and flat
+       timing in shift mode
+   * - DR-7
+     - Ready is an ordinary synchronously reset register, so a handshake
+       completes at the first edge of internal reset into a stage-1 register
+       that is being cleared.
+     - minor
+     - Ready is cleared from the second register of the three-register
+       synchronizer, one edge ahead of the rest of the engine.
+     - ``+test=reset_traffic`` and ``+test=reset_min``, with requests
+       presented at every edge around assertion and release
+   * - DR-8
+     - The kit's Liberty charges 1.345 pJ on each edge of ``rclk`` and
+       ``wclk``. With both clocks running every cycle an SRAM draws about
+       6.5 mW, about 310 mW for 48, before the specification's 1.2 mW each.
+       The top's IR-drop share fails by a factor of two or more.
+     - serious
+     - The SRAM wrapper gates ``rclk`` and ``wclk`` with the read and write
+       enables.
+     - full sign-off power and ir at both levels, with each SRAM's power read
+       from the instance report
+   * - DR-9
+     - About 2,800 bits pass between pair station and slice registers with
+       almost no logic. At the fast corner hold has about 12 ps before skew,
+       while the slice's views and flat timing can differ by up to 27 ps on
+       this kit.
+     - serious
+     - The slice's views come from the routed slice, one corner per session,
+       without a driving cell on the clock. The top repairs hold into the
+       slices with 30 ps of margin, station and slice port registers see the
+       clock within 30 ps, and flat timing decides.
+     - flat timing with both levels' parasitics, setup and hold at SS and FF,
+       in both modes
+   * - DR-10
+     - A 14 um channel between facing SRAMs holds 470 um\ :sup:`2`, and two
+       bank pipelines need about 430 um\ :sup:`2` of cells before hold
+       buffers (91%).
+     - serious
+     - Channels of about 21 um (61%), with the forwarding entries and delay
+       registers in the bands directly above and below each channel.
+     - slice trial placement: utilization by region and the congestion map
+   * - DR-11
+     - With four separate result buses the trunk north of pair 0 carries
+       about 956 wires against about 656 M5 and M7 tracks in the 18 um spine
+       channel.
+     - minor
+     - Each pair station ORs its result lanes into the lanes from the south,
+       which brings the trunk to about 570 data wires, and the part that does
+       not fit runs on M7 over the inner edges of the slices.
+     - top global route overflow, and the station plan's layer for each
+       segment
+   * - DR-12
+     - Port 0 holds priority and is idle while port 1 presents a CONFIG.
+       Priority changes only in cycles in which both ports present a request,
+       so the CONFIG never issues and port 1 hangs.
+     - serious
+     - A CONFIG also issues when the other port presents no request at the
+       issue stage.
+     - ``+test=config`` with a CONFIG on the port without priority and the
+       other port idle, and the issue stage model
