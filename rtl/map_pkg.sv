@@ -2,7 +2,7 @@
 package map_pkg;
 
   // SIZING
-  localparam int BANKS = 6;                          // banks per slice, 4 to 8
+  localparam int BANKS = 8;                          // banks per slice, 4 to 8
   localparam int ROWS = 128;                         // rows per SRAM
   localparam int SLICES = 8;
   localparam int REPLICA_DEPTH = (ROWS * BANKS) / 3; // D, words per per-CPU replica
