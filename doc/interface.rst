@@ -217,20 +217,20 @@ Storage
 -------
 
 Storage is counted in positions. The sizes follow the package parameter
-``BANKS`` (4 to 8, 6 in this design): D = floor(128 x BANKS / 3).
+``BANKS`` (4 to 8, 8 in this design): D = floor(128 x BANKS / 3).
 
 .. list-table::
    :header-rows: 1
 
    * - region
      - positions
-     - at BANKS = 6
+     - at BANKS = 8
    * - per-CPU, one replica for each core 0 to 15
      - D per replica
-     - 256
+     - 341
    * - shared
      - 8 x D
-     - 2,048
+     - 2,728
 
 An operation with index i on map m works at position p = base(m) + i of the
 map's region. Maps are windows onto their region: two maps whose windows

@@ -1,0 +1,135 @@
+# Battambang-MAP build. Each stage hashes the content of its inputs into a
+# .sha stamp, which is rewritten only when that content changes, so a stage
+# is redone for a change of content and never for a change of date alone.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+
+# MACHINE
+# Tools get THREADS threads and are pinned to the CPUs in CPUS.
+THREADS ?= 4
+CPUS ?= 0-$(shell echo $$(( $(THREADS) - 1 )))
+PIN ?= taskset -c $(CPUS)
+
+# KIT
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+SLICE_CELL_LIBS := $(foreach vt,RVT LVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(foreach group,AO INVBUF OA SIMPLE,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))))
+SLICE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
+SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# SLICE
+SLICE_BUILD := build/map_slice
+SLICE_REPORTS := $(SLICE_BUILD)/reports
+SLICE_LOGS := $(SLICE_BUILD)/logs
+SLICE_RTL ?= rtl/map_pkg.sv $(sort $(wildcard rtl/wrap_*.sv)) $(sort $(wildcard rtl/slice_*.sv)) rtl/map_slice.sv
+SLICE_SDC := constraints/map_slice_func.sdc
+SLICE_SHIFT_SDC := constraints/map_slice_shift.sdc
+SLICE_UTILIZATION ?= 0.56
+SLICE_EQ_STAGE ?= 4_place
+SLICE_EQ_WALL ?= 900
+
+# Variables that the layout scripts and the floorplan check read
+SLICE_LIBS := $(SLICE_CELL_LIBS) $(SLICE_MACRO_LIBS)
+export SLICE_BUILD SLICE_SDC SLICE_UTILIZATION SLICE_LEFS SLICE_LIBS PLATFORM_DIR
+
+.PHONY: all ci ci-slice synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice early-slice \
+  check-floorplan check-floorplan-fault clean clean-slice FORCE
+
+all: place-slice
+
+FORCE:
+
+# Rewrites the stamp $@ only if the hashes of the files in $(1), or the
+# words in $(2), differ from those it holds.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(2))'; sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# STAGES
+synth-slice: $(SLICE_BUILD)/1_synth.v
+floorplan-slice: $(SLICE_BUILD)/2_floorplan.odb
+gpl-slice: $(SLICE_BUILD)/3_gpl.odb
+place-slice: $(SLICE_BUILD)/4_place.odb
+eqcheck-slice: $(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE).pass
+
+$(SLICE_BUILD)/1_synth.sha: FORCE
+	$(call stamp,tools/synth.tcl $(SLICE_SDC) $(SLICE_RTL) $(SLICE_CELL_LIBS) $(SLICE_MACRO_LIBS),$(SLICE_TOOL_VERSIONS))
+
+$(SLICE_BUILD)/2_floorplan.sha: FORCE
+	$(call stamp,$(SLICE_BUILD)/1_synth.v flow/slice_floorplan.tcl flow/scan_swap.tcl flow/slice_pdn.tcl \
+	  $(SLICE_SDC) $(SLICE_LEFS),$(SLICE_UTILIZATION) $(SLICE_TOOL_VERSIONS))
+
+$(SLICE_BUILD)/3_gpl.sha: FORCE
+	$(call stamp,$(SLICE_BUILD)/2_floorplan.odb flow/slice_place.tcl flow/scan_stitch.tcl $(SLICE_SDC), \
+	  $(SLICE_TOOL_VERSIONS))
+
+$(SLICE_BUILD)/4_place.sha: FORCE
+	$(call stamp,$(SLICE_BUILD)/3_gpl.odb flow/slice_place.tcl $(SLICE_SDC),$(SLICE_TOOL_VERSIONS))
+
+$(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE)_eq.sha: FORCE
+	$(call stamp,$(SLICE_BUILD)/$(SLICE_EQ_STAGE).v $(SLICE_RTL) tools/eqcheck_job.py \
+	  $(SLICE_BUILD)/synth_stages/ladder.txt,$(SLICE_EQ_WALL) $(SLICE_TOOL_VERSIONS))
+
+# The stamps name the stage outputs that they hash, so those must exist first.
+$(SLICE_BUILD)/2_floorplan.sha: | $(SLICE_BUILD)/1_synth.v
+$(SLICE_BUILD)/3_gpl.sha: | $(SLICE_BUILD)/2_floorplan.odb
+$(SLICE_BUILD)/4_place.sha: | $(SLICE_BUILD)/3_gpl.odb
+$(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE)_eq.sha: | $(SLICE_BUILD)/$(SLICE_EQ_STAGE).odb
+
+# EARLY SIGN-OFF
+early-slice: $(SLICE_BUILD)/4_place.def
+	$(PIN) signoff run signoff/map_slice.toml --early $(SLICE_BUILD)/4_place.def
+
+# FLOORPLAN CHECK
+SLICE_CHECK = $(PIN) openroad -exit -no_init -no_splash -threads $(THREADS) tests/check_floorplan.tcl
+
+check-floorplan: $(SLICE_BUILD)/4_place.def
+	CHECK_DEF=$(SLICE_BUILD)/4_place.def CHECK_SETTINGS=$(SLICE_BUILD)/floorplan.settings \
+	  $(SLICE_CHECK)
+
+# Each case must make the check fail, and shows the lines that failed.
+SLICE_FAULTS := $(SLICE_BUILD)/faults
+
+check-floorplan-fault: $(SLICE_BUILD)/4_place.def
+	@mkdir -p $(SLICE_FAULTS)
+	CHECK_DEF=$(SLICE_BUILD)/4_place.def CHECK_OUT=$(SLICE_FAULTS)/pin_north.def \
+	  $(PIN) openroad -exit -no_init -no_splash tests/cases/pin_north.tcl > $(SLICE_FAULTS)/pin_north_edit.log
+	@for case in pin_north:pins:edge:$(SLICE_FAULTS)/pin_north.def:$(SLICE_BUILD)/floorplan.settings \
+	    top_layer_m7:settings:routing:$(SLICE_BUILD)/4_place.def:tests/cases/top_layer_m7.settings; do \
+	  IFS=: read name group item def settings <<< "$$case"; \
+	  CHECK_DEF=$$def CHECK_SETTINGS=$$settings $(SLICE_CHECK) > $(SLICE_FAULTS)/$$name.log 2>&1; \
+	  if ! grep "^FAIL $$group:$$item:" $(SLICE_FAULTS)/$$name.log; then \
+	    echo "$$name: the check did not fail $$group:$$item"; exit 1; \
+	  fi; \
+	done
+
+# CONTINUOUS INTEGRATION
+ci-slice: place-slice eqcheck-slice early-slice check-floorplan
+
+clean-slice:
+	rm -rf $(SLICE_BUILD)/*.sha $(SLICE_BUILD)/*.odb $(SLICE_BUILD)/*.def $(SLICE_BUILD)/*.v \
+	  $(SLICE_BUILD)/floorplan.settings $(SLICE_BUILD)/synth_stages $(SLICE_BUILD)/eqcheck \
+	  $(SLICE_REPORTS) $(SLICE_LOGS) $(SLICE_FAULTS)
+
+clean: clean-slice
+
+include tools/flow.mk
+-include tools/top.mk
+-include tools/sim.mk
+-include tb/bench.mk
+-include model/model.mk
+
+ifneq ($(wildcard tools/top.mk),)
+clean: clean-top
+endif
+
+# Other includes may add their own checks to CI_TARGETS.
+ci: ci-slice $(CI_TARGETS)
