@@ -301,14 +301,17 @@ module map_engine
   end
 
   // SLICES
+  // Each pair's two slices form four scan chains, west slice first.
+  logic [3:0][3:0] pair_scan;
+
   // Instance names are fixed by the floorplan. Slice 2k of the memory map is
   // u_slice_lk and slice 2k+1 is u_slice_rk.
   map_slice u_slice_l0 (
     .clk         (clk),
     .rst_n       (slice_reset_n[0]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (scan_in[3:0]),
+    .scan_out    (pair_scan[0]),
     .op0_valid   (slice_op_valid[0][0]),
     .op0_kind    (station_kind[0][0]),
     .op0_defer   (station_defer[0][0]),
@@ -333,8 +336,8 @@ module map_engine
     .clk         (clk),
     .rst_n       (slice_reset_n[0]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (pair_scan[0]),
+    .scan_out    (scan_out[3:0]),
     .op0_valid   (slice_op_valid[1][0]),
     .op0_kind    (station_kind[0][0]),
     .op0_defer   (station_defer[0][0]),
@@ -359,8 +362,8 @@ module map_engine
     .clk         (clk),
     .rst_n       (slice_reset_n[1]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (scan_in[7:4]),
+    .scan_out    (pair_scan[1]),
     .op0_valid   (slice_op_valid[2][0]),
     .op0_kind    (station_kind[1][0]),
     .op0_defer   (station_defer[1][0]),
@@ -385,8 +388,8 @@ module map_engine
     .clk         (clk),
     .rst_n       (slice_reset_n[1]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (pair_scan[1]),
+    .scan_out    (scan_out[7:4]),
     .op0_valid   (slice_op_valid[3][0]),
     .op0_kind    (station_kind[1][0]),
     .op0_defer   (station_defer[1][0]),
@@ -411,8 +414,8 @@ module map_engine
     .clk         (clk),
     .rst_n       (slice_reset_n[2]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (scan_in[11:8]),
+    .scan_out    (pair_scan[2]),
     .op0_valid   (slice_op_valid[4][0]),
     .op0_kind    (station_kind[2][0]),
     .op0_defer   (station_defer[2][0]),
@@ -437,8 +440,8 @@ module map_engine
     .clk         (clk),
     .rst_n       (slice_reset_n[2]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (pair_scan[2]),
+    .scan_out    (scan_out[11:8]),
     .op0_valid   (slice_op_valid[5][0]),
     .op0_kind    (station_kind[2][0]),
     .op0_defer   (station_defer[2][0]),
@@ -463,8 +466,8 @@ module map_engine
     .clk         (clk),
     .rst_n       (slice_reset_n[3]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (scan_in[15:12]),
+    .scan_out    (pair_scan[3]),
     .op0_valid   (slice_op_valid[6][0]),
     .op0_kind    (station_kind[3][0]),
     .op0_defer   (station_defer[3][0]),
@@ -489,8 +492,8 @@ module map_engine
     .clk         (clk),
     .rst_n       (slice_reset_n[3]),
     .scan_en     (scan_en),
-    .scan_in     (4'b0000),
-    .scan_out    (),
+    .scan_in     (pair_scan[3]),
+    .scan_out    (scan_out[15:12]),
     .op0_valid   (slice_op_valid[7][0]),
     .op0_kind    (station_kind[3][0]),
     .op0_defer   (station_defer[3][0]),
@@ -528,7 +531,7 @@ module map_engine
   assign rsp1_valid = rsp_valid[1];
   assign rsp1_data = rsp_data[1];
 
-  // Scan chains are stitched after placement
-  assign scan_out = '0;
+  // The top's own four chains are stitched after placement
+  assign scan_out[19:16] = '0;
 
 endmodule
