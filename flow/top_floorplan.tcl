@@ -1,0 +1,214 @@
+foreach lef $::env(TOP_LEFS) {
+  read_lef $lef
+}
+foreach lib $::env(TOP_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(TOP_BUILD)/1_synth.v
+link_design map_engine
+read_sdc $::env(TOP_SDC)
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+file mkdir $::env(TOP_BUILD)/reports
+
+proc snap_up {value grid} {
+  return [expr {ceil($value / $grid - 1e-6) * $grid}]
+}
+
+proc to_dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+# SLICE OUTLINE AND SITE
+set slice_master [$db findMaster map_slice]
+set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
+set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
+
+foreach lib [$db getLibs] {
+  foreach candidate [$lib getSites] {
+    if {[$candidate getClass] eq "CORE"} {
+      set site $candidate
+    }
+  }
+}
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# DIE
+# Slices move in steps of 0.432 um across (sites and M5 tracks agree) and
+# 0.048 um up, so their M4 pins land on the top's M4 tracks.
+set x_step [expr {8 * $site_width}]
+set y_step 0.048
+set side_margin 1.0
+set south_margin 2.0
+set spine_target 18.0
+set pair_gap 4.32                ;# plain channel between pairs
+set north_band_target 40.0
+
+set west_x [snap_up $side_margin $x_step]
+set east_x [snap_up [expr {$west_x + $slice_width + $spine_target}] $x_step]
+set spine_west [expr {$west_x + $slice_width}]
+set spine_east $east_x
+set die_width [snap_up [expr {$east_x + $slice_width + $side_margin}] $site_width]
+
+set pair_pitch [snap_up [expr {$slice_height + $pair_gap}] $y_step]
+set pair3_y [snap_up $south_margin $y_step]
+set north_band_y [expr {$pair3_y + 3 * $pair_pitch + $slice_height}]
+set die_height [snap_up [expr {$north_band_y + $north_band_target}] $row_height]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list 0 0 $die_width $die_height] -site [$site getName]
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# SLICES
+# Pair 0 is the northmost. The west column is mirrored so both columns face the spine.
+for {set pair 0} {$pair < 4} {incr pair} {
+  set y [expr {$pair3_y + (3 - $pair) * $pair_pitch}]
+  place_macro -macro_name u_slice_l$pair -location [list $west_x $y] -orientation MY -exact
+  place_macro -macro_name u_slice_r$pair -location [list $east_x $y] -orientation R0 -exact
+  set pair_y($pair) $y
+}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $slice_master} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# SLICE ROUTING BLOCKAGES
+# Only M6 and M7 may cross a slice. Layers that the abstract already
+# obstructs are left alone; others get a blockage clear of the pin edge.
+set obstructed {}
+foreach box [$slice_master getObstructions] {
+  lappend obstructed [[$box getTechLayer] getName]
+}
+set pin_clearance 0.6
+foreach layer_name {M1 M2 M3 M4 M5} {
+  if {$layer_name in $obstructed} {
+    continue
+  }
+  set layer [[$db getTech] findLayer $layer_name]
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $slice_master} {
+      continue
+    }
+    set bbox [$inst getBBox]
+    set x1 [$bbox xMin]
+    set x2 [$bbox xMax]
+    if {[$inst getOrient] eq "MY"} {
+      set x2 [expr {$x2 - [to_dbu $pin_clearance]}]
+    } else {
+      set x1 [expr {$x1 + [to_dbu $pin_clearance]}]
+    }
+    odb::dbObstruction_create $block $layer $x1 [$bbox yMin] $x2 [$bbox yMax]
+  }
+}
+
+# TAPS
+# The halos remove every row beside the slices, in the plain channels and in
+# the side and south margins, which are too narrow for taps.
+set tap_master ""
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[$master getType] eq "CORE_WELLTAP" && [string match *_R [$master getName]]} {
+      set tap_master [$master getName]
+    }
+  }
+}
+set halo_x [expr {$west_x + 0.1}]
+set halo_y [expr {($pair_pitch - $slice_height) / 2 + 0.5}]
+tapcell -distance 25 -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# SCAN SWAP
+source [file dirname [info script]]/scan_swap.tcl
+
+# REGIONS
+# Cells are found by the name of their unit. The database escapes the brackets
+# of flattened names, so they are compared without.
+proc fill_region {name box prefix} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box {to_dbu $value}]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $name]
+  set members 0
+  foreach inst [$block getInsts] {
+    set inst_name [string map {\\ ""} [$inst getName]]
+    if {[string equal -length [string length $prefix] $prefix $inst_name]} {
+      $group addInst $inst
+      incr members
+    }
+  }
+  if {$members == 0} {
+    error "region $name: no cells under $prefix"
+  }
+  puts "region $name: $members cells"
+}
+
+# Each pair station is held in the spine beside its own pair, where it meets
+# both slices' pins. Trunk repeaters join no region and may pass through.
+set spine_x1 [expr {$spine_west + $halo_x}]
+set spine_x2 [expr {$spine_east - $halo_x}]
+for {set pair 0} {$pair < 4} {incr pair} {
+  fill_region pair${pair}_station \
+    [list $spine_x1 $pair_y($pair) $spine_x2 [expr {$pair_y($pair) + $slice_height}]] \
+    "g_pair\[$pair\].u_station."
+}
+
+# Tree levels 2 and 3 sit in the north band above the spine head, where the
+# pair sums arrive and the response merges read the total.
+set north_rows [expr {$north_band_y + $halo_y}]
+fill_region sum_tree [list [expr {$spine_west - 20}] $north_rows [expr {$spine_east + 20}] \
+  [expr {$north_rows + 15}]] u_sum_tree.
+
+# PORTS
+# Port 0 on the west half and port 1 on the east half, responses nearer the
+# center, where the merges sit; clock, reset and scan in the middle.
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary -decreasing $names]
+}
+
+set center [expr {$die_width / 2}]
+place_pin -pin_name clk -layer M5 -location [list $center $die_height] -force_to_die_boundary
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$center + 1.5}] $die_height] -force_to_die_boundary
+
+set request0 [concat req0_valid req0_ready [port_names req0_data*]]
+set response0 [concat rsp0_valid [port_names rsp0_data*]]
+set request1 [concat req1_valid req1_ready [port_names req1_data*]]
+set response1 [concat rsp1_valid [port_names rsp1_data*]]
+set scan_inputs [concat scan_en [port_names scan_in*]]
+set scan_outputs [port_names scan_out*]
+
+set half_gap 15.0
+set port_width [expr {($center - $half_gap - 10.0) / 2}]
+set west_split [expr {10.0 + $port_width}]
+set east_split [expr {$die_width - 10.0 - $port_width}]
+set_io_pin_constraint -pin_names $request0 -region top:5-[expr {$west_split - 2}] -group -order
+set_io_pin_constraint -pin_names $response0 -region top:[expr {$west_split + 2}]-[expr {$center - $half_gap}] -group -order
+set_io_pin_constraint -pin_names $response1 -region top:[expr {$center + $half_gap}]-[expr {$east_split - 2}] -group -order
+set_io_pin_constraint -pin_names $request1 -region top:[expr {$east_split + 2}]-[expr {$die_width - 5}] -group -order
+set_io_pin_constraint -pin_names $scan_inputs -region top:[expr {$center - 14}]-[expr {$center - 1}] -group -order
+set_io_pin_constraint -pin_names $scan_outputs -region top:[expr {$center + 3}]-[expr {$center + 15}] -group -order
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.576 -corner_avoidance 5 \
+  -exclude left:* -exclude right:* -exclude bottom:*
+
+# REPORT
+set report [open $::env(TOP_BUILD)/reports/2_1_floorplan.txt w]
+puts $report [format "die %.3f x %.3f um" $die_width $die_height]
+puts $report [format "slice %.3f x %.3f um" $slice_width $slice_height]
+puts $report [format "spine channel %.3f um, plain channel %.3f um, north band %.3f um" \
+  [expr {$spine_east - $spine_west}] [expr {$pair_pitch - $slice_height}] [expr {$die_height - $north_band_y}]]
+for {set pair 0} {$pair < 4} {incr pair} {
+  puts $report [format "pair %d at y %.3f, west x %.3f (MY), east x %.3f (R0)" $pair $pair_y($pair) $west_x $east_x]
+}
+close $report
+
+write_db $::env(TOP_BUILD)/2_1_floorplan.odb
