@@ -48,6 +48,41 @@ $(SLICE_BUILD)/4_place.odb $(SLICE_BUILD)/4_place.def $(SLICE_BUILD)/4_place.v &
 	@if [ -s $(SLICE_REPORTS)/4_place_setup.txt ]; then cat $(SLICE_REPORTS)/4_place_setup.txt; exit 1; fi
 	@cat $(SLICE_REPORTS)/4_place_wns.txt $(SLICE_REPORTS)/4_place_tns.txt $(SLICE_REPORTS)/4_place_area.txt
 
+# CLOCK TREE, TIMING AND HOLD REPAIR
+$(SLICE_BUILD)/5_cts.odb: $(SLICE_BUILD)/5_cts.sha
+	$(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/5_cts.log flow/slice_cts.tcl > /dev/null \
+	  || $(call slice_fail,$(SLICE_LOGS)/5_cts.log)
+	@$(call slice_sdc_matched,$(SLICE_LOGS)/5_cts.log)
+	@cat $(SLICE_REPORTS)/5_cts_wns.txt $(SLICE_REPORTS)/5_cts_tns.txt $(SLICE_REPORTS)/5_cts_hold.txt \
+	  $(SLICE_REPORTS)/5_cts_area.txt
+
+# GLOBAL ROUTE AND REPAIR
+# The stage fails on overflow or on setup far from met, so that detailed
+# routing starts only from a global route worth finishing.
+$(SLICE_BUILD)/5_1_grt.odb: $(SLICE_BUILD)/5_1_grt.sha
+	SLICE_ROUTE_STEP=global SLICE_GRT_OVERFLOW=$(SLICE_GRT_OVERFLOW) $(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/5_1_grt.log flow/slice_route.tcl > /dev/null \
+	  || $(call slice_fail,$(SLICE_LOGS)/5_1_grt.log)
+	@$(call slice_sdc_matched,$(SLICE_LOGS)/5_1_grt.log)
+	@cat $(SLICE_REPORTS)/5_1_grt_wns.txt $(SLICE_REPORTS)/5_1_grt_tns.txt $(SLICE_REPORTS)/5_1_grt_hold.txt \
+	  $(SLICE_REPORTS)/5_1_grt_overflow.txt
+
+# DETAILED ROUTE
+$(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_2_route.sha
+	SLICE_ROUTE_STEP=detail $(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/5_2_route.log flow/slice_route.tcl > /dev/null \
+	  || $(call slice_fail,$(SLICE_LOGS)/5_2_route.log)
+	@$(call slice_sdc_matched,$(SLICE_LOGS)/5_2_route.log)
+	@cat $(SLICE_REPORTS)/5_2_route_wns.txt $(SLICE_REPORTS)/5_2_route_tns.txt $(SLICE_REPORTS)/5_2_route_hold.txt \
+	  $(SLICE_REPORTS)/5_2_route_drc_count.txt
+
+# FILL, FINAL DATABASE AND GDS
+$(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.gds &: \
+    $(SLICE_BUILD)/6_final.sha
+	$(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/6_final.log flow/slice_finish.tcl > /dev/null \
+	  || $(call slice_fail,$(SLICE_LOGS)/6_final.log)
+	@$(call slice_sdc_matched,$(SLICE_LOGS)/6_final.log)
+	@cat $(SLICE_REPORTS)/6_final_wns.txt $(SLICE_REPORTS)/6_final_tns.txt $(SLICE_REPORTS)/6_final_hold.txt \
+	  $(SLICE_REPORTS)/6_final_area.txt
+
 # EQUIVALENCE
 # eqcheck refuses paths through the build link and inputs in its own folder,
 # so it runs in the real build folder with its inputs in eqcheck/ below.
@@ -68,3 +103,14 @@ $(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE).pass: $(SLICE_BUILD)/eqcheck/$(SLICE_EQ
 	  status=$$?; grep -h 'Verdict' $(SLICE_EQ_DIR)/logs/eqcheck.log; \
 	  if [ $$status -ne 0 ]; then echo "eqcheck exit $$status"; exit 1; fi
 	touch $@
+
+# VIEWS
+# $(1) is the stage whose database the views come from.
+define slice_views
+	@mkdir -p $(SLICE_BUILD)/views
+	$(foreach view,$(SLICE_VIEWS),SLICE_VIEW_STAGE=$(1) SLICE_VIEW=$(view) SLICE_VIEW_LIBS="$(SLICE_VIEW_LIBS_$(view))" \
+	  $(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/views_$(1)_$(view).log flow/slice_views.tcl > /dev/null \
+	  || $(call slice_fail,$(SLICE_LOGS)/views_$(1)_$(view).log)
+	)
+	@ls -l $(SLICE_BUILD)/map_slice.lef $(foreach view,$(filter-out lef,$(SLICE_VIEWS)),$(SLICE_BUILD)/map_slice_$(view).lib)
+endef
