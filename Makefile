@@ -15,13 +15,26 @@ PIN ?= taskset -c $(CPUS)
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
-SLICE_CELL_LIBS := $(foreach vt,RVT LVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
-  $(foreach group,AO INVBUF OA SIMPLE,$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2*.lib.gz))))
+
+# Cell libraries of one corner (SS, TT or FF), RVT and LVT. The FF corner
+# ships two SIMPLE_RVT releases, so each file's release is named.
+slice_cell_libs = $(foreach vt,RVT LVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLICE_CELL_LIBS := $(call slice_cell_libs,SS)
+SLICE_CELL_LIBS_FF := $(call slice_cell_libs,FF)
+SLICE_CELL_LIBS_TT := $(call slice_cell_libs,TT)
 SLICE_MACRO_LIBS := $(LIB_DIR)/fakeregfile_128x64.lib
 SLICE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+
+# Cell layouts for the GDS merge. A fakeregfile has none, so its cell may
+# stay empty.
+SLICE_GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds
+SLICE_GDS_EMPTY := fakeregfile.*
+SLICE_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # SLICE
 SLICE_BUILD := build/map_slice
@@ -31,15 +44,28 @@ SLICE_RTL ?= rtl/map_pkg.sv $(sort $(wildcard rtl/wrap_*.sv)) $(sort $(wildcard 
 SLICE_SDC := constraints/map_slice_func.sdc
 SLICE_SHIFT_SDC := constraints/map_slice_shift.sdc
 SLICE_UTILIZATION ?= 0.56
+SLICE_GRT_OVERFLOW ?= 0
 SLICE_EQ_STAGE ?= 4_place
 SLICE_EQ_WALL ?= 900
 
 # Variables that the layout scripts and the floorplan check read
 SLICE_LIBS := $(SLICE_CELL_LIBS) $(SLICE_MACRO_LIBS)
-export SLICE_BUILD SLICE_SDC SLICE_UTILIZATION SLICE_LEFS SLICE_LIBS PLATFORM_DIR
+SLICE_LIBS_FF := $(SLICE_CELL_LIBS_FF) $(SLICE_MACRO_LIBS)
+export SLICE_BUILD SLICE_SDC SLICE_SHIFT_SDC SLICE_UTILIZATION SLICE_LEFS SLICE_LIBS SLICE_LIBS_FF PLATFORM_DIR \
+  SLICE_GDS_CELLS SLICE_GDS_EMPTY SLICE_GDS_TECH
+
+# Views for the top, one laypnr session each: the abstract, then the timing
+# view of each corner with that corner's libraries alone. The SRAM has one
+# view, which serves every corner.
+SLICE_VIEWS := lef slow typical fast
+SLICE_VIEW_LIBS_lef := $(SLICE_LIBS)
+SLICE_VIEW_LIBS_slow := $(SLICE_LIBS)
+SLICE_VIEW_LIBS_typical := $(SLICE_CELL_LIBS_TT) $(SLICE_MACRO_LIBS)
+SLICE_VIEW_LIBS_fast := $(SLICE_LIBS_FF)
 
 .PHONY: all ci ci-slice synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice early-slice \
-  check-floorplan check-floorplan-fault clean clean-slice FORCE
+  check-floorplan check-floorplan-fault views-slice-place views-slice cts-slice grt-slice route-slice gds-slice \
+  clean clean-slice FORCE
 
 all: place-slice
 
@@ -58,6 +84,10 @@ synth-slice: $(SLICE_BUILD)/1_synth.v
 floorplan-slice: $(SLICE_BUILD)/2_floorplan.odb
 gpl-slice: $(SLICE_BUILD)/3_gpl.odb
 place-slice: $(SLICE_BUILD)/4_place.odb
+cts-slice: $(SLICE_BUILD)/5_cts.odb
+grt-slice: $(SLICE_BUILD)/5_1_grt.odb
+route-slice: $(SLICE_BUILD)/5_2_route.odb
+gds-slice: $(SLICE_BUILD)/6_final.gds
 eqcheck-slice: $(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE).pass
 
 $(SLICE_BUILD)/1_synth.sha: FORCE
@@ -68,11 +98,27 @@ $(SLICE_BUILD)/2_floorplan.sha: FORCE
 	  $(SLICE_SDC) $(SLICE_LEFS),$(SLICE_UTILIZATION) $(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/3_gpl.sha: FORCE
-	$(call stamp,$(SLICE_BUILD)/2_floorplan.odb flow/slice_place.tcl flow/scan_stitch.tcl $(SLICE_SDC), \
-	  $(SLICE_TOOL_VERSIONS))
+	$(call stamp,$(SLICE_BUILD)/2_floorplan.odb flow/slice_place.tcl flow/slice_report.tcl flow/scan_stitch.tcl \
+	  $(SLICE_SDC),$(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/4_place.sha: FORCE
-	$(call stamp,$(SLICE_BUILD)/3_gpl.odb flow/slice_place.tcl $(SLICE_SDC),$(SLICE_TOOL_VERSIONS))
+	$(call stamp,$(SLICE_BUILD)/3_gpl.odb flow/slice_place.tcl flow/slice_report.tcl $(SLICE_SDC),$(SLICE_TOOL_VERSIONS))
+
+$(SLICE_BUILD)/5_cts.sha: FORCE
+	$(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice_cts.tcl flow/slice_report.tcl $(SLICE_SDC) \
+	  $(SLICE_LIBS_FF),$(SLICE_TOOL_VERSIONS))
+
+$(SLICE_BUILD)/5_1_grt.sha: FORCE
+	$(call stamp,$(SLICE_BUILD)/5_cts.odb flow/slice_route.tcl flow/slice_report.tcl $(SLICE_SDC) \
+	  $(SLICE_LIBS_FF),$(SLICE_GRT_OVERFLOW) $(SLICE_TOOL_VERSIONS))
+
+$(SLICE_BUILD)/5_2_route.sha: FORCE
+	$(call stamp,$(SLICE_BUILD)/5_1_grt.odb flow/slice_route.tcl flow/slice_report.tcl $(SLICE_SDC) \
+	  $(SLICE_LIBS_FF),$(SLICE_TOOL_VERSIONS))
+
+$(SLICE_BUILD)/6_final.sha: FORCE
+	$(call stamp,$(SLICE_BUILD)/5_2_route.odb flow/slice_finish.tcl flow/slice_report.tcl $(SLICE_SDC) \
+	  $(SLICE_LIBS_FF) $(SLICE_GDS_CELLS),$(SLICE_GDS_EMPTY) $(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE)_eq.sha: FORCE
 	$(call stamp,$(SLICE_BUILD)/$(SLICE_EQ_STAGE).v $(SLICE_RTL) tools/eqcheck_job.py \
@@ -82,7 +128,20 @@ $(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE)_eq.sha: FORCE
 $(SLICE_BUILD)/2_floorplan.sha: | $(SLICE_BUILD)/1_synth.v
 $(SLICE_BUILD)/3_gpl.sha: | $(SLICE_BUILD)/2_floorplan.odb
 $(SLICE_BUILD)/4_place.sha: | $(SLICE_BUILD)/3_gpl.odb
+$(SLICE_BUILD)/5_cts.sha: | $(SLICE_BUILD)/4_place.odb
+$(SLICE_BUILD)/5_1_grt.sha: | $(SLICE_BUILD)/5_cts.odb
+$(SLICE_BUILD)/5_2_route.sha: | $(SLICE_BUILD)/5_1_grt.odb
+$(SLICE_BUILD)/6_final.sha: | $(SLICE_BUILD)/5_2_route.odb
 $(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE)_eq.sha: | $(SLICE_BUILD)/$(SLICE_EQ_STAGE).odb
+
+# VIEWS
+# Both targets write the same files, which the top reads: the placed views
+# let the top start, and the routed ones replace them.
+views-slice-place: $(SLICE_BUILD)/4_place.odb
+	$(call slice_views,4_place)
+
+views-slice: $(SLICE_BUILD)/6_final.odb
+	$(call slice_views,6_final)
 
 # EARLY SIGN-OFF
 early-slice: $(SLICE_BUILD)/4_place.def
@@ -103,7 +162,9 @@ check-floorplan-fault: $(SLICE_BUILD)/4_place.def
 	CHECK_DEF=$(SLICE_BUILD)/4_place.def CHECK_OUT=$(SLICE_FAULTS)/pin_north.def \
 	  $(PIN) openroad -exit -no_init -no_splash tests/cases/pin_north.tcl > $(SLICE_FAULTS)/pin_north_edit.log
 	@for case in pin_north:pins:edge:$(SLICE_FAULTS)/pin_north.def:$(SLICE_BUILD)/floorplan.settings \
-	    top_layer_m7:settings:routing:$(SLICE_BUILD)/4_place.def:tests/cases/top_layer_m7.settings; do \
+	    top_layer_m7:settings:routing:$(SLICE_BUILD)/4_place.def:tests/cases/top_layer_m7.settings \
+	    loose_band:settings:west_band:$(SLICE_BUILD)/4_place.def:tests/cases/loose_outline.settings \
+	    loose_aspect:settings:aspect:$(SLICE_BUILD)/4_place.def:tests/cases/loose_outline.settings; do \
 	  IFS=: read name group item def settings <<< "$$case"; \
 	  CHECK_DEF=$$def CHECK_SETTINGS=$$settings $(SLICE_CHECK) > $(SLICE_FAULTS)/$$name.log 2>&1; \
 	  if ! grep "^FAIL $$group:$$item:" $(SLICE_FAULTS)/$$name.log; then \
@@ -116,6 +177,7 @@ ci-slice: place-slice eqcheck-slice early-slice check-floorplan
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)/*.sha $(SLICE_BUILD)/*.odb $(SLICE_BUILD)/*.def $(SLICE_BUILD)/*.v \
+	  $(SLICE_BUILD)/*.gds $(SLICE_BUILD)/*.spef $(SLICE_BUILD)/*.lef $(SLICE_BUILD)/*.lib $(SLICE_BUILD)/views \
 	  $(SLICE_BUILD)/floorplan.settings $(SLICE_BUILD)/synth_stages $(SLICE_BUILD)/eqcheck \
 	  $(SLICE_REPORTS) $(SLICE_LOGS) $(SLICE_FAULTS)
 

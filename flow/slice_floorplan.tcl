@@ -14,18 +14,69 @@ read_sdc $::env(SLICE_SDC)
 
 source $flow_dir/scan_swap.tcl
 
-# OUTLINE
-# The core is a 2:1 rectangle sized for the target utilization, unless the
-# SRAM row needs more width: the west band and the channels have minimums.
+# WRITE MASK TIES
+# Synthesis ties every SRAM write mask bit to one TIEHI, and repair would give
+# each of the 512 pins a tie of its own. Each SRAM gets one tie instead, on a
+# net held whole by dont_touch, since a constant needs no buffering.
 set block [ord::get_db_block]
+set tie_loads {}
+set old_ties {}
+foreach inst [$block getInsts] {
+  if {![string match TIEHI* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm H] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    if {[[$load getMaster] isBlock]} {
+      dict lappend tie_loads [$load getName] $iterm
+      dict set old_ties [$inst getName] $inst
+    }
+  }
+  set tie_master [$inst getMaster]
+}
+dict for {sram iterms} $tie_loads {
+  set net [odb::dbNet_create $block ${sram}_mask_one]
+  set tie [odb::dbInst_create $block $tie_master ${sram}_mask_tie]
+  [$tie findITerm H] connect $net
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  $net setDoNotTouch 1
+}
+dict for {name inst} $old_ties {
+  set net [[$inst findITerm H] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+puts "floorplan: [dict size $tie_loads] SRAM write masks on ties of their own"
+
+# OUTLINE
+# The core holds the scan netlist, an allowance for repair and the taps at
+# the target utilization, with the SRAMs. It is a 2:1 rectangle unless the
+# SRAM row needs more width, up to 2.2:1. The row sits flush east, and the
+# west band takes what the channels leave.
 set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
 set core_margin 1.08
-set west_band 30.0
+set min_west_band 10.0
 set min_channel 14.0
+set target_aspect 2.0
+set max_aspect 2.2
 set halo 2.0
+set tap_distance 25
 set target_utilization $::env(SLICE_UTILIZATION)
+
+# Placement repair grew the scan netlist by 6.4% in the first placed run,
+# 0.9% of it tie cells that are now shared.
+set repair_allowance 0.06
 
 set srams {}
 set cell_area 0.0
@@ -46,22 +97,32 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set sram_area [expr {$banks * $sram_width * $sram_height}]
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
+set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
 
-# Taps take about one site in every 25 um of row.
-set tap_allowance [expr {$cell_area * 0.005}]
-set core_area [expr {($cell_area + $tap_allowance + $sram_area) / $target_utilization}]
-set core_width [expr {sqrt(2.0 * $core_area)}]
-set pair_pitch [expr {($core_width - $west_band) / $pairs}]
-set channel [expr {$pair_pitch - 2.0 * $sram_width}]
+# Every row has a tap each tap_distance and one at each end, so the taps'
+# share of the core falls slightly as the core widens.
+set placed_area [expr {$cell_area * (1.0 + $repair_allowance) + $sram_area}]
+set core_width [expr {sqrt($target_aspect * $placed_area / $target_utilization)}]
+for {set pass 0} {$pass < 3} {incr pass} {
+  set tap_share [expr {$tap_width / $tap_distance + 2.0 * $tap_width / $core_width}]
+  set core_area [expr {$placed_area / ($target_utilization - $tap_share)}]
+  set core_width [expr {sqrt($target_aspect * $core_area)}]
+}
+
+set channel [expr {($core_width - $min_west_band) / $pairs - 2.0 * $sram_width}]
 if {$channel < $min_channel} {
-  puts "floorplan: the target utilization leaves a channel of [format %.2f $channel] um, so the SRAM row sets the width"
   set channel [expr {ceil($min_channel / $site_width) * $site_width}]
+  set core_width [expr {$min_west_band + $pairs * (2.0 * $sram_width + $channel)}]
 } else {
   set channel [expr {floor($channel / $site_width) * $site_width}]
 }
 set pair_pitch [expr {2.0 * $sram_width + $channel}]
-set core_width [expr {ceil(($west_band + $pairs * $pair_pitch) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / 2.0 / (2.0 * $row_height)) * 2.0 * $row_height}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {round($core_area / $core_width / (2.0 * $row_height)) * 2.0 * $row_height}]
+if {$core_width / $core_height > $max_aspect + 0.01} {
+  error "floorplan: the SRAM row needs a core of [format %.2f $core_width] x [format %.2f $core_height] um, beyond $max_aspect:1"
+}
 
 set die_width [expr {$core_width + 2.0 * $core_margin}]
 set die_height [expr {$core_height + 2.0 * $core_margin}]
@@ -79,11 +140,22 @@ set srams [lsort -dictionary [lmap inst $srams {$inst getName}]]
 set core_east [expr {$core_margin + $core_width}]
 set row_west [expr {$core_east - $pairs * $pair_pitch}]
 set sram_y [expr {round(($core_margin + ($core_height - $sram_height) / 2.0) / 0.048) * 0.048}]
+
+# The data pins lie in the lower half of the pin edge, so odd pairs stand
+# upside down (R180 and MX). Their banks then lean on the north band and the
+# even pairs' on the south band, where all pairs upright overflowed the
+# south band at global route. Pin centres sit 0.06 um above a multiple of
+# the 0.144 um pin pitch, so a pair upside down is raised by half an M4 pitch
+# to keep its pins on tracks.
+set orientations {{MY R0} {R180 MX}}
+set m4_pitch 0.048
 for {set pair 0} {$pair < $pairs} {incr pair} {
   set west_x [expr {$row_west + $pair * $pair_pitch}]
   set east_x [expr {$west_x + $sram_width + $channel}]
-  place_macro -macro_name [lindex $srams [expr {2 * $pair}]] -location [list $west_x $sram_y] -orientation MY -exact
-  place_macro -macro_name [lindex $srams [expr {2 * $pair + 1}]] -location [list $east_x $sram_y] -orientation R0 -exact
+  set pair_y [expr {$sram_y + ($pair % 2) * $m4_pitch / 2.0}]
+  lassign [lindex $orientations [expr {$pair % 2}]] west_orient east_orient
+  place_macro -macro_name [lindex $srams [expr {2 * $pair}]] -location [list $west_x $pair_y] -orientation $west_orient -exact
+  place_macro -macro_name [lindex $srams [expr {2 * $pair + 1}]] -location [list $east_x $pair_y] -orientation $east_orient -exact
 }
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -91,8 +163,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SRAM PIN EDGE
+# The SRAM leaves its outer 0.1 um of M4 open, between the ends of its signal
+# pins (0.024 um deep) and of its supply pins (0.048 um). The router ran the
+# shared write mask net along that strip, against the supply pins, so the
+# strip is closed on M4 and the pins are reached from the channel alone.
+set m4 [[ord::get_db_tech] findLayer M4]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    set outer [$box xMax]
+    set inner [expr {$outer - round(0.048 * $dbu)}]
+    set outer [expr {$outer - round(0.024 * $dbu)}]
+  } else {
+    set outer [expr {[$box xMin] + round(0.024 * $dbu)}]
+    set inner [expr {[$box xMin] + round(0.048 * $dbu)}]
+  }
+  odb::dbObstruction_create $block $m4 [expr {min($outer, $inner)}] [$box yMin] [expr {max($outer, $inner)}] [$box yMax]
+}
+
 # TAPS
-tapcell -distance 25 -halo_width_x $halo -halo_width_y $halo \
+tapcell -distance $tap_distance -halo_width_x $halo -halo_width_y $halo \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # PINS
@@ -144,20 +238,23 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 source $flow_dir/slice_pdn.tcl
 
 # REPORT
+set west_band [expr {$row_west - $core_margin}]
 file mkdir $build/reports
 set report [open $build/reports/2_floorplan.txt w]
 puts $report "banks $banks"
-puts $report "core [format %.3f $core_width] x [format %.3f $core_height] um"
+puts $report "die [format %.3f $die_width] x [format %.3f $die_height] um"
+puts $report "core [format %.3f $core_width] x [format %.3f $core_height] um, aspect [format %.2f [expr {$core_width / $core_height}]]"
 puts $report "channel [format %.3f $channel] um"
-puts $report "west band [format %.3f [expr {$row_west - $core_margin}]] um"
-puts $report "cell area before placement [format %.1f $cell_area] um2"
-puts $report "utilization estimate [format %.1f [expr {100.0 * ($cell_area + $tap_allowance + $sram_area) / ($core_width * $core_height)}]] %"
+puts $report "west band [format %.3f $west_band] um"
+puts $report "scan netlist cell area [format %.1f $cell_area] um2"
+puts $report "utilization estimate [format %.1f [expr {100.0 * ($placed_area / ($core_width * $core_height) + $tap_share)}]] %"
 puts $report "pin pitch [format %.3f $pin_pitch] um"
 close $report
 
 # The floorplan check holds the layout to these settings.
 set settings [open $build/floorplan.settings w]
-foreach name {target_utilization west_band min_channel channel halo pin_layer min_routing_layer max_routing_layer} {
+foreach name {target_utilization min_west_band min_channel channel max_aspect halo pin_layer
+    min_routing_layer max_routing_layer} {
   puts $settings "$name [set $name]"
 }
 close $settings

@@ -18,7 +18,7 @@ add_pdn_connect -grid core -layers {M2 M5}
 # SRAM GRID
 # The M5 straps cross the SRAMs and land on their M4 supply pins.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -orient {R0 MY} -halo {2.0 2.0 2.0 2.0}
+  -orient {R0 MY MX R180} -halo {2.0 2.0 2.0 2.0}
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

@@ -21,35 +21,25 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL*}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 
-proc report_stage {name} {
-  global build
-  estimate_parasitics -placement
-  report_worst_slack -max -digits 1 > $build/reports/${name}_wns.txt
-  report_wns -digits 1 >> $build/reports/${name}_wns.txt
-  report_tns -digits 1 > $build/reports/${name}_tns.txt
-  report_design_area > $build/reports/${name}_area.txt
-  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end \
-    > $build/reports/${name}_endpoints.txt
-  report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -fields {slew cap fanout} \
-    -digits 1 > $build/reports/${name}_paths.txt
-  report_cell_usage -file $build/reports/${name}_cells.txt
-}
+source $flow_dir/slice_report.tcl
 
 if {$step eq "global"} {
   # GLOBAL PLACEMENT
   # The first pass only gives the flops places for the scan order. The pass
   # after stitching starts from it and adds the timing and routing aims.
-  set density 0.60
+  set density 0.55
   global_placement -density $density
 
   source $flow_dir/scan_stitch.tcl
 
   global_placement -incremental -timing_driven -routability_driven -density $density
 
-  # DESIGN REPAIR
+  # DESIGN AND TIMING REPAIR
   estimate_parasitics -placement
   repair_design
+  repair_timing -setup
 
+  estimate_parasitics -placement
   report_stage 3_gpl
   write_db $build/3_gpl.odb
 } else {
@@ -65,6 +55,7 @@ if {$step eq "global"} {
     check_power_grid -net $net
   }
 
+  estimate_parasitics -placement
   report_stage 4_place
   write_db $build/4_place.odb
   write_def $build/4_place.def

@@ -21,7 +21,9 @@ set utilization_band 0.03   ;# the placed core may lie this far either side
 set max_routing_layer M5
 set pin_layer M4
 set supply_pin_layer M5
-set west_band 30.0
+set min_west_band 10.0   ;# lane logic also uses the bands above and below the SRAMs
+set min_aspect 1.95
+set max_aspect 2.2      ;# roughly 2:1, wider only where the SRAM row needs it
 set min_channel 14.0
 set min_halo 1.0
 set chain_count 4
@@ -54,7 +56,7 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 
 # SETTINGS
-foreach name {target_utilization max_routing_layer pin_layer min_channel west_band halo} {
+foreach name {target_utilization max_routing_layer pin_layer min_channel min_west_band max_aspect halo} {
   if {![dict exists $settings $name]} {
     result settings 0 "no $name in the flow's settings"
   }
@@ -72,6 +74,10 @@ result settings:channel [expr {[dict get $settings min_channel] >= $min_channel}
   "flow keeps channels of [dict get $settings min_channel] um at least, target $min_channel"
 result settings:halo [expr {[dict get $settings halo] >= $min_halo}] \
   "flow keeps [dict get $settings halo] um around macros, target $min_halo"
+result settings:west_band [expr {[dict get $settings min_west_band] >= $min_west_band}] \
+  "flow keeps a west band of [dict get $settings min_west_band] um at least, target $min_west_band"
+result settings:aspect [expr {[dict get $settings max_aspect] <= $max_aspect}] \
+  "flow widens the core up to [dict get $settings max_aspect]:1, target $max_aspect:1 at most"
 
 # UTILIZATION
 set macros {}
@@ -93,7 +99,8 @@ set utilization [expr {$used / $core_area}]
 result utilization [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
   "[format %.1f [expr {100 * $utilization}]] % of the core, target [format %.0f [expr {100 * $target_utilization}]] % +- [format %.0f [expr {100 * $utilization_band}]]"
 set aspect [expr {[um [$core dx]] / [um [$core dy]]}]
-result outline [expr {abs($aspect - 2.0) < 0.05}] "core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um"
+result outline [expr {$aspect >= $min_aspect && $aspect <= $max_aspect + 0.01}] \
+  "core [format %.2f [um [$core dx]]] x [format %.2f [um [$core dy]]] um, aspect [format %.2f $aspect], target $min_aspect to $max_aspect"
 
 # MACROS
 set row {}
@@ -103,8 +110,9 @@ foreach inst $macros {
 }
 set row [lmap item [lsort -integer -index 0 $row] {lindex $item 1}]
 result macros:count [expr {[llength $row] > 0 && [llength $row] % 2 == 0}] "[llength $row] macros in pairs"
-set y_values [lsort -unique [lmap inst $row {[$inst getBBox] yMin}]]
-result macros:row [expr {[llength $y_values] == 1}] "macros stand in one row"
+set y_values [lsort -integer -unique [lmap inst $row {[$inst getBBox] yMin}]]
+set row_spread [um [expr {[lindex $y_values end] - [lindex $y_values 0]}]]
+result macros:row [expr {$row_spread <= 0.05}] "macros stand in one row, [format %.3f $row_spread] um apart at most"
 for {set index 0} {$index + 1 < [llength $row]} {incr index 2} {
   set west [lindex $row $index]
   set east [lindex $row [expr {$index + 1}]]
@@ -112,7 +120,7 @@ for {set index 0} {$index + 1 < [llength $row]} {incr index 2} {
   set west_box [$west getBBox]
   set east_box [$east getBBox]
   result macros:orientation:$pair \
-    [expr {[$west getOrient] eq "MY" && [$east getOrient] eq "R0" && [$west_box getDY] > [$west_box getDX] && [$east_box getDY] > [$east_box getDX]}] \
+    [expr {[list [$west getOrient] [$east getOrient]] in {{MY R0} {R180 MX}} && [$west_box getDY] > [$west_box getDX] && [$east_box getDY] > [$east_box getDX]}] \
     "[$west getName] [$west getOrient], [$east getName] [$east getOrient], upright with pin edges facing"
   set channel [um [expr {[$east_box xMin] - [$west_box xMax]}]]
   result macros:channel:$pair [expr {$channel >= $min_channel}] "channel [format %.2f $channel] um, target $min_channel at least"
@@ -123,7 +131,9 @@ for {set index 0} {$index + 1 < [llength $row]} {incr index 2} {
 }
 if {[llength $row]} {
   set band [um [expr {[[[lindex $row 0] getBBox] xMin] - [$core xMin]}]]
-  result macros:west_band [expr {$band >= $west_band - 0.1}] "[format %.2f $band] um free west of the SRAMs, target $west_band"
+  result macros:west_band [expr {$band >= $min_west_band - 0.1}] "[format %.2f $band] um free west of the SRAMs, target $min_west_band at least"
+  set east_gap [um [expr {[$core xMax] - [[[lindex $row end] getBBox] xMax]}]]
+  result macros:east_edge [expr {abs($east_gap) < 0.06}] "row ends [format %.3f $east_gap] um inside the east edge of the core"
   set centre_gap [um [expr {abs(([[[lindex $row 0] getBBox] yMin] + [[[lindex $row 0] getBBox] yMax]) - ([$core yMin] + [$core yMax])) / 2}]]
   result macros:centre_line [expr {$centre_gap < 0.3}] "row [format %.3f $centre_gap] um off the centre line"
 }
