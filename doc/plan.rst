@@ -44,7 +44,7 @@ Levels and names
      - ``op0_``, ``op1_`` (operation lanes in), ``res0_``, ``res1_``
        (result lanes out), ``psum_`` (partial sum out)
    * - sizing parameter
-     - ``BANKS`` in ``map_pkg``, 4 to 8, set to 6
+     - ``BANKS`` in ``map_pkg``, 4 to 8, set to 8
    * - SRAM
      - ``fakeregfile_128x64`` (1R1W, 128 x 64), behind the SRAM wrapper
    * - clock gate
@@ -917,3 +917,18 @@ cycle by cycle, with its forwarding sources and deferral hold, and one of the
 issue stage with two ports, reservations, priority and the summed-read slot
 rule. ``make model`` runs both. What they check, what they found, what they
 leave out and the decisions that followed are in the Model checking note.
+The decisions that the rest of this plan relies on are:
+
+- A CONFIG answers 10 cycles after its issue cycle, so it obeys the summed-read
+  slot rule like every other non-summed request.
+- Priority does not flip in the re-read cycle after a CONFIG. Otherwise a
+  stream of CONFIGs on one port starves the other port.
+- A CONFIG on the port without priority issues at once when the other port
+  presents nothing at the issue stage, and waits one cycle when the other
+  port presents a request, even one that cannot issue in that cycle.
+- With these rules a request waits at most 4 cycles at the issue stage.
+- When two accesses issued in one cycle share a bank, the one from the port
+  without priority is the deferred one, so the slice can take the deferred
+  access as the later one without seeing the priority bit.
+- A SUM_LOOKUP is deferred if either of its banks is reserved in any slice,
+  and then reads both banks one cycle later.
