@@ -1,0 +1,61 @@
+{
+  "top": "map_slice",
+  "files": [
+    "rtl/map_pkg.sv",
+    "rtl/wrap_clock_gate.sv",
+    "rtl/wrap_sram_128x64.sv",
+    "rtl/wrap_sync.sv",
+    "rtl/slice_bank.sv",
+    "rtl/slice_collect.sv",
+    "rtl/slice_ingress.sv",
+    "rtl/slice_lane_mux.sv",
+    "rtl/slice_replica_add.sv",
+    "rtl/slice_reset.sv",
+    "rtl/slice_steer.sv",
+    "rtl/map_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.833, "target_ns": 0.833}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "map_engine_tb",
+    "instance": "dut.u_slice_r3",
+    "files": [
+      "rtl/top_descriptor_table.sv",
+      "rtl/top_index_unit.sv",
+      "rtl/top_ingress.sv",
+      "rtl/top_issue_unit.sv",
+      "rtl/top_pair_station.sv",
+      "rtl/top_reset.sv",
+      "rtl/top_residue.sv",
+      "rtl/top_response_merge.sv",
+      "rtl/top_sum_tree.sv",
+      "rtl/top_tag_line.sv",
+      "rtl/map_engine.sv",
+      "tb/map_ref_model.sv",
+      "tb/map_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 20,
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=hot_bank +seed=3",
+      "+test=sum_mix +seed=4",
+      "+test=errors_config +seed=5",
+      "+test=resets +seed=6",
+      "+test=random_start +seed=7 +verilator+rand+reset+2",
+      "+test=mixed +seed=8",
+      "+test=resets +seed=9",
+      "+test=random_start +seed=10 +verilator+rand+reset+2"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "tb/map_ref_model.sv",
+  "macros": [{"name": "fakeregfile_128x64", "model": "models/fakeregfile_128x64.sv"}],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/map_slice_func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
