@@ -269,6 +269,10 @@ the responses of that request and of every request behind it on that port are
 then late by the number of cycles it waited. These latencies do not depend on which
 slice holds the word.
 
+A SUM_LOOKUP answered with an error status counts as a non-summed request
+everywhere in this document: it answers 10 cycles after issue and takes no
+slot from its port.
+
 Responses on one port appear in issue order, with one exception: a request
 that is not a summed read, issued one cycle after a SUM_LOOKUP on the same
 port, appears one cycle before it. The engine never puts two responses on one
@@ -323,7 +327,7 @@ Each port accepts one request per cycle. With both ports busy under random
 traffic, at most one request in 48 collides on a bank and is deferred within
 the bank without a stall. The engine then sustains at least 1.984 operations
 per cycle (2.38 G operations per second at 1.2 GHz), measured over both ports.
-Each SUM_LOOKUP costs its port one issue slot two cycles later, and each CONFIG
+Each SUM_LOOKUP answered with OK costs its port one issue slot two cycles later, and each CONFIG
 costs both ports about two cycles.
 
 Reset
@@ -338,9 +342,10 @@ Edges are counted here at rising edges of ``clk``.
 - ``rst_n`` must be held low for at least 3 consecutive rising edges.
 - When ``rst_n`` is first sampled low at edge A, ``reqN_ready`` is low at
   every edge from A + 3 on, and ``rspN_valid`` at every edge from A + 4 on.
-  Responses at edges up to A + 3 are correct. A request accepted at edge
-  A + 2 or earlier whose response would come later is dropped without a
-  response.
+  Every response that appears at an edge up to A + 3 is correct. Which
+  requests still get a response depends on how long they waited at the issue
+  stage. A request accepted at edge A + 2 or earlier whose response would come
+  after edge A + 3 is dropped without a response.
 - While the engine is in reset, and during the clear sweep after it,
   ``reqN_ready`` stays low and no request is taken.
 - When ``rst_n`` is first sampled high at edge 0 after a reset and stays high,
