@@ -1,0 +1,24 @@
+# FUNCTION AND LOCK
+# The bench, the design files and the lock are judged by sign-off at both
+# levels; the slice is tested where it stands in the top's bench.
+CI_SIGNOFF_ONLY ?= lock,design,bench
+
+ci-function:
+	signoff run signoff/map_slice.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_slice -j $(THREADS)
+	signoff run signoff/map_engine.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_top -j $(THREADS)
+
+.PHONY: ci-function
+
+# ALL STEPS
+# Each step runs even when an earlier one failed, and the last line counts them.
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: ci
