@@ -65,7 +65,7 @@ SLICE_VIEW_LIBS_fast := $(SLICE_LIBS_FF)
 
 .PHONY: all ci ci-slice synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice early-slice \
   check-floorplan check-floorplan-fault views-slice-place views-slice cts-slice grt-slice route-slice gds-slice \
-  clean clean-slice FORCE
+  handoff-slice clean clean-slice FORCE
 
 all: place-slice
 
@@ -108,9 +108,11 @@ $(SLICE_BUILD)/5_cts.sha: FORCE
 	$(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice_cts.tcl flow/slice_report.tcl $(SLICE_SDC) \
 	  $(SLICE_LIBS_FF),$(SLICE_TOOL_VERSIONS))
 
+# SLICE_GRT_OVERFLOW only gates the stage and changes nothing in its
+# database, so it stays out of the stamp.
 $(SLICE_BUILD)/5_1_grt.sha: FORCE
 	$(call stamp,$(SLICE_BUILD)/5_cts.odb flow/slice_route.tcl flow/slice_report.tcl $(SLICE_SDC) \
-	  $(SLICE_LIBS_FF),$(SLICE_GRT_OVERFLOW) $(SLICE_TOOL_VERSIONS))
+	  $(SLICE_LIBS_FF),$(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/5_2_route.sha: FORCE
 	$(call stamp,$(SLICE_BUILD)/5_1_grt.odb flow/slice_route.tcl flow/slice_report.tcl $(SLICE_SDC) \
@@ -142,6 +144,24 @@ views-slice-place: $(SLICE_BUILD)/4_place.odb
 
 views-slice: $(SLICE_BUILD)/6_final.odb
 	$(call slice_views,6_final)
+
+# HAND-OFF
+# What chip integration takes of the routed slice. ASAP7 has one set of
+# extraction rules, so one SPEF serves every corner.
+SLICE_HANDOFF := $(SLICE_BUILD)/handoff
+
+handoff-slice: views-slice $(SLICE_BUILD)/6_final.gds
+	rm -rf $(SLICE_HANDOFF)
+	mkdir -p $(SLICE_HANDOFF)
+	cp $(SLICE_BUILD)/6_final.gds $(SLICE_HANDOFF)/map_slice.gds
+	cp $(SLICE_BUILD)/6_final.v $(SLICE_HANDOFF)/map_slice.v
+	cp $(SLICE_BUILD)/6_final.spef $(SLICE_HANDOFF)/map_slice.spef
+	cp $(SLICE_BUILD)/map_slice.lef $(SLICE_HANDOFF)/map_slice.lef
+	cp $(foreach view,$(filter-out lef,$(SLICE_VIEWS)),$(SLICE_BUILD)/map_slice_$(view).lib) $(SLICE_HANDOFF)/
+	cp $(SLICE_SDC) $(SLICE_SHIFT_SDC) $(SLICE_HANDOFF)/
+	cp $(SLICE_BUILD)/views/map_slice_view.sdc $(SLICE_HANDOFF)/
+	cd $(SLICE_HANDOFF) && sha256sum * > SHA256SUMS
+	@cat $(SLICE_HANDOFF)/SHA256SUMS
 
 # EARLY SIGN-OFF
 early-slice: $(SLICE_BUILD)/4_place.def
@@ -179,7 +199,7 @@ clean-slice:
 	rm -rf $(SLICE_BUILD)/*.sha $(SLICE_BUILD)/*.odb $(SLICE_BUILD)/*.def $(SLICE_BUILD)/*.v \
 	  $(SLICE_BUILD)/*.gds $(SLICE_BUILD)/*.spef $(SLICE_BUILD)/*.lef $(SLICE_BUILD)/*.lib $(SLICE_BUILD)/views \
 	  $(SLICE_BUILD)/floorplan.settings $(SLICE_BUILD)/synth_stages $(SLICE_BUILD)/eqcheck \
-	  $(SLICE_REPORTS) $(SLICE_LOGS) $(SLICE_FAULTS)
+	  $(SLICE_REPORTS) $(SLICE_LOGS) $(SLICE_FAULTS) $(SLICE_HANDOFF)
 
 clean: clean-slice
 
@@ -188,10 +208,12 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tb/bench.mk
 -include model/model.mk
+-include tests/ci.mk
 
 ifneq ($(wildcard tools/top.mk),)
 clean: clean-top
 endif
 
 # Other includes may add their own checks to CI_TARGETS.
-ci: ci-slice $(CI_TARGETS)
+CI_TARGETS += ci-top
+CI_STEPS = ci-function ci-slice check-floorplan-fault $(CI_TARGETS)

@@ -112,9 +112,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # STITCH
+# Each chain enters and leaves through a buffer beside its pins, of the
+# master that the caller gives in port_buffer_master.
+proc port_buffer {block port input output} {
+  set buffer [odb::dbInst_create $block $::port_buffer_master [string map {[ "" ] ""} $port]_buffer]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+}
+
 set report {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous [odb::dbNet_create $block "scan_in${chain}_buffered"]
+  port_buffer $block "scan_in\[$chain\]" [port_net $block "scan_in\[$chain\]"] $previous
   set index 0
   foreach flop [lindex $chains $chain] {
     [$flop findITerm SI] connect $previous
@@ -126,7 +135,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     incr index
   }
-  [$block findBTerm "scan_out\[$chain\]"] connect $previous
+  port_buffer $block "scan_out\[$chain\]" $previous [port_net $block "scan_out\[$chain\]"]
   lappend report "chain $chain: [llength [lindex $chains $chain]] flops"
 }
 puts "scan stitch: $flop_count flops on $chain_count chains"

@@ -139,7 +139,32 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set srams [lsort -dictionary [lmap inst $srams {$inst getName}]]
 set core_east [expr {$core_margin + $core_width}]
 set row_west [expr {$core_east - $pairs * $pair_pitch}]
-set sram_y [expr {round(($core_margin + ($core_height - $sram_height) / 2.0) / 0.048) * 0.048}]
+
+# The row's top and bottom edges are put near lines of the global routing
+# grid, which has 0.57 um cells from the die's origin on this outline. A cell
+# that the edge cuts thinly offers the router a few tracks over the whole
+# row, and the router's last overflow sat in such cells at the SRAM corners.
+# The row moves in whole M4 pitches and stays within 0.3 um of the centre
+# line.
+set gcell_size 0.57
+set centred_y [expr {round(($core_margin + ($core_height - $sram_height) / 2.0) / 0.048) * 0.048}]
+set sram_y $centred_y
+set best_sliver {}
+for {set step -6} {$step <= 6} {incr step} {
+  set y [expr {$centred_y + $step * 0.048}]
+  if {abs($y + $sram_height / 2.0 - $core_margin - $core_height / 2.0) > 0.3} {
+    continue
+  }
+  set sliver 0.0
+  foreach edge [list $y [expr {$y + 0.024}] [expr {$y + $sram_height}] [expr {$y + 0.024 + $sram_height}]] {
+    set inside [expr {fmod($edge, $gcell_size)}]
+    set sliver [expr {$sliver + min($inside, $gcell_size - $inside)}]
+  }
+  if {$best_sliver eq {} || $sliver < $best_sliver - 1e-6} {
+    set best_sliver $sliver
+    set sram_y $y
+  }
+}
 
 # The data pins lie in the lower half of the pin edge, so odd pairs stand
 # upside down (R180 and MX). Their banks then lean on the north band and the
@@ -169,20 +194,24 @@ foreach inst [$block getInsts] {
 # shared write mask net along that strip, against the supply pins, so the
 # strip is closed on M4 and the pins are reached from the channel alone.
 set m4 [[ord::get_db_tech] findLayer M4]
+set strip_start [expr {round(0.024 * $dbu)}]
+set supply_start [expr {round(0.048 * $dbu)}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
   set box [$inst getBBox]
   if {[$inst getOrient] in {MY R180}} {
-    set outer [$box xMax]
-    set inner [expr {$outer - round(0.048 * $dbu)}]
-    set outer [expr {$outer - round(0.024 * $dbu)}]
+    set edge [$box xMax]
+    set inward -1
   } else {
-    set outer [expr {[$box xMin] + round(0.024 * $dbu)}]
-    set inner [expr {[$box xMin] + round(0.048 * $dbu)}]
+    set edge [$box xMin]
+    set inward 1
   }
-  odb::dbObstruction_create $block $m4 [expr {min($outer, $inner)}] [$box yMin] [expr {max($outer, $inner)}] [$box yMax]
+  set strip_outer [expr {$edge + $inward * $strip_start}]
+  set supply_end [expr {$edge + $inward * $supply_start}]
+  odb::dbObstruction_create $block $m4 [expr {min($strip_outer, $supply_end)}] [$box yMin] \
+    [expr {max($strip_outer, $supply_end)}] [$box yMax]
 }
 
 # TAPS
@@ -236,6 +265,34 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_rou
 
 # POWER GRID
 source $flow_dir/slice_pdn.tcl
+
+# SRAM PIN EDGE ON M5
+# M5 is closed over the pin column too, from the supply pin ends to 0.024 um
+# outside the edge. The router had run M5 along the edge and dropped vias
+# onto the pins, and a via's M4 pad, 0.023 um either side of its centre,
+# reaches into the closed M4 strip and against the supply pin ends. A V4
+# obstruction alone did not stop it. The obstruction is made after the grid,
+# because pdngen cuts a strap that meets one, and the strap that crosses the
+# pin column of bank 1 must stay whole as a supply pin.
+set m5 [[ord::get_db_tech] findLayer M5]
+set via_clearance [expr {round(0.024 * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    set edge [$box xMax]
+    set inward -1
+  } else {
+    set edge [$box xMin]
+    set inward 1
+  }
+  set via_outer [expr {$edge - $inward * $via_clearance}]
+  set supply_end [expr {$edge + $inward * $supply_start}]
+  odb::dbObstruction_create $block $m5 [expr {min($via_outer, $supply_end)}] [$box yMin] \
+    [expr {max($via_outer, $supply_end)}] [$box yMax]
+}
 
 # REPORT
 set west_band [expr {$row_west - $core_margin}]

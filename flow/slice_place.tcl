@@ -23,16 +23,98 @@ set_wire_rc -clock -layer M5
 
 source $flow_dir/slice_report.tcl
 
+# Buffer of each port but the clock and the ports in skip. A port without a
+# buffer of its own is an error.
+proc port_buffers {{skip {}}} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    regsub {\[[0-9]+\]$} $name {} port
+    if {$name eq "clk" || $port in $skip || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    set iterms [expr {$net eq "NULL" ? {} : [$net getITerms]}]
+    set buffer NULL
+    if {[llength $iterms] == 1} {
+      set inst [[lindex $iterms 0] getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        set buffer $inst
+      }
+    }
+    if {$buffer eq "NULL"} {
+      error "port buffers: $name has [llength $iterms] connections and no buffer of its own"
+    }
+    dict set buffers $name $buffer
+  }
+  return $buffers
+}
+
+# Puts each port buffer into the row nearest its pin, east of the endcap, and
+# holds it there with status FIRM.
+proc place_port_buffers {buffers} {
+  set block [ord::get_db_block]
+  set core_west [[$block getCoreArea] xMin]
+  set rows [$block getRows]
+  set next_x {}
+  set order {}
+  dict for {port buffer} $buffers {
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    lappend order [list [expr {([$box yMin] + [$box yMax]) / 2}] $buffer]
+  }
+  foreach item [lsort -integer -index 0 $order] {
+    lassign $item pin_y buffer
+    set best {}
+    foreach row $rows {
+      set box [$row getBBox]
+      set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
+      if {$best eq {} || $distance < [lindex $best 0]} {
+        set best [list $distance $row]
+      }
+    }
+    set row [lindex $best 1]
+    set site_width [[$row getSite] getWidth]
+    if {![dict exists $next_x [$row getName]]} {
+      dict set next_x [$row getName] [expr {$core_west + 2 * $site_width}]
+    }
+    set x [dict get $next_x [$row getName]]
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+    dict set next_x [$row getName] [expr {$x + [[$buffer getMaster] getWidth] + $site_width}]
+  }
+}
+
 if {$step eq "global"} {
+  # PORT BUFFERS
+  # Every port but the clock gets a buffer of its own before placement.
+  # buffer_ports leaves out scan_en, which case analysis holds at 0, and the
+  # scan ports, which are joined only when the chains are stitched. Those get
+  # the same buffer by hand.
+  buffer_ports -inputs -outputs
+  set port_buffer_master [[dict get [port_buffers {scan_en scan_in scan_out}] op0_valid] getMaster]
+  insert_buffer -net scan_en -buffer_cell [$port_buffer_master getName] -buffer_name scan_en_buffer \
+    -net_name scan_en_buffered
+
   # GLOBAL PLACEMENT
   # The first pass only gives the flops places for the scan order. The pass
-  # after stitching starts from it and adds the timing and routing aims.
+  # after stitching starts from it and adds the timing and routing aims, with
+  # the port buffers held beside their pins.
   set density 0.55
   global_placement -density $density
 
   source $flow_dir/scan_stitch.tcl
 
+  set port_buffers [port_buffers]
+  foreach buffer [dict values $port_buffers] {
+    set_dont_touch [$buffer getName]
+  }
+  place_port_buffers $port_buffers
   global_placement -incremental -timing_driven -routability_driven -density $density
+  foreach buffer [dict values $port_buffers] {
+    $buffer setPlacementStatus PLACED
+  }
 
   # DESIGN AND TIMING REPAIR
   estimate_parasitics -placement
@@ -54,6 +136,19 @@ if {$step eq "global"} {
   foreach net {VDD VSS} {
     check_power_grid -net $net
   }
+
+  # Each port keeps its own buffer, within a few rows of its pin.
+  set block [ord::get_db_block]
+  set report [open $build/reports/4_place_port_buffers.txt w]
+  set farthest 0.0
+  dict for {port buffer} [port_buffers] {
+    set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set box [$buffer getBBox]
+    set distance [expr {(abs([$box xMin] - [$pin xMax]) + abs(([$box yMin] + [$box yMax] - [$pin yMin] - [$pin yMax]) / 2.0)) / [$block getDbUnitsPerMicron]}]
+    set farthest [expr {max($farthest, $distance)}]
+  }
+  puts $report "port buffers [dict size [port_buffers]], farthest [format %.2f $farthest] um from its pin"
+  close $report
 
   estimate_parasitics -placement
   report_stage 4_place

@@ -38,7 +38,11 @@ set_global_routing_layer_adjustment M5 0.05
 
 if {$step eq "global"} {
   # GLOBAL ROUTE
+  # The router writes its congestion report only where it finds congestion,
+  # so the report of an earlier run is removed first; the gate below would
+  # otherwise count its markers.
   set congestion_report $build/reports/5_1_grt_congestion.rpt
+  file delete $congestion_report
   global_route -congestion_report_file $congestion_report -allow_congestion
   estimate_parasitics -global_routing
   report_stage 5_1_grt_before_repair

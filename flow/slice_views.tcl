@@ -2,6 +2,8 @@ set build $::env(SLICE_BUILD)
 set stage $::env(SLICE_VIEW_STAGE)
 set view $::env(SLICE_VIEW)
 set views_dir $build/views
+# The top reads the views while it runs, so each is written in views_dir and
+# then renamed over the old one in a single step.
 
 # DATABASE
 # Each timing view is written in a session with only its own corner's
@@ -24,7 +26,9 @@ if {$view eq "lef"} {
     odb::dbObstruction_create $block [$tech findLayer $layer] \
       [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
-  write_abstract_lef -bloat_occupied_layers $build/map_slice.lef
+  file mkdir $views_dir
+  write_abstract_lef -bloat_occupied_layers $views_dir/map_slice.lef
+  file rename -force $views_dir/map_slice.lef $build/map_slice.lef
   exit
 }
 
@@ -62,4 +66,5 @@ if {$stage eq "4_place"} {
 }
 
 # TIMING VIEW
-write_timing_model -library_name map_slice_$view -cell_name map_slice $build/map_slice_$view.lib
+write_timing_model -library_name map_slice_$view -cell_name map_slice $views_dir/map_slice_$view.lib
+file rename -force $views_dir/map_slice_$view.lib $build/map_slice_$view.lib

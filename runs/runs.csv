@@ -3,3 +3,12 @@ slice_outline56,2026-12-22,map_slice,4_place,38.8,0,,,,5033,core 133.11 x 66.42 
 slice_grt_congestion,2026-12-22,map_slice,5_1_grt,24.8,0,15.0,24,,5323,was 631 gcell edges over the reserve; odd pairs upside down and reserve per layer; 24 edges one track over the reserve
 slice_route_sram_edge,2026-12-22,map_slice,5_2_route,27.4,0,13.5,24,11,5323,was 449 violations from the shared mask net along the SRAM edge; M4 strip closed; 3 nets left
 slice_signoff_timing,2026-12-22,map_slice,signoff,29.5,0,13.2,,11,5323,slack and clocks pass; electrical fails port_buffers on 30 inputs; design file written in build only
+slice_port_buffers,2026-12-22,map_slice,4_place,39.6,0,,,,5058,361 ports each with its own BUFx3 within 1.84 um of its pin; was 0; equivalence and floorplan check pass
+slice_route_clean,2026-12-22,map_slice,5_2_route,19.4,0,13.3,7,0,5333,M5 closed over SRAM pin columns; rail to strap stacks thinned in the lane bands; row on the routing grid; was 24 edges and 11 violations; SLICE_GRT_OVERFLOW=7
+slice_signoff_layout,2026-12-22,map_slice,signoff,21.4,0,13.1,,0,5333,slack electrical clocks placement macros grid routing pass; antenna not applicable; project design file
+top_place_real_views,2026-12-22,map_engine,3_place,-109.8,-795.9,-10.7,,,2401.4,placement-stage slice views with the stand-in flow; hold before repair with an ideal clock
+top_place_real_views,2026-12-22,map_engine,3_place,19.1,0,5.1,,,2382.6,routed slice views; repeater lane beside the station regions; scan output repeaters; port buffers; die 290.952 x 320.220 um
+top_route_first,2026-12-22,map_engine,5_1_grt,-51.0,-1266.6,10.8,0,,3026.6,slew repair on global routes buffered 2845 nets over the slices; stopped before detailed routing
+top_route_first,2026-12-22,map_engine,5_1_grt,6.7,0,8.6,0,,2727.0,no slew repair on global routes; one clock delay buffer per slice
+top_route_first,2026-12-22,map_engine,6_final,6.0,0,8.8,0,0,2731.2,flow extraction; hold with 30 ps into the slices; station to slice clock spread 26.2 ps SS 29.8 ps FF
+top_route_first,2026-12-22,map_engine,signoff,26.1,0,8.4,,,2731.2,top-only slack electrical and clocks pass; slices by their routed views; not flat
