@@ -244,12 +244,25 @@ module slice_bank (
   end
 
   // INVARIANTS
+  // Checks start once this module's own reset has acted, so that a random or
+  // unknown start state is never checked. The flag feeds only assertions, and
+  // its block is a plain always because the initial block also writes it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   logic [3:0] take;
 
   assign take = {take_sum, take_result, take_older, take_sram};
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert ((addr_path & (addr_path - 1'b1)) == '0);
       assert (!data_valid || ((take != '0) && ((take & (take - 1'b1)) == '0)));
     end

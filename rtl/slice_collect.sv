@@ -58,8 +58,21 @@ module slice_collect #(
   assign value = direct_word | (delay_value & {64{delay_valid}});
 
   // INVARIANTS
+  // Checks start once this module's own reset has acted, so that a random or
+  // unknown start state is never checked. The flag feeds only assertions, and
+  // its block is a plain always because the initial block also writes it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert ((direct_select & (direct_select - 1'b1)) == '0);
       assert ((delay_select & (delay_select - 1'b1)) == '0);
       assert (!(delay_valid && (|direct_select)));

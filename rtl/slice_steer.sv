@@ -145,6 +145,20 @@ module slice_steer (
   assign source_path = {3'b100, 3'b010, 3'b001, 3'b100, 3'b010, 3'b001};
   assign source_deferred = 6'b111000;
 
+  // CHECKS
+  // Checks start once this module's own reset has acted, so that a random or
+  // unknown start state is never checked. The flag feeds only assertions, and
+  // its block is a plain always because the initial block also writes it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // BANK REQUESTS
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [SOURCES-1:0] hit;
@@ -174,14 +188,14 @@ module slice_steer (
     assign claim = {sweep_valid, hit};
 
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (checks_armed && reset_n) begin
         assert ((claim & (claim - 1'b1)) == '0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_armed && reset_n) begin
       assert (!(lane_sum[0] && lane_sum[1]));
     end
   end

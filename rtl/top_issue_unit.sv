@@ -170,6 +170,19 @@ module top_issue_unit
   end
 
   // CHECKS
+  // Checks start once this module's own reset has acted, so that a random or
+  // unknown start state is never checked. The flag feeds only assertions, and
+  // its block is a plain always because the initial block also writes it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!engine_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Every bank sees at most one access per cycle: this cycle's reservations,
   // the accesses issued without deferral, and next cycle's deferred ones.
   logic [1:0][SLICES-1:0][BANKS-1:0] now_cells;
@@ -182,13 +195,13 @@ module top_issue_unit
     end
   end
 
-  bank_once_now : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  bank_once_now : assert property (@(posedge clk) disable iff (!checks_armed || !engine_reset_n)
     ((now_cells[0] & now_cells[1]) == '0) && ((now_cells[0] & reserved_q) == '0) && ((now_cells[1] & reserved_q) == '0));
-  bank_once_later : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  bank_once_later : assert property (@(posedge clk) disable iff (!checks_armed || !engine_reset_n)
     (later_cells[0] & later_cells[1]) == '0);
-  one_sum : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  one_sum : assert property (@(posedge clk) disable iff (!checks_armed || !engine_reset_n)
     !(issue[0] & issue[1] & op_sum[0] & op_sum[1]));
-  config_alone : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  config_alone : assert property (@(posedge clk) disable iff (!checks_armed || !engine_reset_n)
     !(issue[0] & issue[1] & (op_config[0] | op_config[1])));
 
 endmodule

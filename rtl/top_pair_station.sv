@@ -43,11 +43,22 @@ module top_pair_station
   logic [1:0]        lane_valid;
   logic [1:0][63:0]  lane_value;
   logic              sum_clk;
+  logic              slice_reset_first;  // copy of the slices' first reset register
+  logic              results_open;
+  logic              results_shut;
+  logic              sum_load;
 
   // SLICE RESET
+  // The slices enter reset three edges after the top and go on delivering the
+  // results of dropped operations until then. Their valids are ignored until
+  // the slices' own reset has acted, which a copy of their reset pipeline tells.
   always_ff @(posedge clk) begin
     slice_reset_n <= engine_reset_n;
+    slice_reset_first <= slice_reset_n;
+    results_open <= engine_reset_n & slice_reset_n & slice_reset_first;
   end
+
+  assign results_shut = !engine_reset_n | !results_open;
 
   // DOWN LANES
   always_ff @(posedge clk) begin
@@ -91,8 +102,9 @@ module top_pair_station
 
     // UP LANES
     // The lane register must read zero when idle because it is ORed into the
-    // lanes from the south, so it also loads on the cycle after a result and in reset.
-    assign up_load[k] = res_left_valid[k] | res_right_valid[k] | lane_valid[k] | !engine_reset_n;
+    // lanes from the south, so it also loads on the cycle after a result and
+    // while slice results are ignored.
+    assign up_load[k] = res_left_valid[k] | res_right_valid[k] | lane_valid[k] | results_shut;
 
     wrap_clock_gate u_up_gate (
       .clk         (clk),
@@ -102,7 +114,7 @@ module top_pair_station
     );
 
     always_ff @(posedge up_clk[k]) begin
-      if (!engine_reset_n) begin
+      if (results_shut) begin
         value_q <= '0;
       end else begin
         value_q <= res_left_value[k] | res_right_value[k];
@@ -113,7 +125,7 @@ module top_pair_station
   end
 
   always_ff @(posedge clk) begin
-    if (!engine_reset_n) begin
+    if (results_shut) begin
       lane_valid <= '0;
     end else begin
       lane_valid <= res_left_valid | res_right_valid;
@@ -127,17 +139,19 @@ module top_pair_station
   end
 
   // PAIR SUM
+  assign sum_load = (psum_left_valid | psum_right_valid) & !results_shut;
+
   always_ff @(posedge clk) begin
     if (!engine_reset_n) begin
       pair_sum_valid <= 1'b0;
     end else begin
-      pair_sum_valid <= psum_left_valid | psum_right_valid;
+      pair_sum_valid <= sum_load;
     end
   end
 
   wrap_clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (psum_left_valid | psum_right_valid),
+    .enable      (sum_load),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );
@@ -146,12 +160,27 @@ module top_pair_station
     pair_sum_value <= psum_left_value + psum_right_value;
   end
 
-  // One slice at most answers on a lane
-  lane_once : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  // CHECKS
+  // Checks start once this module's own reset has acted, so that a random or
+  // unknown start state is never checked. The flag feeds only assertions, and
+  // its block is a plain always because the initial block also writes it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!engine_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // One slice at most answers on a lane. Slice outputs are checked only while
+  // the station takes them.
+  lane_once : assert property (@(posedge clk) disable iff (!checks_armed || results_shut)
     (res_left_valid & res_right_valid) == '0);
-  lane_free : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  lane_free : assert property (@(posedge clk) disable iff (!checks_armed || !engine_reset_n)
     (lane_valid & south_valid) == '0);
-  sum_together : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  sum_together : assert property (@(posedge clk) disable iff (!checks_armed || results_shut)
     psum_left_valid == psum_right_valid);
 
 endmodule

@@ -85,10 +85,24 @@ module top_response_merge
     end
   end
 
+  // CHECKS
+  // Checks start once this module's own reset has acted, so that a random or
+  // unknown start state is never checked. The flag feeds only assertions, and
+  // its block is a plain always because the initial block also writes it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!engine_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Spine values arrive exactly in their slots
-  lane_in_slot : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  lane_in_slot : assert property (@(posedge clk) disable iff (!checks_armed || !engine_reset_n)
     arrival_valid == (slot_valid & slot_spine & !slot_sum));
-  sum_in_slot : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  sum_in_slot : assert property (@(posedge clk) disable iff (!checks_armed || !engine_reset_n)
     !(slot_valid & slot_sum) || sum_valid);
 
 endmodule

@@ -71,7 +71,21 @@ module top_sum_tree
     total_value <= half_value[0] + half_value[1];
   end
 
-  all_pairs : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  // CHECKS
+  // Checks start once this module's own reset has acted, so that a random or
+  // unknown start state is never checked. The flag feeds only assertions, and
+  // its block is a plain always because the initial block also writes it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!engine_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  all_pairs : assert property (@(posedge clk) disable iff (!checks_armed || !engine_reset_n)
     (pair_valid == '0) || (pair_valid == '1));
 
 endmodule

@@ -85,8 +85,22 @@ module top_tag_line
   assign head_core = near_core[0];
   assign head_tag = near_tag[0];
 
+  // CHECKS
+  // Checks start once this module's own reset has acted, so that a random or
+  // unknown start state is never checked. The flag feeds only assertions, and
+  // its block is a plain always because the initial block also writes it.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (!engine_reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A response cycle is claimed once
-  slot_once : assert property (@(posedge clk) disable iff (!engine_reset_n)
+  slot_once : assert property (@(posedge clk) disable iff (!checks_armed || !engine_reset_n)
     !(enter_near & far_valid[0]));
 
 endmodule
