@@ -547,7 +547,14 @@ Ready is cleared one edge ahead of the rest of the top, so no handshake
 completes into a stage-1 register that is being reset, and no port accepts a
 transfer while the logic behind it is in reset. Stations hold their valids low
 during reset, so no operation reaches a slice in reset. Reset drops every
-operation in flight without a response. The descriptor table resets to all
+operation in flight without a response.
+
+The slices leave reset three edges after the top. With a short internal reset
+the top can therefore run again while a slice still delivers results and
+partial sums of operations that the reset dropped. Each pair station keeps a
+copy of its slices' reset pipeline and holds its up lanes and pair sum at zero
+from edge A + 3 until the slices' own reset has acted, so such late results
+never reach a response. The descriptor table resets to all
 invalid.
 
 The clear sweep must write its last row before edge 147, the read edge of a
