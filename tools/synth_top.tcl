@@ -44,6 +44,12 @@ read_slang -top map_engine {*}$rtl_files
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
 
+# Synthesis aims past the layout's 5% late derate, for the wires across the
+# spine and the scan muxes that layout adds.
+set synthesis_late_derate 1.18
+set_timing_derate -late $synthesis_late_derate -cell_delay
+set_timing_derate -late $synthesis_late_derate -net_delay
+
 # SYNTHESIS
 file mkdir $out_dir/synth_stages
 synthesize -effort high -stages $out_dir/synth_stages
