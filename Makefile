@@ -216,4 +216,4 @@ endif
 
 # Other includes may add their own checks to CI_TARGETS.
 CI_TARGETS += ci-top
-CI_STEPS = ci-function ci-slice check-floorplan-fault $(CI_TARGETS)
+CI_STEPS = ci-function ci-slice check-floorplan-fault views-slice-place $(CI_TARGETS)

@@ -44,9 +44,11 @@ set_output_delay {*}$outside -min 0 $function_outputs
 
 # RESET
 # rst_n is asynchronous to clk and enters the three-register synchronizer. Its
-# input delay only gives the port an arrival for the bound below.
-set_input_delay {*}$outside -max 0 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+# input delay only gives the port an arrival for the bound below, so it is
+# set against the clock itself. A reference pin would add the tree's latency
+# to the port, and -ignore_clock_latency does not take that off again.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 
 # rst_n has no phase relation to clk, so a bound of one period on the wire
 # into the synchronizer takes the place of the clocked check.

@@ -10,11 +10,31 @@ from its station's pair adder to the sum tree as a bus of its own. Every
 trunk has exactly one station per pair and no repeater stations, which is what
 the latencies of the plan assume.
 
-Geometry
---------
+Floorplan
+---------
 
-The coordinates come from the top's floorplan script with the slice's planned
-outline (145.044 x 72.630 um). The die is 310.662 x 345.870 um.
+The top's floorplan script reads the slice outline from the slice's abstract
+(135.270 x 68.580 um) and derives every size below from it, so a new abstract
+moves the columns, channels and die with it.
+
+- Slices are placed on a step of 0.432 um across, where sites and M5 tracks
+  agree, and 0.048 um up, so that their M4 pins land on the top's M4 tracks.
+- The width is fixed by the two columns and the spine. A west margin of 1 um
+  rounds up to 1.296 um on the slice step, the spine channel of 18 um rounds to
+  18.090 um so that the east column also starts on the step, and the east
+  margin of 1 um rounds to 1.026 um on the site. That gives
+  1.296 + 135.270 + 18.090 + 135.270 + 1.026 = 290.952 um.
+- The height follows from the specification's aspect of about 1.1:1, taller
+  than wide. At 1.1 the die would be 320.05 um tall. The south margin
+  (2.016 um), four slice heights (274.320 um) and a north band of 40 um take
+  316.336 um, so the three plain channels between pairs share 3.71 um. Each
+  rounds up to a pair pitch of 69.840 um on the 0.048 um step, a channel of
+  1.260 um, well inside the specification's 12 um.
+- The die height then rounds up to whole rows of 0.270 um, 320.220 um, which
+  leaves a north band of 40.104 um. The aspect is 1.101.
+- The core stops two rows (0.540 um) short of the north edge, so that the top's
+  M5 straps end there and leave room for the vias of the ports on that edge.
+  Where they met, the router left 19 spacing faults (run top_route_first).
 
 .. list-table::
    :header-rows: 1
@@ -23,35 +43,46 @@ outline (145.044 x 72.630 um). The die is 310.662 x 345.870 um.
    * - item
      - place (um)
      - note
+   * - die
+     - 290.952 x 320.220
+     - aspect 1.101
+   * - west column (MY)
+     - x 1.296 to 136.566
+     - four slices
    * - spine channel
-     - x 146.340 to 164.592
-     - 18.252 um wide, center line at x 155.466
+     - x 136.566 to 154.656
+     - 18.090 um wide, center line at x 145.611
+   * - east column (R0)
+     - x 154.656 to 289.926
+     - four slices
+   * - pair 0
+     - y 211.536 to 280.116
+     -
+   * - pair 1
+     - y 141.696 to 210.276
+     -
+   * - pair 2
+     - y 71.856 to 140.436
+     -
+   * - pair 3
+     - y 2.016 to 70.596
+     -
    * - north band
-     - y 305.622 to 345.870
-     - 40.248 um tall
-   * - spine head
-     - (155.5, 315.6)
-     - 10 um inside the north band, where the launch registers sit
-   * - pair 0 station
-     - (155.5, 269.3)
-     - station region y 232.992 to 305.622
-   * - pair 1 station
-     - (155.5, 192.3)
-     - station region y 156.000 to 228.630
-   * - pair 2 station
-     - (155.5, 115.3)
-     - station region y 79.008 to 151.638
-   * - pair 3 station
-     - (155.5, 38.3)
-     - station region y 2.016 to 74.646
+     - y 280.116 to 320.220
+     - 40.104 um tall
+   * - station regions
+     - x 137.962 to 149.260, each pair's height
+     - the spine less the tap halos and the repeater lane
+   * - repeater lane
+     - x 149.260 to 153.260, full height
+     - trunk and scan repeaters
 
-A station region spans its pair's full height and the spine channel less the
-tap halos (15.5 um wide). A station is placed at the region's center in this
-plan. The first placement agrees to within 9 um (mean places of the station
-registers at y 269.6, 192.3, 116.1 and 45.9), and it put the issue unit's
-registers at a mean of (155.9, 316.7), next to the spine head taken here. Tree
-levels 2 and 3 are held in a region of the north band above the spine head,
-and their registers came to a mean of (161.1, 318.5).
+The legalizer keeps every cell that is not a member out of a region, whatever
+the region's type. With station regions across the whole spine, the trunk
+repeaters could stand only in the plain channels and the north band, and
+repair left gaps of up to 200 um on the long nets. The station regions
+therefore stop 4 um short of the east side of the spine, and that lane runs
+the full height for repeaters (run top_place_real_views).
 
 Lengths
 -------
@@ -61,18 +92,43 @@ estimate it with a single-trunk Steiner tree whose trunk runs north and south
 along that line ("Rectilinear Steiner tree", section Single-trunk Steiner
 trees, with the trunk turned upright). The trunk's length is the distance
 between the northmost and the southmost pin, and every pin adds a branch to
-the trunk. A branch inside a station region is at most 7.7 um long. With the
-pins nearly in one column, such a tree exceeds the half perimeter of the pins'
-bounding box, below which no rectilinear tree can go, by the branches alone,
-so the estimate is within a few percent of the shortest tree.
+the trunk. A branch inside a station region is at most 11.3 um long, the
+region's width.
+
+The station places below are the mean places of each unit's registers in the
+routed top. The issue unit's registers sit at a mean of (146.5, 283.4), which
+we take as the spine head, 3.3 um inside the north band. The response merges
+sit at (145.6, 295.9) and tree levels 2 and 3 at (145.4, 289.9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - station
+     - place (um)
+     - region
+   * - pair 0
+     - (143.4, 248.8)
+     - y 211.536 to 280.116
+   * - pair 1
+     - (143.5, 178.7)
+     - y 141.696 to 210.276
+   * - pair 2
+     - (143.5, 109.1)
+     - y 71.856 to 140.436
+   * - pair 3
+     - (143.5, 43.6)
+     - y 2.016 to 70.596
 
 - A down lane bit has one source at the spine head and one sink in each
-  station, so its tree runs the whole spine: 315.6 - 38.3 = 277.3 um of trunk
-  and at most 4 x 7.7 um of branches.
+  station, so its tree runs the whole spine: 283.4 - 43.6 = 239.8 um of trunk
+  and at most 4 x 11.3 um of branches.
 - An up lane bit is a chain of two-pin nets, one between each station and the
   next to the north, so each net is one segment long.
-- A pair sum is a two-pin net from its station to the spine head. Sums that
-  run over a slice's inner edge add two jogs of about 17 um each.
+- A pair sum is a two-pin net from its station to the spine head, 35 um from
+  pair 0 and 240 um from pair 3.
+- The scan chains of each pair leave the east slice at its west edge and run
+  up the repeater lane to the scan outputs at the north edge, up to 300 um.
 
 Segments
 --------
@@ -86,25 +142,17 @@ the spine head and pair 0. The wire counts are taken from the top's RTL:
 - up: 2 x 65 (valid and value of both lanes) in every segment,
 - sums: 65 for each pair to the south,
 - other: ``clk``, ``scan_en`` and the engine reset, and the four scan chains
-  into and out of each pair to the south (8 wires a pair). The top's own
-  chains add at most a few more.
+  into and out of each pair to the south (8 wires a pair), which run between
+  the north edge and the slices' pins on the spine.
 
 Tracks are counted in the spine channel and in a strip 15 um wide over the
-inner edge of each slice column. The channel has 380 M5 tracks (48 nm pitch)
-and 285 M7 tracks (64 nm pitch). Two pairs of M5 supply straps stand in the
-channel and take about 16 M5 tracks, and the via stacks above them block about
-16 M7 tracks, which leaves 364 on M5 and 269 on M7. A strip over a slice edge
-has 234 M7 tracks less the via landings on the slice's M5 straps. Those
-landings are not known until the slice's abstract exists, so a strip is
-counted at 190 tracks here.
-
-Layers are assigned so that no layer in any segment is over about 70% full:
-
-- down lanes and the other wires on M5 in the channel, where the stations
-  tap them,
-- up lanes and the pair 3 sum on M7 in the channel,
-- pair sums 0 and 1 on M7 over the inner edge of the west column, and pair
-  sum 2 over the inner edge of the east column.
+inner edge of each slice column. The channel holds 376 M5 tracks (48 nm pitch)
+and 282 M7 tracks (64 nm pitch). The top's M5 straps and the via stacks above
+them take about 16 tracks of each, which leaves 360 on M5 and 266 on M7. A
+strip over a slice edge has 234 M7 tracks less the via landings on the slice's
+M5 straps. The slice's abstract has a strap every 4.032 um, but only those
+under a top M8 strap of the same net get a landing, so we count a strip at 190
+tracks.
 
 .. list-table::
    :header-rows: 1
@@ -119,18 +167,18 @@ Layers are assigned so that no layer in any segment is over about 70% full:
      - fill
    * - spine head to pair 0
      - 0 to 3
-     - 46.3
+     - 34.6
      - M5 channel: down, other
      - 178 + 35
-     - 364
+     - 360
      - 59%
    * -
      -
      -
      - M7 channel: up, sum 3
      - 130 + 65
-     - 269
-     - 72%
+     - 266
+     - 73%
    * -
      -
      -
@@ -147,18 +195,18 @@ Layers are assigned so that no layer in any segment is over about 70% full:
      - 34%
    * - pair 0 to pair 1
      - 1 to 3
-     - 77.0
+     - 70.1
      - M5 channel: down, other
      - 172 + 27
-     - 364
+     - 360
      - 55%
    * -
      -
      -
      - M7 channel: up, sum 3
      - 130 + 65
-     - 269
-     - 72%
+     - 266
+     - 73%
    * -
      -
      -
@@ -175,18 +223,18 @@ Layers are assigned so that no layer in any segment is over about 70% full:
      - 34%
    * - pair 1 to pair 2
      - 2 and 3
-     - 77.0
+     - 69.6
      - M5 channel: down, other
      - 166 + 19
-     - 364
+     - 360
      - 51%
    * -
      -
      -
      - M7 channel: up, sum 3
      - 130 + 65
-     - 269
-     - 72%
+     - 266
+     - 73%
    * -
      -
      -
@@ -196,38 +244,37 @@ Layers are assigned so that no layer in any segment is over about 70% full:
      - 34%
    * - pair 2 to pair 3
      - 3
-     - 77.0
+     - 65.5
      - M5 channel: down, other
      - 160 + 11
-     - 364
-     - 47%
+     - 360
+     - 48%
    * -
      -
      -
      - M7 channel: up, sum 3
      - 130 + 65
-     - 269
-     - 72%
+     - 266
+     - 73%
 
-North of pair 0 the trunk carries 603 wires, against 633 usable tracks in the
-channel alone. This is the case of the design review's DR-11, and the edge
-strips take the 195 wires that the channel cannot hold at a workable fill.
-The channel's M7 is the fullest layer, at 72% in every segment. If routing
-shows congestion there, the pair 3 sum moves to the east strip, which then
-holds at most 130 wires (68%).
+The layers in this table are the plan. The router chooses the layers of the
+trunk itself, and only the scan output chains are held to M6 and M7, where
+their functional path needs the least resistance. The routed top has no
+global route overflow and no router violations (run top_route_first), so the
+plan was not forced on the router. Wire by layer in each segment was not
+measured.
 
 Slack
 -----
 
-The slack columns are placement estimates and will be replaced by flat timing
-with both levels' parasitics. They come from the first placement of the top
-(``make place-top``, report ``3_place_segments.txt``), which ran with a
-stand-in for the slice's views: the planned outline and pin order, and a
-timing view with 200 ps of clock to output at SS. The trunk paths start and end
-at the top's own registers, so the stand-in moves them only through placement.
-Setup is at SS and hold at FF, both with estimated parasitics and an ideal
-clock, and hold is before any repair. A segment shows the worst path of its
-trunk to or from any station that it serves.
+The figures below are top-only timing: the routed top with extracted
+parasitics and a propagated clock, the slices by their routed timing views
+(run top_route_first, reports ``6_final_segments.txt``). They will be
+replaced by flat timing with both levels' parasitics. Setup is at SS and hold
+at FF. Hold into the slices is repaired to 30 ps beyond the constraints'
+10 ps and every other hold check to 5 ps. The table shows hold as the
+constraints state it, without those margins. A segment shows the worst path of its trunk to or from any station
+that it serves.
 
 .. list-table::
    :header-rows: 1
@@ -236,86 +283,113 @@ trunk to or from any station that it serves.
    * - segment
      - trunk
      - stations
-     - worst slack SS (ps), estimate
-     - worst slack FF (ps), estimate
+     - worst slack SS (ps), top-only
+     - worst slack FF (ps), top-only
    * - spine head to pair 0
      - down
      - 0 to 3
-     - 166.5
-     - 37.8
+     - 155.4
+     - 27.1
    * -
      - up
      - 0 to 3
-     - 151.5
-     - 50.2
+     - 131.5
+     - 28.5
    * -
      - sums
      - 0 to 3
-     - 175.6
-     - 47.3
+     - 167.6
+     - 21.6
    * - pair 0 to pair 1
      - down
      - 1 to 3
-     - 166.5
-     - 37.8
+     - 155.4
+     - 42.6
    * -
      - up
      - 1 to 3
-     - 151.5
-     - 103.8
+     - 131.5
+     - 70.1
    * -
      - sums
      - 1 to 3
-     - 175.6
-     - 78.4
+     - 167.6
+     - 44.4
    * - pair 1 to pair 2
      - down
      - 2 and 3
-     - 166.5
-     - 37.8
+     - 155.4
+     - 42.6
    * -
      - up
      - 2 and 3
-     - 151.5
-     - 154.9
+     - 131.5
+     - 110.8
    * -
      - sums
      - 2 and 3
-     - 175.6
-     - 122.4
+     - 167.6
+     - 66.5
    * - pair 2 to pair 3
      - down
      - 3
-     - 166.5
-     - 41.6
+     - 155.4
+     - 42.6
    * -
      - up
      - 3
-     - 151.5
-     - 196.4
+     - 131.5
+     - 137.9
    * -
      - sums
      - 3
-     - 175.6
-     - 195.7
+     - 167.6
+     - 100.0
 
-Every trunk meets setup at SS by more than 150 ps, so no segment needs a
-repeater station, and the spare cycles of the latency limits stay unused.
-The pair 3 sum is the longest two-pin net of the spine (about 270 um from
-pair 3 to the sum tree), and its slack depends most on how the repairs buffer
-it. A trial of the placement step without the second timing repair, after the
-last slew repair, left it 38 ps short.
+Every trunk meets setup at SS by more than 130 ps, so no segment needs a
+repeater station, and the spare cycles of the latency limits stay unused. The
+tightest paths of the routed top are not on the trunks. They are the scan
+chains of pair 3: the chain input that runs from the north edge into the west
+slice (16.9 ps against the slice's own setup at its scan input) and the chain
+output from the east slice to the north edge (25.5 ps against the
+specification's 375 ps output budget). The pair adders behind the slices'
+partial sums follow (35.0 ps). The top-only sign-off of the same layout is
+given in run top_route_first.
 
 Hold is counted at the data inputs of the far registers and clock gates, not
 at their scan inputs, so that a scan chain that happens to join two units
 does not stand in for the trunk.
 
+Clock at the stations
+---------------------
+
+Each slice clock pin is fed early by the slice's own tree delay, which its
+timing view gives as a table (min and max clock tree path). We take a slice's
+port registers at the middle of that table, which spans 25 to 35 ps, and one
+small buffer ahead of each slice clock pin aligns them with the stations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - stations' registers (ps)
+     - slices' port registers (ps)
+     - worst spread in a pair (ps)
+   * - SS
+     - 395.7 to 417.6
+     - 393.5 to 411.8
+     - 17.1
+   * - FF
+     - 229.4 to 243.1
+     - 239.3 to 252.1
+     - 20.7
+
 Open points
 -----------
 
-- The flow does not route yet, and the fill figures are counts of wires
-  against tracks. A trial global route of the same placement (M2 to M7, a
-  quarter of each layer held back) ended with one track of overflow, on M4 at
-  the north edge beside the port 0 response pins, and none in the spine.
-- Hold at FF is with an ideal clock. The clock tree, the slice's insertion
-  delay and the 30 ps margin against the slice's views decide it later.
+- The spread between stations and slices meets the plan's 30 ps. It moved
+  between 17 and 35 ps at SS over the last runs of the flow, since the tree
+  builder prices the clock wires lower than extraction does, so every run must
+  read it again (``6_final_clock.txt``).
+- Timing here is top-only. The slices enter through their views, which
+  differed from flat timing by up to 27 ps on this kit.

@@ -44,8 +44,10 @@ set y_step 0.048
 set side_margin 1.0
 set south_margin 2.0
 set spine_target 18.0
-set pair_gap 4.32                ;# plain channel between pairs
 set north_band_target 40.0
+set aspect_target 1.1            ;# height over width
+set max_pair_gap 12.0            ;# plain channel between pairs
+set min_pair_gap 1.0
 
 set west_x [snap_up $side_margin $x_step]
 set east_x [snap_up [expr {$west_x + $slice_width + $spine_target}] $x_step]
@@ -53,13 +55,24 @@ set spine_west [expr {$west_x + $slice_width}]
 set spine_east $east_x
 set die_width [snap_up [expr {$east_x + $slice_width + $side_margin}] $site_width]
 
-set pair_pitch [snap_up [expr {$slice_height + $pair_gap}] $y_step]
+# The width is fixed by the two columns and the spine, so the plain channels
+# take up whatever height the aspect target leaves.
 set pair3_y [snap_up $south_margin $y_step]
+set stack_height [expr {$pair3_y + 4 * $slice_height + $north_band_target}]
+set pair_gap [expr {($aspect_target * $die_width - $stack_height) / 3}]
+set pair_gap [expr {min($max_pair_gap, max($min_pair_gap, $pair_gap))}]
+set pair_pitch [snap_up [expr {$slice_height + $pair_gap}] $y_step]
+if {$pair_pitch - $slice_height > $max_pair_gap} {
+  set pair_pitch [expr {$pair_pitch - $y_step}]
+}
 set north_band_y [expr {$pair3_y + 3 * $pair_pitch + $slice_height}]
 set die_height [snap_up [expr {$north_band_y + $north_band_target}] $row_height]
 
+# The core stops two rows short of the north edge, so the M5 straps end
+# there and leave the ports' vias on the edge room.
+set north_keepout [expr {2 * $row_height}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site [$site getName]
+  -core_area [list 0 0 $die_width [expr {$die_height - $north_keepout}]] -site [$site getName]
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # SLICES
@@ -148,9 +161,12 @@ proc fill_region {name box prefix} {
 }
 
 # Each pair station is held in the spine beside its own pair, where it meets
-# both slices' pins. Trunk repeaters join no region and may pass through.
+# both slices' pins. The legalizer keeps every other cell out of a region,
+# whatever its type, so the east side of the spine stays free as a lane for
+# the trunk and scan repeaters over the whole height.
+source [file dirname [info script]]/top_settings.tcl
 set spine_x1 [expr {$spine_west + $halo_x}]
-set spine_x2 [expr {$spine_east - $halo_x}]
+set spine_x2 [expr {$spine_east - $halo_x - $repeater_lane}]
 for {set pair 0} {$pair < 4} {incr pair} {
   fill_region pair${pair}_station \
     [list $spine_x1 $pair_y($pair) $spine_x2 [expr {$pair_y($pair) + $slice_height}]] \
@@ -197,6 +213,7 @@ set_io_pin_constraint -pin_names $response1 -region top:[expr {$center + $half_g
 set_io_pin_constraint -pin_names $request1 -region top:[expr {$east_split + 2}]-[expr {$die_width - 5}] -group -order
 set_io_pin_constraint -pin_names $scan_inputs -region top:[expr {$center - 14}]-[expr {$center - 1}] -group -order
 set_io_pin_constraint -pin_names $scan_outputs -region top:[expr {$center + 3}]-[expr {$center + 15}] -group -order
+
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 0.576 -corner_avoidance 5 \
   -exclude left:* -exclude right:* -exclude bottom:*
 
@@ -210,5 +227,15 @@ for {set pair 0} {$pair < 4} {incr pair} {
   puts $report [format "pair %d at y %.3f, west x %.3f (MY), east x %.3f (R0)" $pair $pair_y($pair) $west_x $east_x]
 }
 close $report
+
+# SETTINGS FOR THE FLOORPLAN CHECK
+set settings [open $::env(TOP_BUILD)/floorplan.settings w]
+lassign [split $signal_layers -] min_signal_layer max_signal_layer
+foreach {name value} [list aspect_target $aspect_target max_pair_gap $max_pair_gap spine_target $spine_target \
+    north_band_target $north_band_target min_signal_layer $min_signal_layer max_signal_layer $max_signal_layer \
+    supply_top_layer $supply_top_layer] {
+  puts $settings "$name $value"
+}
+close $settings
 
 write_db $::env(TOP_BUILD)/2_1_floorplan.odb

@@ -8,13 +8,17 @@ foreach lib $::env(TOP_LIBS_FF) {
 read_db $::env(TOP_BUILD)/2_2_pdn.odb
 read_sdc $::env(TOP_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal M2-M7 -clock M4-M7
+source [file dirname [info script]]/top_settings.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Repairs keep to the cells that synthesis may use, and add no flops.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
 
-set report_dir $::env(TOP_BUILD)/reports
 set density 0.55
+
+# The top's own rows are mostly empty, so area is cheap against slack.
+set_opt_config -area_per_period 20 -close_reachable 1
+set_effort high
 
 # FIRST PLACEMENT
 global_placement -density $density
@@ -25,165 +29,88 @@ source [file dirname [info script]]/top_scan_stitch.tcl
 # TIMING-DRIVEN PLACEMENT
 global_placement -timing_driven -density $density
 
-# REPAIR
-estimate_parasitics -placement
-repair_design
-detailed_placement
-estimate_parasitics -placement
-repair_timing -setup
-detailed_placement
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own before any logic, and
+# the repairs keep it.
+set_opt_config -keep_port_buffers 1
+buffer_ports
 
-# Timing repair can undo buffering, and the slew buffers that repair_design
-# then adds on the long trunk wires are small, so timing is repaired again.
+# SCAN OUTPUT REPEATERS
+# Each pair's chains leave its east slice behind the slice's weak output and
+# run up the spine to the scan outputs at the north edge, up to 300 um away.
+# Repair alone left gaps of up to 200 um on these nets and missed the
+# functional output budget, so they get evenly spaced repeaters first.
+set repeater_cell BUFx12f_ASAP7_75t_L
+set repeater_step 75.0
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set station_box [lindex [[$block findRegion pair0_station] getBoundaries] 0]
+set lane_x [expr {[$station_box xMax] / double($dbu) + $repeater_lane / 2}]
+
+proc box_center {box} {
+  set dbu [[ord::get_db_block] getDefUnits]
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# A point at distance d from (x0, y0) along the way into the repeater lane,
+# north up the lane, then along the north edge to (x1, y1).
+proc lane_point {x0 y0 x1 y1 lane_x d} {
+  set legs [list [expr {abs($lane_x - $x0)}] [expr {abs($y1 - $y0)}] [expr {abs($x1 - $lane_x)}]]
+  if {$d <= [lindex $legs 0]} {
+    return [list [expr {$x0 + ($lane_x > $x0 ? $d : -$d)}] $y0]
+  }
+  set d [expr {$d - [lindex $legs 0]}]
+  if {$d <= [lindex $legs 1]} {
+    return [list $lane_x [expr {$y0 + ($y1 > $y0 ? $d : -$d)}]]
+  }
+  set d [expr {$d - [lindex $legs 1]}]
+  return [list [expr {$lane_x + ($x1 > $lane_x ? $d : -$d)}] [expr {$y1 - 2.0}]]
+}
+
+set repeaters 0
+for {set pair 0} {$pair < 4} {incr pair} {
+  set east [$block findInst u_slice_r$pair]
+  for {set k 0} {$k < 4} {incr k} {
+    set chain [expr {4 * $pair + $k}]
+    set source [$east findITerm "scan_out\[$k\]"]
+    lassign [box_center [$source getBBox]] x0 y0
+    lassign [box_center [[$block findBTerm "scan_out\[$chain\]"] getBBox]] x1 y1
+    set length [expr {abs($lane_x - $x0) + abs($y1 - $y0) + abs($x1 - $lane_x)}]
+    for {set i [expr {int(($length - $repeater_step / 2) / $repeater_step)}]} {$i > 0} {incr i -1} {
+      set place [lane_point $x0 $y0 $x1 $y1 $lane_x [expr {$i * $repeater_step}]]
+      insert_buffer -buffer_cell $repeater_cell -net [[$source getNet] getName] -location $place \
+        -buffer_name scan_repeater_${chain}_$i -net_name scan_repeater_${chain}_$i
+      incr repeaters
+    }
+  }
+}
+# Repair would otherwise take them out or move them, as it times one large
+# buffer on the whole wire as faster, so they are legalized and then held in
+# place.
+detailed_placement
+set_dont_touch [get_cells scan_repeater_*]
+foreach inst [$block getInsts] {
+  if {[string match scan_repeater_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+puts "scan output repeaters: $repeaters"
+
+# REPAIR
+# scan_en is held by case analysis in this mode, and repair_design leaves such
+# ports unbuffered unless told, so it is named here to get its tree.
 estimate_parasitics -placement
-repair_design
+repair_design -case_ports -max_wire_length 150
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement
 
 # REPORTS
+source [file dirname [info script]]/top_report.tcl
 estimate_parasitics -placement
-report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 1 > $report_dir/3_place_paths.txt
-report_checks -path_delay max -corner slow -group_path_count 5 -format end > $report_dir/3_place_ends.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/3_place_electrical.txt
-check_setup -verbose > $report_dir/3_place_check_setup.txt
-
-set block [ord::get_db_block]
-set own_area 0.0
-set tap_area 0.0
-set taps 0
-foreach kind {cells flops gates buffers slvt} {
-  set tally($kind) 0
-}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set box [$inst getBBox]
-  set area [expr {[$box getDX] * [$box getDY]}]
-  if {[$master getType] eq "CORE_WELLTAP"} {
-    set tap_area [expr {$tap_area + $area}]
-    incr taps
-    continue
-  }
-  if {[$master getType] ne "CORE"} {
-    continue
-  }
-  set own_area [expr {$own_area + $area}]
-  set name [$master getName]
-  incr tally(cells)
-  foreach {kind pattern} {flops SDF* gates ICG* buffers BUF* slvt *_SL} {
-    if {[string match $pattern $name]} {
-      incr tally($kind)
-    }
-  }
-}
-set row_area 0.0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  set row_area [expr {$row_area + [$box getDX] * [$box getDY]}]
-}
-set dbu2 [expr {double([$block getDefUnits]) ** 2}]
-set die [$block getDieArea]
-
-# Worst slack and the sum of negative slacks over endpoints, in ps.
-proc slack_summary {delay corner} {
-  set worst 1e9
-  set total 0.0
-  foreach end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
-    set slack [sta::time_sta_ui [$end slack]]
-    set worst [expr {min($worst, $slack)}]
-    set total [expr {$total + $slack}]
-  }
-  if {$worst > 0} {
-    foreach end [find_timing_paths -path_delay $delay -corner $corner] {
-      set worst [expr {min($worst, [sta::time_sta_ui [$end slack]])}]
-    }
-  }
-  return [list $worst $total]
-}
-
-set summary [open $report_dir/3_place_summary.txt w]
-puts $summary [format "die %.3f x %.3f um" [expr {[$die dx] / sqrt($dbu2)}] [expr {[$die dy] / sqrt($dbu2)}]]
-puts $summary [format "top cells %d: %d flops, %d clock gates, %d buffers; SLVT %.1f%% of cells" \
-  $tally(cells) $tally(flops) $tally(gates) $tally(buffers) [expr {100.0 * $tally(slvt) / $tally(cells)}]]
-puts $summary [format "taps and endcaps %d, %.1f um2" $taps [expr {$tap_area / $dbu2}]]
-puts $summary [format "top cell area %.1f um2 in %.1f um2 of rows: utilization %.1f%% without taps, %.1f%% with" \
-  [expr {$own_area / $dbu2}] [expr {$row_area / $dbu2}] [expr {100.0 * $own_area / $row_area}] \
-  [expr {100.0 * ($own_area + $tap_area) / $row_area}]]
-lassign [slack_summary max slow] wns tns
-puts $summary [format "setup at SS, estimated parasitics, ideal clock: WNS %.1f ps, TNS %.1f ps" $wns $tns]
-lassign [slack_summary min fast] wns tns
-puts $summary [format "hold at FF, estimated parasitics, ideal clock, before hold repair: WNS %.1f ps, TNS %.1f ps" $wns $tns]
-close $summary
-
-# SPINE SEGMENTS
-# Clocked cells under a unit's name; paths between units then follow one trunk.
-proc registers {prefix} {
-  set found {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {[string equal -length [string length $prefix] $prefix $name] && [$inst findITerm CLK] ne "NULL"} {
-      lappend found $inst
-    }
-  }
-  if {![llength $found]} {
-    error "no registers under $prefix"
-  }
-  return $found
-}
-
-proc mean_place {insts} {
-  set dbu [[ord::get_db_block] getDefUnits]
-  set x 0.0
-  set y 0.0
-  foreach inst $insts {
-    lassign [$inst getLocation] ix iy
-    set x [expr {$x + $ix}]
-    set y [expr {$y + $iy}]
-  }
-  set count [llength $insts]
-  return [format "(%.1f, %.1f)" [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]]
-}
-
-# Scan inputs are left out, so a chain that happens to link two units is not
-# taken for their trunk.
-proc worst_between {from to delay corner} {
-  set from [lmap inst $from {sta::db_inst_to_sta $inst}]
-  set ends {}
-  foreach inst $to {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni {CLK SI SE}} {
-        lappend ends [sta::db_to_sta_pin $iterm]
-      }
-    }
-  }
-  set to $ends
-  set worst ""
-  foreach end [find_timing_paths -from $from -to $to -path_delay $delay -corner $corner] {
-    set slack [sta::time_sta_ui [$end slack]]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return [expr {$worst eq "" ? "no path" : [format "%.1f" $worst]}]
-}
-
-set launch [registers u_issue.]
-set arrival [concat [registers "g_port\[0\].u_merge."] [registers "g_port\[1\].u_merge."]]
-set tree [registers u_sum_tree.]
-set segments [open $report_dir/3_place_segments.txt w]
-puts $segments "issue unit [mean_place $launch], response merges [mean_place $arrival], sum tree [mean_place $tree]"
-puts $segments "trunk  station  station place    setup SS (ps)  hold FF (ps)"
-for {set pair 0} {$pair < 4} {incr pair} {
-  set station [registers "g_pair\[$pair\].u_station."]
-  foreach {trunk from to} [list down $launch $station up $station $arrival sum $station $tree] {
-    puts $segments [format "%-6s %-8d %-16s %-14s %s" $trunk $pair [mean_place $station] \
-      [worst_between $from $to max slow] [worst_between $from $to min fast]]
-  }
-}
-close $segments
+report_top_stage 3_place "estimated parasitics, ideal clock"
 
 write_db $::env(TOP_BUILD)/3_place.odb
 write_def $::env(TOP_BUILD)/3_place.def

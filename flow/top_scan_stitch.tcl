@@ -56,22 +56,26 @@ proc drive_port {name net} {
 }
 
 # SLICE CHAINS
-# Chain 4p+k runs from scan_in into the west slice of pair p, across the
-# spine into the east slice, and back to scan_out.
+# The RTL chains each pair on its own ports: scan_in[4p+k] into the west
+# slice, across the spine into the east slice, and out on scan_out[4p+k].
+# Only the wiring is checked here.
 for {set pair 0} {$pair < 4} {incr pair} {
   set west [$block findInst u_slice_l$pair]
   set east [$block findInst u_slice_r$pair]
   for {set k 0} {$k < $slice_chains} {incr k} {
     set chain [expr {$slice_chains * $pair + $k}]
-    set west_in [$west findITerm "scan_in\[$k\]"]
-    set east_in [$east findITerm "scan_in\[$k\]"]
-    free_input $west_in
-    $west_in connect [port_net "scan_in\[$chain\]"]
-    free_input $east_in
-    $east_in connect [output_net [$west findITerm "scan_out\[$k\]"]]
-    drive_port "scan_out\[$chain\]" [output_net [$east findITerm "scan_out\[$k\]"]]
+    set links [list \
+      [port_net "scan_in\[$chain\]"] [[$west findITerm "scan_in\[$k\]"] getNet] \
+      [[$west findITerm "scan_out\[$k\]"] getNet] [[$east findITerm "scan_in\[$k\]"] getNet] \
+      [[$east findITerm "scan_out\[$k\]"] getNet] [port_net "scan_out\[$chain\]"]]
+    foreach {from to} $links {
+      if {$from eq "NULL" || $from ne $to} {
+        error "slice chain $chain is not wired through pair $pair as the RTL has it"
+      }
+    }
   }
 }
+puts "slice chains: [expr {4 * $slice_chains}] checked"
 
 # OWN FLOPS
 set flops {}

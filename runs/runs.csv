@@ -12,3 +12,8 @@ top_route_first,2026-12-22,map_engine,5_1_grt,-51.0,-1266.6,10.8,0,,3026.6,slew 
 top_route_first,2026-12-22,map_engine,5_1_grt,6.7,0,8.6,0,,2727.0,no slew repair on global routes; one clock delay buffer per slice
 top_route_first,2026-12-22,map_engine,6_final,6.0,0,8.8,0,0,2731.2,flow extraction; hold with 30 ps into the slices; station to slice clock spread 26.2 ps SS 29.8 ps FF
 top_route_first,2026-12-22,map_engine,signoff,26.1,0,8.4,,,2731.2,top-only slack electrical and clocks pass; slices by their routed views; not flat
+top_place_real_views,2026-12-22,map_engine,3_place,21.0,0,5.1,,,2382.6,scan output repeaters aimed at the repeater lane
+top_route_first,2026-12-22,map_engine,6_final,28.9,0,2.6,0,0,2650.4,hold repaired to 0 ps outside the slices; sign-off read 1.7 ps of hold at FF on a scan input
+top_route_first,2026-12-22,map_engine,5_1_grt,14.2,0,9.5,0,,2711.6,hold repaired to 5 ps outside the slices and 30 ps into them
+top_route_first,2026-12-22,map_engine,6_final,16.9,0,8.9,0,0,2737.5,flow extraction; station to slice clock spread 17.1 ps SS 20.7 ps FF
+top_route_first,2026-12-22,map_engine,signoff,31.5,0,8.5,,,2737.5,top-only slack electrical and clocks pass; slices by their routed views; not flat
