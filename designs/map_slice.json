@@ -48,7 +48,8 @@
       "+test=random_start +seed=7 +verilator+rand+reset+2",
       "+test=mixed +seed=8",
       "+test=resets +seed=9",
-      "+test=random_start +seed=10 +verilator+rand+reset+2"
+      "+test=random_start +seed=10 +verilator+rand+reset+2",
+      "+test=sweep +seed=11"
     ]
   },
   "spec": "doc/plan.rst",

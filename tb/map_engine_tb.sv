@@ -10,11 +10,14 @@ module map_engine_tb;
   localparam int RING = 64;
   localparam int RESPONSE_TIMEOUT = 100;
   localparam int READY_LOW_LAST = 140;   // ready is low at edges 1 to 140 after release
+  localparam int WAIT_LIMIT = 4;         // cycles a request may wait at the issue stage
 
   typedef struct {
     bit [95:0] data;
     int        gap;       // idle cycles before the request is presented
     bit        exact;     // no contention: the issue cycle is predicted
+    int        latency;   // required response edge less acceptance edge, 0 for none
+    bit        at_ready;  // must be accepted at the edge at which ready rises after release
   } plan_entry;
 
   typedef struct {
@@ -22,6 +25,7 @@ module map_engine_tb;
     longint    accept_edge;
     int        seq;
     bit        exact;
+    int        latency;
   } flight_entry;
 
   typedef struct {
@@ -139,6 +143,7 @@ module map_engine_tb;
   int     sr_latency_min;
   int     status_seen [8];
   int     waits_predicted;
+  longint wait_longest;
 
   // CLOCK
   initial begin
@@ -247,12 +252,67 @@ module map_engine_tb;
     return (position % SLICES) * 16 + word % BANKS;
   endfunction
 
+  // A random word of one slice and bank, through map 0 (a replica) or map 1 (the shared stripe).
+  // Region 0 and 1 are the replicas of cores 2s and 2s+1, region 2 is the shared stripe.
+  typedef struct {
+    int map;
+    int core;
+    int index;
+  } word_place;
+
+  function automatic word_place bank_word(int slice, int bank, int region);
+    word_place target;
+    int first;
+    if (region < 2) begin
+      first = ((bank - region * DEPTH) % BANKS + BANKS) % BANKS;
+      target.map = 0;
+      target.core = 2 * slice + region;
+      target.index = first + BANKS * below((DEPTH - first + BANKS - 1) / BANKS);
+      if (percpu_bank_key(target.core, target.index) != slice * 16 + bank) fail("bench placed a replica word in the wrong bank");
+    end
+    else begin
+      first = ((bank - 2 * DEPTH) % BANKS + BANKS) % BANKS;
+      target.map = 1;
+      target.core = below(16);
+      target.index = SLICES * (first + BANKS * below((DEPTH - first + BANKS - 1) / BANKS)) + slice;
+      if (shared_bank_key(target.index) != slice * 16 + bank) fail("bench placed a shared word in the wrong bank");
+    end
+    return target;
+  endfunction
+
+  function automatic bit [95:0] word_access(int opcode, word_place target);
+    return access(opcode, target.map, target.core, target.index);
+  endfunction
+
+  // CYCLE SCHEDULES
+  // Requests are placed in given cycles on each port and then pushed with the gaps between them,
+  // so both ports start in the same cycle and keep their relative timing while ready stays high.
+  bit [95:0] schedule [2][int];
+
+  function automatic void place(int cycle, int port, bit [95:0] data);
+    if (schedule[port].exists(cycle)) fail($sformatf("bench placed two requests in cycle %0d of port %0d", cycle, port));
+    schedule[port][cycle] = data;
+  endfunction
+
+  function automatic void push_schedule();
+    for (int p = 0; p < 2; p++) begin
+      int previous = -1;
+      foreach (schedule[p][c]) begin
+        push(p, schedule[p][c], c - previous - 1);
+        previous = c;
+      end
+      schedule[p].delete();
+    end
+  endfunction
+
   // PLANS
-  function automatic void push(int port, bit [95:0] data, int gap = 0);
+  function automatic void push(int port, bit [95:0] data, int gap = 0, int latency = 0, bit at_ready = 1'b0);
     plan_entry entry;
     entry.data = data;
     entry.gap = gap;
     entry.exact = exact_mode;
+    entry.latency = latency;
+    entry.at_ready = at_ready;
     plan[port].push_back(entry);
   endfunction
 
@@ -415,6 +475,10 @@ module map_engine_tb;
     flight = in_flight[port][tag];
     request = unpack_request(flight.data);
     if (core != request.core) fail($sformatf("port %0d tag %0d: core %0d, expected %0d", port, tag, core, request.core));
+    if (flight.latency > 0 && n - flight.accept_edge != flight.latency)
+      fail($sformatf("port %0d %s accepted at edge %0d answered at %0d, expected %0d (latency %0d, expected %0d)", port,
+                     describe(request), flight.accept_edge, n, flight.accept_edge + flight.latency, n - flight.accept_edge,
+                     flight.latency));
 
     // Issue order with its one exception: the answer of a non-summed request may pass an older
     // SUM_LOOKUP that issued one cycle earlier, which must then answer in the next edge.
@@ -529,6 +593,7 @@ module map_engine_tb;
       int p = answer.port;
       bit summed = requests[i].opcode == OP_SUM_LOOKUP && answer.status == ST_OK;
       int latency = int'(answer.response_edge - answer.accept_edge);
+      longint arrival = answer.accept_edge + 3;
       if (answer.seq <= last_seq[p])
         fail($sformatf("port %0d tag %0d (request %0d) issued in cycle %0d, not after request %0d", p, requests[i].tag, answer.seq,
                        cycle, last_seq[p]));
@@ -550,6 +615,14 @@ module map_engine_tb;
           if (latency < sr_latency_min) sr_latency_min = latency;
         end
       end
+
+      // A request reaches the issue stage 3 edges after acceptance, or one cycle after the request ahead of it issued.
+      if (last_issue_known[p] && last_issue[p] + 1 > arrival) arrival = last_issue[p] + 1;
+      if (cycle - arrival > wait_longest) wait_longest = cycle - arrival;
+      if (cycle - arrival > WAIT_LIMIT)
+        fail($sformatf("port %0d %s accepted at edge %0d waited %0d cycles at the issue stage (issued %0d), over %0d", p,
+                       describe(requests[i]), answer.accept_edge, cycle - arrival, cycle, WAIT_LIMIT));
+
       last_seq[p] = answer.seq;
       last_issue[p] = cycle;
       last_issue_known[p] = 1'b1;
@@ -638,6 +711,10 @@ module map_engine_tb;
         flight.accept_edge = n;
         flight.seq = seq_counter[p]++;
         flight.exact = held[p].exact;
+        flight.latency = held[p].latency;
+        if (held[p].at_ready && n != release_edge + READY_LOW_LAST + 1)
+          fail($sformatf("port %0d %s accepted at edge %0d, %0d edges after release, not at %0d", p,
+                         describe(unpack_request(flight.data)), n, n - release_edge, READY_LOW_LAST + 1));
         if (in_flight[p].exists(flight.data[REQ_TAG_HI:REQ_TAG_LO])) fail("bench reused a tag in flight");
         in_flight[p][flight.data[REQ_TAG_HI:REQ_TAG_LO]] = flight;
         flight_order[p].push_back(flight.data[REQ_TAG_HI:REQ_TAG_LO]);
@@ -895,8 +972,175 @@ module map_engine_tb;
     run_cycles(300);
     drain();
 
+    // FETCH_ADD of 1, then a LOOKUP of the word three issue cycles later on either port
+    exact_mode = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      int adder = (k / 2) % 2;
+      int map = k < 8 ? 0 : 1;
+      int core = below(16);
+      int index = map == 0 ? below(DEPTH) : below(SHARED);
+      push(adder, make_request(OP_FETCH_ADD, map, core, index, 64'd1), 2);
+      if (k % 2 == adder) push(adder, access(OP_LOOKUP, map, core, index), 2);
+      else push(1 - adder, access(OP_LOOKUP, map, core, index), 5);
+      drain();
+    end
+
+    // UPDATE on port 1, then a SUM_LOOKUP of its word two cycles later beside a LOOKUP in one of its banks.
+    // Each pass flips priority once, so every other SUM_LOOKUP is the deferred one.
+    for (int k = 0; k < 8; k++) begin
+      int core = below(16);
+      int index = below(DEPTH);
+      push(1, make_request(OP_UPDATE, 0, core, index, random64()), 2);
+      push(1, access(OP_SUM_LOOKUP, 0, below(16), index), 1);
+      push(0, access(OP_LOOKUP, 0, core, index), 4);
+      drain();
+    end
+
+    // writes of two rows of one bank in one cycle, read back after both answered
+    for (int k = 0; k < 16; k++) begin
+      int map = k % 2;
+      int core = below(16);
+      int spacing = map == 1 ? SLICES * BANKS : BANKS;
+      int index = below((map == 1 ? SHARED : DEPTH) - spacing);
+      push(k / 2 % 2, make_request(OP_UPDATE, map, core, index, random64()), 2);
+      push(1 - k / 2 % 2, make_request(OP_UPDATE, map, core, index + spacing, random64()), 2);
+      drain();
+      push(0, access(OP_LOOKUP, map, core, index), 2);
+      push(1, access(OP_LOOKUP, map, core, index + spacing), 4);
+      drain();
+    end
+    exact_mode = 1'b0;
+
+    // FETCH_ADDs to one word on both ports in every cycle
+    for (int k = 0; k < 8; k++) begin
+      int map = k % 2;
+      int core = below(16);
+      int index = map == 1 ? below(SHARED) : below(DEPTH);
+      for (int j = 0; j < 6; j++) begin
+        push(0, access(OP_FETCH_ADD, map, core, index));
+        push(1, access(OP_FETCH_ADD, map, core, index));
+      end
+      drain();
+      push(k % 2, access(OP_LOOKUP, map, core, index));
+      drain();
+    end
+
     $display("collisions: %0d same-word pairs in one issue cycle, %0d resolved port 1 first", same_word_pairs, reversed_pairs);
     if (same_word_pairs == 0) fail("no two requests to one word issued in one cycle");
+  endtask
+
+  // Every slice and bank, with both ports and both orders, where nothing may wait at the issue stage.
+  // A same-cycle pair is placed only in a bank that no deferral of the previous cycle holds, and the
+  // next cycle uses that bank only from port 1, which the reservation then defers whatever the priority.
+  task automatic test_sweep();
+    int order [64];
+    int sum_position [BANKS];
+    int cycle;
+    int slice;
+    int bank;
+    word_place first;
+    word_place second;
+    word_place other;
+    initial_reset(4, 1'b0);
+    configure_standard();
+
+    for (int k = 0; k < 64; k++) order[k] = k;
+    for (int k = 63; k > 0; k--) begin
+      int j = below(k + 1);
+      int swap = order[k];
+      order[k] = order[j];
+      order[j] = swap;
+    end
+
+    // summed positions, one for each bank, with high bits set in every replica
+    for (int r = 0; r < BANKS; r++) begin
+      sum_position[r] = r + BANKS * below((DEPTH - r + BANKS - 1) / BANKS);
+      for (int core = 0; core < 16; core++)
+        push(core % 2, make_request(OP_UPDATE, 0, core, sum_position[r], random64() | 64'hffff_0000_0000_0000));
+    end
+    drain();
+    exact_mode = 1'b1;
+
+    // one word at distances 1 to 3, across ports and on one port, then a word of another row
+    cycle = 0;
+    for (int k = 0; k < 64; k++) begin
+      slice = order[k] / BANKS;
+      bank = order[k] % BANKS;
+      first = bank_word(slice, bank, k % 3);
+      second = bank_word(slice, bank, (k + 1) % 3);
+      for (int across = 0; across < 2; across++)
+        for (int port = 0; port < 2; port++)
+          for (int distance = 1; distance <= 3; distance++) begin
+            place(cycle, port, word_access(OP_FETCH_ADD, first));
+            place(cycle + distance, across == 1 ? 1 - port : port, word_access(distance == 2 ? OP_LOOKUP : OP_FETCH_ADD, first));
+            cycle += distance + 1;
+          end
+      for (int distance = 1; distance <= 3; distance++) begin
+        place(cycle, distance % 2, word_access(OP_FETCH_ADD, first));
+        place(cycle + distance, 1 - distance % 2, word_access(distance == 2 ? OP_LOOKUP : OP_UPDATE, second));
+        cycle += distance + 1;
+      end
+    end
+    push_schedule();
+    drain(4000);
+
+    // Same-word pair, then port 1 alone on the reserved bank. A pair in a free bank follows,
+    // which must not wait after the deferral of port 1.
+    cycle = 0;
+    for (int k = 0; k < 64; k++) begin
+      slice = order[k] / BANKS;
+      bank = order[k] % BANKS;
+      first = bank_word(slice, bank, k % 3);
+      second = bank_word(order[(k + 32) % 64] / BANKS, order[(k + 32) % 64] % BANKS, (k + 1) % 3);
+      other = bank_word((slice + 1) % SLICES, below(BANKS), below(3));
+      place(cycle, 0, word_access(OP_FETCH_ADD, first));
+      place(cycle, 1, word_access(OP_FETCH_ADD, first));
+      place(cycle + 1, 1, word_access(OP_FETCH_ADD, first));
+      place(cycle + 1, 0, word_access(OP_FETCH_ADD, other));
+      place(cycle + 2, 0, word_access(OP_FETCH_ADD, second));
+      place(cycle + 2, 1, word_access(OP_UPDATE, second));
+      place(cycle + 3, 1, word_access(OP_LOOKUP, first));
+      place(cycle + 3, 0, word_access(OP_LOOKUP, second));
+      cycle += 4;
+    end
+    push_schedule();
+    drain(4000);
+
+    // SUM_LOOKUP deferred by the reservation of a pair in one of its two banks, on either port
+    cycle = 0;
+    for (int k = 0; k < 64; k++) begin
+      slice = order[k] / BANKS;
+      bank = order[k] % BANKS;
+      for (int replica = 0; replica < 2; replica++) begin
+        first = bank_word(slice, bank, below(3));
+        place(cycle, 0, word_access(OP_FETCH_ADD, first));
+        place(cycle, 1, word_access(OP_LOOKUP, first));
+        place(cycle + 1, (k + replica) % 2, access(OP_SUM_LOOKUP, 0, below(16),
+                                                   sum_position[replica == 0 ? bank : (bank + BANKS - DEPTH % BANKS) % BANKS]));
+        cycle += 4;
+      end
+    end
+    push_schedule();
+    drain(4000);
+    exact_mode = 1'b0;
+  endtask
+
+  // UPDATE of every position of every region with a word that is not 0
+  task automatic fill_all();
+    for (int core = 0; core < 16; core++)
+      for (int position = 0; position < DEPTH; position++)
+        push(core % 2, make_request(OP_UPDATE, 0, core, position, random64() | 64'd1));
+    for (int position = 0; position < SHARED; position++)
+      push(position % 2, make_request(OP_UPDATE, 1, below(16), position, random64() | 64'd1));
+    drain(6000);
+  endtask
+
+  // SUM_LOOKUP of every position of map 0 reads all sixteen replicas, and map 1 is the whole shared region.
+  task automatic read_back_all();
+    for (int position = 0; position < DEPTH; position++) push(0, access(OP_SUM_LOOKUP, 0, below(16), position));
+    for (int position = 0; position < SHARED; position++)
+      push(position < SHARED / 2 + DEPTH / 2 ? 1 : 0, access(OP_LOOKUP, 1, below(16), position));
+    drain(4000);
   endtask
 
   task automatic test_sum_mix();
@@ -946,7 +1190,13 @@ module map_engine_tb;
 
   task automatic test_errors_config();
     int accepted_before = 0;
-    push(1, config_request(0, 0, DEPTH, 1'b1, 1'b1));
+    int resets_before;
+    int base_old;
+    int base_new;
+    int index;
+    int core;
+    bit per_cpu;
+    push(1, config_request(0, 0, DEPTH, 1'b1, 1'b1), 0, 13, 1'b1);
     initial_reset(4, 1'b0);
 
     // CONFIG on port 1 right after reset, port 0 idle
@@ -990,6 +1240,53 @@ module map_engine_tb;
       if (status_seen[code] == 0) fail($sformatf("status %s never returned", status_name(3'(code))));
     $display("status codes: OK %0d, RANGE %0d, NO_MAP %0d, NOT_PERCPU %0d, BAD_OPCODE %0d, CONFIG_REJECTED %0d", status_seen[0],
              status_seen[1], status_seen[2], status_seen[3], status_seen[4], status_seen[5]);
+
+    // CONFIG two cycles behind a SUM_LOOKUP of its own port, the other port idle
+    for (int k = 0; k < 4; k++) begin
+      int port = k % 2;
+      push(port, access(OP_SUM_LOOKUP, 0, below(16), below(DEPTH)), 4, 15);
+      if (k < 2) push(port, config_request(14, below(DEPTH / 2), DEPTH / 2, 1'b1, 1'b1), 1, 14);
+      else push(port, make_request(OP_CONFIG, 14, 0, 0, descriptor(DEPTH - 2, 3, 1'b1, 1'b1)), 1, 14);
+      drain();
+    end
+
+    // CONFIGs on port 0 in every cycle from the first edge after reset, one LOOKUP on port 1.
+    // Priority stays at port 1 in the re-read cycle, so the LOOKUP issues before the second CONFIG.
+    resets_before = resets_seen;
+    apply_reset(4, 1'b0);
+    while (resets_seen == resets_before || reset_low) step();
+    push(0, config_request(0, 0, DEPTH, 1'b1, 1'b1), 0, 13, 1'b1);
+    push(0, config_request(1, 0, SHARED, 1'b0, 1'b1), 0, 15);
+    push(0, config_request(2, DEPTH / 4 + 32, DEPTH / 4, 1'b1, 1'b1));
+    push(0, config_request(3, SHARED - 548, 300, 1'b0, 1'b1));
+    push(0, config_request(4, DEPTH - 6, 6, 1'b1, 1'b1));
+    push(0, config_request(5, SHARED - 48, 48, 1'b0, 1'b1));
+    push(0, config_request(0, 0, DEPTH, 1'b1, 1'b1));
+    push(1, access(OP_LOOKUP, 0, below(16), below(DEPTH)), 0, 15, 1'b1);
+    drain();
+
+    // CONFIG moving a map, then LOOKUPs of that map on both ports in the next cycle
+    for (int k = 0; k < 4; k++) begin
+      int port = k % 2;
+      per_cpu = k < 2;
+      base_old = below((per_cpu ? DEPTH : SHARED) - 32);
+      base_new = (base_old + 1 + below((per_cpu ? DEPTH : SHARED) - 65)) % ((per_cpu ? DEPTH : SHARED) - 32);
+      index = below(31);
+      core = below(16);
+      push(port, config_request(15, base_old, 32, per_cpu, 1'b1));
+      drain();
+      for (int i = 0; i < 32; i++) begin
+        push(0, make_request(OP_UPDATE, per_cpu ? 0 : 1, core, base_old + i, random64()));
+        push(1, make_request(OP_UPDATE, per_cpu ? 0 : 1, (core + 2) % 16, base_new + i, random64()));
+        push(0, make_request(OP_UPDATE, per_cpu ? 0 : 1, (core + 2) % 16, base_old + i, random64()));
+        push(1, make_request(OP_UPDATE, per_cpu ? 0 : 1, core, base_new + i, random64()));
+      end
+      drain();
+      push(port, config_request(15, base_new, 32, per_cpu, 1'b1), 2, 13);
+      push(port, access(OP_LOOKUP, 15, core, index), 0, 14);
+      push(1 - port, access(OP_LOOKUP, 15, (core + 2) % 16, index + 1), 3, 14);
+      drain();
+    end
 
     // CONFIG under full load on the other port, then the rewritten map from both ports
     for (int p = 0; p < 2; p++) begin
@@ -1065,6 +1362,7 @@ module map_engine_tb;
     push(1, access(OP_LOOKUP, 1, 0, index));
     push(1, access(OP_SUM_LOOKUP, 0, 0, index));
     drain();
+    read_back_all();
   endtask
 
   task automatic test_resets();
@@ -1084,6 +1382,7 @@ module map_engine_tb;
     push(0, access(OP_LOOKUP, 0, 3, 5));
     drain();
 
+    fill_all();
     reset_in_traffic(5, 1'b0, DISJOINT, 1'b1);
     reset_in_traffic(3, 1'b0, DISJOINT, 1'b1);
     reset_in_traffic(3 + below(6), 1'b1, WORKLOAD, 1'b0);
@@ -1094,6 +1393,7 @@ module map_engine_tb;
   task automatic test_random_start();
     initial_reset(3, 1'b1);
     configure_standard();
+    read_back_all();
     for (int k = 0; k < 4; k++) sum_positions[k] = below(DEPTH);
     reset_in_traffic(3, 1'b1, WORKLOAD, 1'b0);
     reset_in_traffic(3, 1'b1, DISJOINT, 1'b1);
@@ -1177,6 +1477,7 @@ module map_engine_tb;
     sr_latency_max = 0;
     sr_latency_min = 1000;
     waits_predicted = 0;
+    wait_longest = 0;
     hot_index = 0;
     hot_core = 0;
 
@@ -1196,6 +1497,7 @@ module map_engine_tb;
       "latency": test_latency();
       "hot_bank": test_hot_bank();
       "sum_mix": test_sum_mix();
+      "sweep": test_sweep();
       "errors_config": test_errors_config();
       "resets": test_resets();
       "random_start": test_random_start();
@@ -1207,8 +1509,8 @@ module map_engine_tb;
       if (flight_order[p].size() > 0) fail($sformatf("port %0d: %0d requests never answered", p, flight_order[p].size()));
     for (int s = 0; s < RING; s++)
       if (ring_count[s] != 0) fail($sformatf("answers of issue cycle %0d were never checked", ring_cycle[s]));
-    $display("%0d requests accepted, %0d answered, %0d dropped by reset, %0d edges", accepted_total, answered_total, dropped_total,
-             edge_count);
+    $display("%0d requests accepted, %0d answered, %0d dropped by reset, %0d edges, longest wait at the issue stage %0d cycles",
+             accepted_total, answered_total, dropped_total, edge_count, wait_longest);
     if (errors > 0) $display("BENCH FAIL %0d mismatches in test %s", errors, test_name);
     else $display("BENCH PASS");
     $finish;
