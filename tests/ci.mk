@@ -22,3 +22,13 @@ ci:
 	[ $$failed -eq 0 ]
 
 .PHONY: ci
+
+# LAYOUT PICTURE
+# The picture in the README is made by this target from the routed top.
+PICTURE_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) build/map_slice/map_slice.lef
+
+picture: build/map_engine/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< \
+	  PICTURE_PNG=doc/images/map_engine.png openroad -no_init -no_splash -exit flow/picture.tcl
+
+.PHONY: picture
