@@ -614,11 +614,46 @@ Slice
 ~~~~~
 
 The slice is described as placed on the east side of the spine (R0), with its
-ports on the west edge. It is a 2:1 rectangle of about 145 x 72.5 um
-(10,512 um\ :sup:`2`) at six banks, fixed at RTL freeze. The six SRAMs take
-6 x 8.36 x 33.6 = 1,685 um\ :sup:`2`, which leaves 8,827 um\ :sup:`2` for
-cells. At 56% utilization that holds 4,943 um\ :sup:`2` of cells, about
-0.19 um\ :sup:`2` for each of the 26,000 estimated cells.
+ports on the west edge. The floorplan script sizes the core from the real
+cell area at 56% utilization and 2:1, and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - part
+     - area (um\ :sup:`2`)
+     - source
+   * - standard cells after the scan swap
+     - 2,509
+     - synthesized netlist
+   * - allowance for placement repair
+     - 6%
+     - first placed run, which grew 6.4%
+   * - taps
+     - about 0.6% of the core
+     - one every 25 um of row
+   * - eight SRAMs, 8.36 x 33.6 um each
+     - 2,247
+     - LEF
+   * - core at 56%
+     - 8,841
+     - 133.11 x 66.42 um, aspect 2.00
+
+With a margin of 1.08 um the die is 135.27 x 68.58 um (9,277 um\ :sup:`2`).
+Placement reaches 56.9% and routing 60%, after the clock tree and hold
+buffers.
+
+The SRAMs stand upright in one row on the horizontal centre line, in four
+back-to-back pairs. In each pair the two pin edges face one channel, and
+every second pair is turned by 180 degrees, which halves the congestion at
+the SRAM backs. At 2:1 the row leaves room for channels of 14.04 um, the
+minimum at which a channel's rows still get taps, not the 21 um first planned
+(Design review, DR-10). Our bank pipelines are smaller than that estimate
+assumed, so the channels hold the SRAM-side logic, and the forwarding entries
+and result registers sit in the bands of 16.4 um above and below the row. The
+west band of 10.07 um holds the port buffers and lane ingress, and the lane
+logic also spreads into the bands.
 
 .. list-table::
    :header-rows: 1
@@ -627,51 +662,32 @@ cells. At 56% utilization that holds 4,943 um\ :sup:`2` of cells, about
    * - region
      - size (um)
      - contents
-   * - west strip
-     - 30 x 72.5
-     - lane ingress, bank steering and deferral hold, result multiplexers,
-       replica adder, ports
+   * - west band
+     - 10.07 x 66.42
+     - port buffers, lane ingress, steering
    * - SRAM row
-     - 113.2 x 33.6, on the horizontal center line
-     - three SRAM pairs, each 8.36 + 21 + 8.36 wide
+     - 123.0 x 33.6, on the centre line
+     - four SRAM pairs, each 8.36 + 14.04 + 8.36 wide
    * - channels
-     - three of 21 x 33.6
+     - four of 14.04 x 33.6
      - the SRAM-side logic of two banks each
    * - north and south bands
-     - 115 x 19.45 each
-     - forwarding entries and delay registers above and below their channel,
-       lanes running east and west on M2 and M4
-   * - east margin
-     - 1.8
-     -
-
-The SRAMs stand upright. In each pair one SRAM is mirrored, so that the pin
-edges of both face the channel between them, and neighbouring pairs stand
-back to back. The row is 30 + 3 x 37.72 = 143.2 um long, which leaves 1.8 um
-at the east edge. The height gives (72.5 - 33.6) / 2 = 19.45 um for each band.
-
-The channel width follows from the cells it must hold (Design review, DR-10).
-Two bank pipelines need about 430 um\ :sup:`2` of cells before hold buffers. A
-21 um channel holds 21 x 33.6 = 706 um\ :sup:`2`, 61% full with both pipelines
-in it, where 14 um (470 um\ :sup:`2`) would be 91% full. The forwarding entries
-and delay registers move into the bands directly above and below the channel,
-which leaves room for the hold buffers that the SRAM's 50 ps input hold needs.
-A channel never narrows below 14 um, or its rows get no taps.
+     - 133.11 x 16.4 each
+     - forwarding entries, result registers, result multiplexers, replica
+       adder, lanes running east and west
 
 Ports are on the west edge on M4. From north to south they run op lane 0,
 result lane 0, partial sum, then ``clk``, ``rst_n`` and scan, then result
 lane 1 and op lane 1. Flipping a slice about the vertical axis keeps this north
 to south order and turns the pin edge toward the spine, so both slices of a
-pair show the spine the same order. The 362 pins take
-about one M4 track in four of the 1,510 on the edge. Slice signals stay on M1
-to M5.
+pair show the spine the same order. Every port has a buffer next to its pin.
+Slice signals and supplies stay on M1 to M5, with the supply pins on M5.
 
 Top
 ~~~
 
-The top is about 310 x 345 um, taller than wide (1.11:1). The slices stand in
-two columns of four around the spine channel, the west column flipped about
-the vertical axis (MY), with pair 0 at the north.
+The top's floorplan script reads the slice outline from the slice's abstract
+and derives every size from it. The derivation is in the Station plan.
 
 .. list-table::
    :header-rows: 1
@@ -680,41 +696,38 @@ the vertical axis (MY), with pair 0 at the north.
    * - region
      - size (um)
      - contents
+   * - die
+     - 290.952 x 320.220
+     - aspect 1.101, taller than wide
    * - north band
-     - 310 x 40
+     - 290.952 x 40.104
      - All ports, on the north edge. Ingress, index unit, tag line and merge
        of port 0 in the west half and of port 1 in the east half. Issue unit,
        descriptor table, tree levels 2 and 3 and the reset synchronizer above
-       the spine head, with ``clk`` and ``rst_n`` at the center.
+       the spine head, with ``clk`` and ``rst_n`` at the centre.
    * - west and east columns
-     - 145 x 302 each
-     - four slices each, 72.5 um tall, with three channels of 4 um
+     - 135.27 wide each
+     - four slices each, 68.58 um tall, with plain channels of 1.26 um, well
+       inside the specification's 12 um
    * - spine channel
-     - 18 x 302
-     - the four pair stations, each level with its pair, and the trunk
-       repeaters
-   * - margins
-     - 1 west, 1 east, 3 south
-     -
+     - 18.09 wide
+     - the four pair stations, each level with its pair, and a lane for
+       repeaters along its east side
 
-Width: 2 x 145 + 18 = 308 um, plus 1 um at each side. Height: 40 + 4 x 72.5 + 3
-x 4 + 3 = 345 um. The channels between pairs are plain and 4 um wide, well
-inside the specification's 12 um. At the top's 16,000 estimated cells and 0.19
-um\ :sup:`2` per cell, about 3,000 um\ :sup:`2` of cells go mostly into the
-north band's 12,400 um\ :sup:`2`, which leaves room there for the turn of the
-trunk into the two halves on M4 and M6. The 401 north-edge pins (196 request,
-162 response, 40 scan, ``clk``, ``rst_n``, ``scan_en``) get about 0.75 um of
-edge each.
+The slices stand in two columns of four around the spine channel, the west
+column flipped about the vertical axis (MY), with pair 0 at the north. The
+top routes signals on M1 to M7 and crosses the slices only on M6 and M7. M8
+and M9 carry the supply mesh, with via stacks down to every M5 strap of the
+slices.
 
 Trunk
 ~~~~~
 
 The trunk runs north and south from the spine head, at the bottom of the north
-band, on M5 and M7. The top crosses slices only on M6 and M7. Pair station k
-sits at about 76 + 76.5k um from the north edge, so the farthest, pair 3, is
-about 306 um from the north edge and 266 um from the spine head. Every pair
-station sits at the same pipeline depth and the trunk reaches each in one
-cycle, so no pair needs latency padding.
+band, on M5 and M7. Pair 3's station lies about 240 um south of the spine
+head. Every pair station sits at the same pipeline depth and the trunk
+reaches each in one cycle, so no pair needs latency padding. The Station plan
+gives each segment's length, layer and slack.
 
 Each pair station ORs its two result lanes into the lanes passing from the
 south, and the four pair sums run north as separate buses. North of pair 0 the
@@ -738,8 +751,8 @@ trunk then carries:
    * - total
      - 594
 
-The 18 um channel has 375 M5 tracks (48 nm pitch) and 281 M7 tracks (64 nm),
-656 in all (Design review, DR-11). The stations' pin access and the repeaters
+The 18.09 um channel has 376 M5 tracks (48 nm pitch) and 282 M7 tracks (64 nm),
+658 in all (Design review, DR-11). The stations' pin access and the repeaters
 need part of them, so some trunk runs on M7 over the inner edges of the slices,
 between the via landings of the power grid. The station plan lists every trunk
 segment with its stations, layer, length and worst slack at SS and FF.
