@@ -267,14 +267,19 @@ measured.
 Slack
 -----
 
-The figures below are top-only timing: the routed top with extracted
-parasitics and a propagated clock, the slices by their routed timing views
-(run top_route_first, reports ``6_final_segments.txt``). They will be
-replaced by flat timing with both levels' parasitics. Setup is at SS and hold
-at FF. Hold into the slices is repaired to 30 ps beyond the constraints'
-10 ps and every other hold check to 5 ps. The table shows hold as the
-constraints state it, without those margins. A segment shows the worst path of its trunk to or from any station
-that it serves.
+The figures below are flat timing of run flat_timing_first (2026-12-23, the
+release build of commit ece7d91): both levels' routed netlists, the top's
+parasitics and each slice's own parasitics under its instance, one corner a
+session, in functional mode (``make flat-timing``). Setup is at SS and hold at
+FF. The flow repairs hold into the slices to 30 ps beyond the constraints'
+10 ps and every other hold check to 5 ps, but the table shows hold as the
+constraints state it, without those margins. A segment shows the worst path
+of its trunk to or from any station that it serves.
+
+The trunks run from register to register inside the top, so flat timing
+reads the same figures on them as the top-only timing of the same layout (run
+top_route_first). Shift mode has no path on the trunks' data inputs and is
+not in the table.
 
 .. list-table::
    :header-rows: 1
@@ -283,8 +288,8 @@ that it serves.
    * - segment
      - trunk
      - stations
-     - worst slack SS (ps), top-only
-     - worst slack FF (ps), top-only
+     - worst slack SS (ps)
+     - worst slack FF (ps)
    * - spine head to pair 0
      - down
      - 0 to 3
@@ -348,13 +353,46 @@ that it serves.
 
 Every trunk meets setup at SS by more than 130 ps, so no segment needs a
 repeater station, and the spare cycles of the latency limits stay unused. The
-tightest paths of the routed top are not on the trunks. They are the scan
-chains of pair 3: the chain input that runs from the north edge into the west
-slice (16.9 ps against the slice's own setup at its scan input) and the chain
-output from the east slice to the north edge (25.5 ps against the
-specification's 375 ps output budget). The pair adders behind the slices'
-partial sums follow (35.0 ps). The top-only sign-off of the same layout is
-given in run top_route_first.
+tightest paths are not on the trunks. The scan chain input of pair 3 runs
+from the north edge into the west slice with 7.7 ps at SS (16.9 ps top-only).
+Its budget counts from the register nearest the mean clock arrival, which the
+flat design picks among the slices' registers too (a register of
+``u_slice_r2``), so port paths are measured against another reference than
+in the top-only timing. Between registers, an SRAM read into a bank adder
+inside a slice is the tightest path (19.4 ps).
+
+The station and slices of each pair exchange the lanes and the pair sum
+across the slice edge. The tightest of these paths is the partial sum into
+the pair adder of pair 1, and every one holds by more than 45 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pair
+     - station to slice, setup SS (ps)
+     - station to slice, hold FF (ps)
+     - slice to station, setup SS (ps)
+     - slice to station, hold FF (ps)
+   * - 0
+     - 427.9
+     - 45.6
+     - 67.3
+     - 53.5
+   * - 1
+     - 423.8
+     - 47.7
+     - 35.4
+     - 52.7
+   * - 2
+     - 434.6
+     - 47.3
+     - 52.5
+     - 59.0
+   * - 3
+     - 405.5
+     - 45.3
+     - 51.0
+     - 55.0
 
 Hold is counted at the data inputs of the far registers and clock gates, not
 at their scan inputs, so that a scan chain that happens to join two units
@@ -384,12 +422,42 @@ small buffer ahead of each slice clock pin aligns them with the stations.
      - 239.3 to 252.1
      - 20.7
 
+These figures are the flow's, from the top with the slices' views (run
+top_route_first). Flat timing (run flat_timing_first) reads the clock at the
+slices' port registers themselves, which are the registers that a slice's
+ports reach or are driven from (354 in each slice, ``scan_en`` left out).
+Each register is taken midway between its early and late arrival. Read
+late, as in the flow's table, the port registers arrive 13 to 23 ps after
+the middle of the view's table at SS, and the spread misses the plan's
+30 ps at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - stations' registers (ps)
+     - slices' port registers (ps)
+     - worst spread in a pair (ps)
+   * - SS
+     - 368.0 to 388.6
+     - 376.6 to 403.6
+     - 31.9 (pair 0)
+   * - FF
+     - 214.8 to 228.7
+     - 227.3 to 244.4
+     - 28.1 (pair 3)
+
 Open points
 -----------
 
-- The spread between stations and slices meets the plan's 30 ps. It moved
-  between 17 and 35 ps at SS over the last runs of the flow, since the tree
-  builder prices the clock wires lower than extraction does, so every run must
-  read it again (``6_final_clock.txt``).
-- Timing here is top-only. The slices enter through their views, which
-  differed from flat timing by up to 27 ps on this kit.
+- The spread between stations and slices misses the plan's 30 ps at SS in
+  flat timing (31.9 ps), while the flow's estimate from the views reads
+  17.1 ps. In every pair the slices' port registers arrive later than most
+  of the station's registers, so the delay buffer ahead of each slice clock
+  pin, which was sized against the views, must be sized again against flat
+  timing. The flow's figure moved between 17 and 35 ps at SS over the last runs, since
+  the tree builder prices the clock wires lower than extraction does.
+- The flow still reads slack and clock top-only in each run
+  (``6_final_segments.txt``, ``6_final_clock.txt``). Flat timing
+  (``make flat-timing``) must be run again on every layout that these
+  figures are taken from.
