@@ -209,6 +209,8 @@ include tools/flow.mk
 -include tb/bench.mk
 -include model/model.mk
 -include tests/ci.mk
+-include tools/own_sim.mk
+-include tools/own.mk
 
 ifneq ($(wildcard tools/top.mk),)
 clean: clean-top

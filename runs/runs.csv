@@ -17,3 +17,7 @@ top_route_first,2026-12-22,map_engine,6_final,28.9,0,2.6,0,0,2650.4,hold repaire
 top_route_first,2026-12-22,map_engine,5_1_grt,14.2,0,9.5,0,,2711.6,hold repaired to 5 ps outside the slices and 30 ps into them
 top_route_first,2026-12-22,map_engine,6_final,16.9,0,8.9,0,0,2737.5,flow extraction; station to slice clock spread 17.1 ps SS 20.7 ps FF
 top_route_first,2026-12-22,map_engine,signoff,31.5,0,8.5,,,2737.5,top-only slack electrical and clocks pass; slices by their routed views; not flat
+flat_timing_first,2026-12-23,map_engine,flat,7.7,0,8.9,,,,both levels' netlists and parasitics of release build ece7d91; func and shift at SS and FF; worst setup a port path into u_slice_l3 and 19.4 between registers; station to slice clock spread 31.9 ps SS 28.1 ps FF misses 30 ps at SS
+scan_shift_first,2026-12-23,map_slice,6_final,,,,,,,4 chains of 964 964 964 965 flops traced and shifted at 10 ns with 0 mismatches; bypassed-flop case fails trace and shift
+scan_shift_first,2026-12-23,map_engine,6_final,,,,,,,20 chains (1928 to 1930 through each pair and 1008 on each own chain) traced and shifted at 10 ns with 0 mismatches
+netlist_latency_first,2026-12-23,map_engine,6_final,,,,,,,zero-delay bench on the routed netlists: fa_latency 13 and sr_latency 15; errors_config and workload (1.9952 ops per cycle) pass; four-state reset check passes

@@ -32,3 +32,21 @@ picture: build/map_engine/6_final.def
 	  PICTURE_PNG=doc/images/map_engine.png openroad -no_init -no_splash -exit flow/picture.tcl
 
 .PHONY: picture
+
+# SIGN-OFF
+# Both levels to GDS, the sign-off command at each level (the slice first,
+# since the top's levels check reads its run), then the project's own checks.
+SIGNOFF_JOBS ?= 6
+
+signoff:
+	$(MAKE) --no-print-directory gds-slice views-slice handoff-slice
+	$(MAKE) --no-print-directory gds-top
+	@status=0; \
+	signoff run signoff/map_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/map_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	for check in flat-timing check-targets scan-shift-slice scan-shift-top netlist-latency bench-poppy; do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: signoff
