@@ -6,8 +6,9 @@ plan alone. Each fault below was shown by working a concrete case through the
 plan, and the plan was changed to fix it. No requirement was relaxed. DR-12
 came from a second review of the changed issue rules.
 
-A row is closed when the test or run in its last column passes. None of these
-runs has been made yet, and the runs table records each one when it is.
+A row is closed when the test or run in its last column passes. The last
+column names the runs and their result; the bench runs are those of the
+testbench on the RTL at the commit of the README's figures.
 
 .. list-table::
    :header-rows: 1
@@ -17,7 +18,7 @@ runs has been made yet, and the runs table records each one when it is.
      - failing case
      - severity
      - fix, or reason for none
-     - covered by
+     - covered by, and result
    * - DR-1
      - A hot bank defers port 1's request, so port 0 runs one cycle behind.
        Two FETCH_ADDs to one word then issue in the same cycle with port 0
@@ -28,7 +29,7 @@ runs has been made yet, and the runs table records each one when it is.
        one word may take either order, and the reference model accepts the
        order that their results show. The testbench finds the issue cycle as
        the response cycle less 10, or less 12 for a summed read.
-     - ``+test=hot_bank``, checked against the issue-order reference model
+     - ``+test=hot_bank`` and ``+test=sweep``, checked against the issue-order reference model: pass
    * - DR-2
      - A SUM_LOOKUP accepted at edge h and a FETCH_ADD accepted at h + 1 that
        waits one cycle at issue both answer at h + 15 on one port, which has
@@ -38,8 +39,10 @@ runs has been made yet, and the runs table records each one when it is.
      - Every issue rule acts at the issue stage. One summed read issues in a
        cycle, no other request issues on a port two cycles after a summed read
        on that port, and a CONFIG issues alone.
-     - ``+test=sum_mix``, with an assertion that no port carries two
-       responses in one cycle, and the issue stage model (``make model``)
+     - ``+test=sum_mix``, with the bench's check that no port carries two
+       responses in one cycle and the RTL's slot assertion, and the issue
+       stage model (``make model``, run issue_no_slot_rule catches the
+       fault): pass
    * - DR-3
      - A SUM_LOOKUP issued in cycle t answers at t + 12, and a FETCH_ADD issued
        at t + 1 on the same port answers at t + 11. A tag queue kept in issue
@@ -47,7 +50,8 @@ runs has been made yet, and the runs table records each one when it is.
      - serious
      - The tag line keeps one slot for each response cycle. The Interface
        document states this as the one exception to issue order on a port.
-     - ``+test=sum_mix``, checking tag and value of both responses
+     - ``+test=sum_mix`` and the CONFIG slot case of ``+test=errors_config``,
+       checking tag and value of both responses: pass
    * - DR-4
      - A deferred FETCH_ADD reads its bank one cycle late. With write-back at a
        fixed stage, it either writes in the same cycle as the access ahead of
@@ -56,8 +60,9 @@ runs has been made yet, and the runs table records each one when it is.
      - serious
      - Every access writes back, and enters the forwarding sources, three
        edges after its own read, from the bank's result register.
-     - bank pipeline model (``make model``), and ``+test=hot_bank`` with
-       back-to-back FETCH_ADDs to one word from both ports and deferrals
+     - bank pipeline model (``make model``, run bank_fixed_writeback
+       catches the fault), and ``+test=hot_bank`` with back-to-back
+       FETCH_ADDs to one word from both ports and deferrals: pass
    * - DR-5
      - Port 1 streams LOOKUPs while port 0 holds a CONFIG. A CONFIG that waits
        for an idle cycle on the other port never issues. A descriptor read at
@@ -67,8 +72,9 @@ runs has been made yet, and the runs table records each one when it is.
      - A CONFIG issues when its port holds priority, alone, and writes the
        table in its issue cycle. Both ports read the descriptors again in the
        next cycle.
-     - ``+test=config`` with the other port at full load, then requests to
-       the rewritten map from both ports, and the issue stage model
+     - ``+test=errors_config`` with the other port at full load, then
+       requests to the rewritten map from both ports in the next cycles, and
+       the issue stage model (run issue_no_bubble catches the fault): pass
    * - DR-6
      - In shift mode a stage-valid register holds scan data. When it shifts a
        0, the clock gate that it enables closes, and the 64 registers behind
@@ -76,8 +82,9 @@ runs has been made yet, and the runs table records each one when it is.
      - serious
      - Every clock gate's test enable is driven by ``scan_en``, so all gates
        are open during shift.
-     - scan shift simulation through every chain of both levels, and flat
-       timing in shift mode
+     - scan shift simulation through every chain of both levels (run
+       scan_shift_first) and flat timing in shift mode (run
+       flat_timing_first): pass
    * - DR-7
      - Ready is an ordinary synchronously reset register, so a handshake
        completes at the first edge of internal reset into a stage-1 register
@@ -85,8 +92,9 @@ runs has been made yet, and the runs table records each one when it is.
      - minor
      - Ready is cleared from the second register of the three-register
        synchronizer, one edge ahead of the rest of the engine.
-     - ``+test=reset_traffic`` and ``+test=reset_min``, with requests
-       presented at every edge around assertion and release
+     - ``+test=resets`` (two seeds) and ``+test=random_start`` (two seeds),
+       with requests presented at every edge around assertion and release
+       and resets at the minimum length: pass
    * - DR-8
      - The kit's Liberty charges 1.345 pJ on each edge of ``rclk`` and
        ``wclk``. With both clocks running every cycle an SRAM draws about
@@ -95,8 +103,8 @@ runs has been made yet, and the runs table records each one when it is.
      - serious
      - The SRAM wrapper gates ``rclk`` and ``wclk`` with the read and write
        enables.
-     - full sign-off power and ir at both levels, with each SRAM's power read
-       from the instance report
+     - full sign-off power and ir at both levels: the top passes; the
+       slice's own drop is over its 0.5% share (run slice_ir_drop)
    * - DR-9
      - About 2,800 bits pass between pair station and slice registers with
        almost no logic. At the fast corner hold has about 12 ps before skew,
@@ -108,7 +116,9 @@ runs has been made yet, and the runs table records each one when it is.
        slices with 30 ps of margin, station and slice port registers see the
        clock within 30 ps, and flat timing decides.
      - flat timing with both levels' parasitics, setup and hold at SS and FF,
-       in both modes
+       in both modes (run flat_timing_first): slack met; the station to
+       slice clock spread of 31.9 ps at SS is over 30 ps (run
+       top_clock_spread)
    * - DR-10
      - A 14 um channel between facing SRAMs holds 470 um\ :sup:`2`, and two
        bank pipelines need about 430 um\ :sup:`2` of cells before hold
@@ -116,7 +126,10 @@ runs has been made yet, and the runs table records each one when it is.
      - serious
      - Channels of about 21 um (61%), with the forwarding entries and delay
        registers in the bands directly above and below each channel.
-     - slice trial placement: utilization by region and the congestion map
+     - slice placement and global route (runs slice_outline56,
+       slice_grt_congestion, slice_route_clean): with eight banks at 56% and
+       2:1 only 14 um channels fit; the banks proved smaller than estimated
+       and the entries sit in the bands; the router ends clean
    * - DR-11
      - With four separate result buses the trunk north of pair 0 carries
        about 956 wires against about 656 M5 and M7 tracks in the 18 um spine
@@ -125,8 +138,8 @@ runs has been made yet, and the runs table records each one when it is.
      - Each pair station ORs its result lanes into the lanes from the south,
        which brings the trunk to about 570 data wires, and the part that does
        not fit runs on M7 over the inner edges of the slices.
-     - top global route overflow, and the station plan's layer for each
-       segment
+     - top global route overflow 0 (run top_route_first), and the station
+       plan's layer for each segment: pass
    * - DR-12
      - Port 0 holds priority and is idle while port 1 presents a CONFIG.
        Priority changes only in cycles in which both ports present a request,
@@ -134,5 +147,6 @@ runs has been made yet, and the runs table records each one when it is.
      - serious
      - A CONFIG also issues when the other port presents no request at the
        issue stage.
-     - ``+test=config`` with a CONFIG on the port without priority and the
-       other port idle, and the issue stage model
+     - ``+test=errors_config`` with a CONFIG on port 1 at the first edge
+       after reset and port 0 idle, and the issue stage model (run
+       issue_old_config shows the hang with the old rule): pass

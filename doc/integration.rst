@@ -1,13 +1,16 @@
 Integration notes
 =================
 
-``map_engine`` is delivered as one hard block of about 310 x 345 um with every
+``map_engine`` is delivered as one hard block of 290.952 x 320.220 um with every
 port on its north edge, facing the core fabric. It runs on one clock and one
 reset, and its behaviour at the ports is specified in the Interface document.
 These notes say what chip integration receives and what it must provide.
 
-None of the hand-off views has been built yet. The table below lists what the
-Makefile will build, and each row says so until a build has made it.
+The slice's views are built by ``make handoff-slice`` into
+``build/map_slice/handoff/`` (GDS, LEF, Liberty for SS, TT and FF, netlist,
+SPEF and the SDC of each mode, with checksums). The top's GDS, netlist and
+SPEF come from ``make gds-top``. The top's own abstract and timing views are
+not built yet, and the table says so.
 
 Hand-off
 --------
@@ -21,7 +24,7 @@ Hand-off
      - status
    * - GDS
      - the merged layout of the top with the eight slices
-     - not built yet
+     - built, ``build/map_engine/6_final.gds``
    * - LEF
      - abstract of the top, pins on the north edge, obstructions over the
        whole outline on M1 to M9
@@ -32,14 +35,14 @@ Hand-off
      - not built yet
    * - netlist
      - the routed top and the slice module, with scan
-     - not built yet
-   * - SPEF, SS and FF
+     - built, ``6_final.v`` of each level
+   * - SPEF
      - parasitics of the top and of the slice, the slice's to be read under
-       each slice instance
-     - not built yet
+       each slice instance (ASAP7 has one set of RC rules for every corner)
+     - built, ``6_final.spef`` of each level
    * - SDC, ``func`` and ``shift``
      - the engine's constraints, one file per mode
-     - not built yet
+     - ``constraints/map_engine_func.sdc`` and ``_shift.sdc``
 
 The Liberty view is for timing the fabric's side of the ports. It leaves out
 the paths inside the engine, which the engine's own sign-off covers. For an
@@ -72,8 +75,8 @@ All ports sit on the north edge.
      - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - center, beside ``clk``
 
-The pins' exact positions and layers come from the pin script, which is not
-written yet. The LEF will be the reference once built.
+The pins' exact positions and layers are set by the top's floorplan script
+and can be read from the routed DEF until the LEF is built.
 
 Clock and reset
 ---------------
@@ -101,9 +104,12 @@ Scan chains
 -----------
 
 The engine has twenty chains, shifted by ``clk`` with ``scan_en`` high. Every
-scan register is an SDFH, whose only output is inverted, so a chain of n
-registers delivers its input inverted n times. The chain lengths will be in
-the scan report of the built netlist.
+scan register is an SDFH, whose only output is inverted, and repair may put
+inverters on a chain. A chain therefore inverts when its register count plus
+the inverters on its path is odd. ``tests/scan_chains.py`` traces every chain
+of the built netlists and prints its length and polarity: chains 0 to 15 hold
+1,928 to 1,930 registers and 16 to 19 hold 1,008 each (run
+scan_shift_first).
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +123,7 @@ the scan report of the built netlist.
 
 The chains are stitched in layout, after the first global placement, and
 within each slice and within the top the order of registers follows
-placement. No chain has been stitched yet.
+placement.
 
 Power
 -----
@@ -126,5 +132,5 @@ The engine's grid ends in an M8 and M9 mesh, to be fed from flip-chip bump
 sites 50 um apart for each rail. The specification allows 2% of static IR
 drop per rail inside the engine, shared as 0.5% in the slices and 1.5% at the
 top, measured from the bump sites. Drop outside the engine is the chip's own.
-Each SRAM is counted at 1.2 mW beyond its Liberty power. The power and IR
-figures of the engine are not measured yet.
+Each SRAM is counted at 1.2 mW beyond its Liberty power. The sign-off
+figures of each level are in ``runs/signoff.csv`` and the run records.

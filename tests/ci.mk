@@ -1,11 +1,13 @@
 # FUNCTION AND LOCK
-# The bench, the design files and the lock are judged by sign-off at both
-# levels; the slice is tested where it stands in the top's bench.
-CI_SIGNOFF_ONLY ?= lock,design,bench
+# The bench, coverage, mutants, the design files and the lock are judged by
+# sign-off at both levels; the slice is tested where it stands in the top's
+# bench.
+CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_JOBS ?= 8
 
 ci-function:
-	signoff run signoff/map_slice.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_slice -j $(THREADS)
-	signoff run signoff/map_engine.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_top -j $(THREADS)
+	signoff run signoff/map_slice.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_slice -j $(CI_SIGNOFF_JOBS)
+	signoff run signoff/map_engine.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_top -j $(CI_SIGNOFF_JOBS)
 
 .PHONY: ci-function
 
