@@ -219,6 +219,8 @@ state.
 Bench tests from the counterexamples
 -------------------------------------
 
+Each case below is a directed case of the testbench: the four issue cases
+sit in ``+test=errors_config`` and the two bank cases in ``+test=hot_bank``.
 Edges are counted as in the interface specification, with edge 141 the first
 at which ``reqN_ready`` is high after reset. Priority is at port 0 after
 reset. A request accepted at edge h issues at h+3 unless it waits.
