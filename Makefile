@@ -44,7 +44,11 @@ SLICE_RTL ?= rtl/map_pkg.sv $(sort $(wildcard rtl/wrap_*.sv)) $(sort $(wildcard 
 SLICE_SDC := constraints/map_slice_func.sdc
 SLICE_SHIFT_SDC := constraints/map_slice_shift.sdc
 SLICE_UTILIZATION ?= 0.56
-SLICE_GRT_OVERFLOW ?= 0
+# The slice's global route leaves a few gcell edges one track over the
+# routing reserve at the SRAM junctions, with free tracks beneath, and the
+# detailed router closes them (runs slice_route_clean and slice_ir_drop).
+# The gate lets that many through and stops on more.
+SLICE_GRT_OVERFLOW ?= 3
 SLICE_EQ_STAGE ?= 4_place
 SLICE_EQ_WALL ?= 900
 

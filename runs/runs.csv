@@ -21,3 +21,4 @@ flat_timing_first,2026-12-23,map_engine,flat,7.7,0,8.9,,,,both levels' netlists 
 scan_shift_first,2026-12-23,map_slice,6_final,,,,,,,4 chains of 964 964 964 965 flops traced and shifted at 10 ns with 0 mismatches; bypassed-flop case fails trace and shift
 scan_shift_first,2026-12-23,map_engine,6_final,,,,,,,20 chains (1928 to 1930 through each pair and 1008 on each own chain) traced and shifted at 10 ns with 0 mismatches
 netlist_latency_first,2026-12-23,map_engine,6_final,,,,,,,zero-delay bench on the routed netlists: fa_latency 13 and sr_latency 15; errors_config and workload (1.9952 ops per cycle) pass; four-state reset check passes
+slice_ir_drop,2026-12-23,map_slice,signoff,26.4,0,6.4,3,0,5397,M3 straps under the band straps and band stacks on every fourth rail; rails at the bank 0 back reach the halo strap; drop VDD 0.430% VSS 0.399% was 0.891% 0.815%; slack clocks electrical routing grid placement power ir pass
