@@ -11,6 +11,8 @@ UTILIZATION_BAND = 0.03          # the placed core may lie this far either side
 SLICE_ASPECT = (1.95, 2.2)       # width over height, roughly 2:1
 TOP_ASPECT = (1.05, 1.15)        # height over width, about 1.1:1
 MAX_CHANNEL = 12.0               # um between pairs
+SLICE_DIE = (135.270, 68.580)    # frozen with the RTL, um
+TOP_DIE = (290.952, 320.220)     # frozen with the RTL, um
 SLICE_SIGNAL_LAYERS = (1, 5)
 SLICE_SUPPLY_LAYERS = (1, 5)
 TOP_SIGNAL_LAYERS = (1, 7)
@@ -219,12 +221,16 @@ def main():
            f"die {width:.3f} x {height:.3f} um, {aspect:.3f}:1, target {SLICE_ASPECT[0]} to {SLICE_ASPECT[1]}")
     result("slice:abstract", abs(slice_width - width) < 1e-3 and abs(slice_height - height) < 1e-3,
            f"abstract {slice_width:.3f} x {slice_height:.3f} um against the die of the layout")
+    result("slice:frozen", abs(width - SLICE_DIE[0]) < 1e-3 and abs(height - SLICE_DIE[1]) < 1e-3,
+           f"die {width:.3f} x {height:.3f} um, frozen at {SLICE_DIE[0]:.3f} x {SLICE_DIE[1]:.3f}")
 
     # TOP OUTLINE AND CHANNELS
     width, height = top_layout.size()
     aspect = height / width
     result("top:outline", TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1],
            f"die {width:.3f} x {height:.3f} um, height over width {aspect:.3f}, target {TOP_ASPECT[0]} to {TOP_ASPECT[1]}")
+    result("top:frozen", abs(width - TOP_DIE[0]) < 1e-3 and abs(height - TOP_DIE[1]) < 1e-3,
+           f"die {width:.3f} x {height:.3f} um, frozen at {TOP_DIE[0]:.3f} x {TOP_DIE[1]:.3f}")
     result("top:slices", len(slices) == 2 * PAIRS, f"{len(slices)} slices placed, target {2 * PAIRS}")
     columns = {}
     for name, master, x, y, orientation in slices:
