@@ -17,6 +17,7 @@ SLICE_LEF ?= $(TOP_SLICE_DIR)/map_slice.lef
 SLICE_LIB_SS ?= $(TOP_SLICE_DIR)/map_slice_slow.lib
 SLICE_LIB_FF ?= $(TOP_SLICE_DIR)/map_slice_fast.lib
 SLICE_GDS ?= $(TOP_SLICE_DIR)/6_final.gds
+SLICE_DEF ?= $(TOP_SLICE_DIR)/6_final.def
 
 # KIT
 TOP_VTS := L R SL
@@ -216,7 +217,7 @@ early-top: $(TOP_BUILD)/3_place.def
 
 # FLOORPLAN CHECK
 TOP_CHECK_DEF ?= $(TOP_BUILD)/3_place.def
-TOP_CHECK = CHECK_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(SLICE_LEF)" \
+TOP_CHECK = CHECK_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(SLICE_LEF)" CHECK_SLICE_DEF=$(SLICE_DEF) \
   $(PIN) openroad -exit -no_init -no_splash tests/check_top_floorplan.tcl
 
 check-top-floorplan: $(TOP_CHECK_DEF)
@@ -234,8 +235,10 @@ check-top-floorplan-fault: $(TOP_BUILD)/3_place.def
 	CHECK_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(SLICE_LEF)" CHECK_DEF=$(TOP_BUILD)/3_place.def \
 	  CHECK_OUT=$(TOP_FAULTS)/top_slice_r0.def $(PIN) openroad -exit -no_init -no_splash \
 	  tests/cases/top_slice_r0.tcl > $(TOP_FAULTS)/top_slice_r0_edit.log
+	sed -f tests/cases/top_tap_filler.sed $(TOP_BUILD)/3_place.def > $(TOP_FAULTS)/top_tap_filler.def
 	@for case in "top_slice_r0|slices:orientation:1|$(TOP_FAULTS)/top_slice_r0.def|$(TOP_BUILD)/floorplan.settings" \
-	    "top_signal_m8|settings:routing|$(TOP_BUILD)/3_place.def|tests/cases/top_signal_m8.settings"; do \
+	    "top_signal_m8|settings:routing|$(TOP_BUILD)/3_place.def|tests/cases/top_signal_m8.settings" \
+	    "top_tap_filler|taps:master|$(TOP_FAULTS)/top_tap_filler.def|$(TOP_BUILD)/floorplan.settings"; do \
 	  IFS='|' read name item def settings <<< "$$case"; \
 	  CHECK_DEF=$$def CHECK_SETTINGS=$$settings $(TOP_CHECK) > $(TOP_FAULTS)/$$name.log 2>&1; \
 	  if ! grep "^FAIL $$item:" $(TOP_FAULTS)/$$name.log; then \
