@@ -267,19 +267,18 @@ measured.
 Slack
 -----
 
-The figures below are flat timing of run flat_timing_first (2026-12-23, the
-release build of commit ece7d91): both levels' routed netlists, the top's
-parasitics and each slice's own parasitics under its instance, one corner a
-session, in functional mode (``make flat-timing``). Setup is at SS and hold at
-FF. The flow repairs hold into the slices to 30 ps beyond the constraints'
-10 ps and every other hold check to 5 ps, but the table shows hold as the
-constraints state it, without those margins. A segment shows the worst path
-of its trunk to or from any station that it serves.
+The figures below are flat timing of run top_clock_spread: both levels'
+routed netlists, the top's parasitics and each slice's own parasitics under
+its instance, one corner a session, in functional mode (``make
+flat-timing``). Setup is at SS and hold at FF. The flow repairs hold into the
+slices to 30 ps beyond the constraints' 10 ps and every other hold check to
+5 ps, but the table shows hold as the constraints state it, without those
+margins. A segment shows the worst path of its trunk to or from any station
+that it serves.
 
 The trunks run from register to register inside the top, so flat timing
-reads the same figures on them as the top-only timing of the same layout (run
-top_route_first). Shift mode has no path on the trunks' data inputs and is
-not in the table.
+reads them as the top-only timing of the same layout does. Shift mode has no
+path on the trunks' data inputs and is not in the table.
 
 .. list-table::
    :header-rows: 1
@@ -293,77 +292,74 @@ not in the table.
    * - spine head to pair 0
      - down
      - 0 to 3
-     - 155.4
-     - 27.1
+     - 121.9
+     - 35.6
    * -
      - up
      - 0 to 3
-     - 131.5
-     - 28.5
+     - 112.8
+     - 35.5
    * -
      - sums
      - 0 to 3
-     - 167.6
-     - 21.6
+     - 106.8
+     - 21.4
    * - pair 0 to pair 1
      - down
      - 1 to 3
-     - 155.4
-     - 42.6
+     - 121.9
+     - 45.0
    * -
      - up
      - 1 to 3
-     - 131.5
-     - 70.1
+     - 112.8
+     - 87.1
    * -
      - sums
      - 1 to 3
-     - 167.6
-     - 44.4
+     - 106.8
+     - 51.5
    * - pair 1 to pair 2
      - down
      - 2 and 3
-     - 155.4
-     - 42.6
+     - 121.9
+     - 47.8
    * -
      - up
      - 2 and 3
-     - 131.5
-     - 110.8
+     - 112.8
+     - 117.6
    * -
      - sums
      - 2 and 3
-     - 167.6
-     - 66.5
+     - 106.8
+     - 76.4
    * - pair 2 to pair 3
      - down
      - 3
-     - 155.4
-     - 42.6
+     - 121.9
+     - 48.2
    * -
      - up
      - 3
-     - 131.5
-     - 137.9
+     - 112.8
+     - 162.6
    * -
      - sums
      - 3
-     - 167.6
-     - 100.0
+     - 106.8
+     - 115.3
 
-Every trunk meets setup at SS by more than 130 ps, so no segment needs a
+Every trunk meets setup at SS by more than 100 ps, so no segment needs a
 repeater station, and the spare cycles of the latency limits stay unused. The
-tightest paths are not on the trunks. The scan chain input of pair 3 runs
-from the north edge into the west slice with 7.7 ps at SS (16.9 ps top-only).
-Its budget counts from the register nearest the mean clock arrival, which the
-flat design picks among the slices' registers too (a register of
-``u_slice_r2``), so port paths are measured against another reference than
-in the top-only timing. Between registers, an SRAM read into a bank adder
-inside a slice is the tightest path (19.4 ps).
+tightest paths are not on the trunks. The partial sum of ``u_slice_l1`` into
+the pair adder of station 1 has 9.8 ps at SS, and a scan link inside station
+3 holds by 5.4 ps at FF. Inside a slice, an SRAM read into a bank adder is
+the tightest setup path (24.1 ps).
 
 The station and slices of each pair exchange the lanes and the pair sum
-across the slice edge. The tightest of these paths is the partial sum into
-the pair adder of pair 1, and every one holds by more than 45 ps at FF.
+across the slice edge. Every one of these paths holds by more than 44 ps at
+FF.
 
 .. list-table::
    :header-rows: 1
@@ -374,25 +370,25 @@ the pair adder of pair 1, and every one holds by more than 45 ps at FF.
      - slice to station, setup SS (ps)
      - slice to station, hold FF (ps)
    * - 0
-     - 427.9
-     - 45.6
-     - 67.3
-     - 53.5
+     - 360.2
+     - 46.5
+     - 29.4
+     - 78.5
    * - 1
-     - 423.8
-     - 47.7
-     - 35.4
-     - 52.7
+     - 369.2
+     - 46.2
+     - 9.8
+     - 63.6
    * - 2
-     - 434.6
-     - 47.3
-     - 52.5
-     - 59.0
+     - 344.9
+     - 46.3
+     - 37.0
+     - 70.8
    * - 3
-     - 405.5
-     - 45.3
-     - 51.0
-     - 55.0
+     - 365.3
+     - 44.0
+     - 34.8
+     - 66.0
 
 Hold is counted at the data inputs of the far registers and clock gates, not
 at their scan inputs, so that a scan chain that happens to join two units
@@ -402,9 +398,12 @@ Clock at the stations
 ---------------------
 
 Each slice clock pin is fed early by the slice's own tree delay, which its
-timing view gives as a table (min and max clock tree path). We take a slice's
-port registers at the middle of that table, which spans 25 to 35 ps, and one
-small buffer ahead of each slice clock pin aligns them with the stations.
+timing view gives as a table (min and max clock tree path). One SLVT
+``BUFx2`` ahead of each slice clock pin then aligns the slices' port
+registers with the stations. The buffer is sized against flat timing, which
+reads the clock at the slices' port registers themselves: the registers that
+a slice's ports reach or are driven from (354 in each slice, ``scan_en`` left
+out), each taken midway between its early and late arrival.
 
 .. list-table::
    :header-rows: 1
@@ -414,50 +413,27 @@ small buffer ahead of each slice clock pin aligns them with the stations.
      - slices' port registers (ps)
      - worst spread in a pair (ps)
    * - SS
-     - 395.7 to 417.6
-     - 393.5 to 411.8
-     - 17.1
+     - 394.2 to 420.3
+     - 392.0 to 412.1
+     - 24.4 (pair 0)
    * - FF
-     - 229.4 to 243.1
-     - 239.3 to 252.1
-     - 20.7
+     - 227.1 to 248.3
+     - 239.3 to 254.0
+     - 26.9 (pair 0)
 
-These figures are the flow's, from the top with the slices' views (run
-top_route_first). Flat timing (run flat_timing_first) reads the clock at the
-slices' port registers themselves, which are the registers that a slice's
-ports reach or are driven from (354 in each slice, ``scan_en`` left out).
-Each register is taken midway between its early and late arrival. Read
-late, as in the flow's table, the port registers arrive 13 to 23 ps after
-the middle of the view's table at SS, and the spread misses the plan's
-30 ps at SS.
-
-.. list-table::
-   :header-rows: 1
-
-   * - corner
-     - stations' registers (ps)
-     - slices' port registers (ps)
-     - worst spread in a pair (ps)
-   * - SS
-     - 368.0 to 388.6
-     - 376.6 to 403.6
-     - 31.9 (pair 0)
-   * - FF
-     - 214.8 to 228.7
-     - 227.3 to 244.4
-     - 28.1 (pair 3)
+These figures are from run top_clock_spread. In station 0 at FF, the
+registers behind one clock gate arrive 11 to 20 ps before the rest of the
+station's registers, and that range alone sets most of the spread there (the
+other stations were not read register by register). The west slices
+arrive about 4 ps after the east ones.
 
 Open points
 -----------
 
-- The spread between stations and slices misses the plan's 30 ps at SS in
-  flat timing (31.9 ps), while the flow's estimate from the views reads
-  17.1 ps. In every pair the slices' port registers arrive later than most
-  of the station's registers, so the delay buffer ahead of each slice clock
-  pin, which was sized against the views, must be sized again against flat
-  timing. The flow's figure moved between 17 and 35 ps at SS over the last runs, since
-  the tree builder prices the clock wires lower than extraction does.
-- The flow still reads slack and clock top-only in each run
-  (``6_final_segments.txt``, ``6_final_clock.txt``). Flat timing
-  (``make flat-timing``) must be run again on every layout that these
-  figures are taken from.
+- The spread between stations and slices is 26.9 ps at FF in flat timing,
+  3.1 ps inside the plan's 30 ps. The flow's own estimate from the views
+  (``6_final_clock.txt``) reads 34.1 ps at SS where flat timing reads
+  24.4 ps, so it is no guide, and flat timing (``make flat-timing``) must be
+  run again on every layout that the figures above are taken from.
+- The early clock gate branch in station 0 is left as the tree builder
+  made it. Narrowing it would give the spread the most room.

@@ -31,11 +31,12 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max
 
 # SLICE CLOCK DELAY
 # The builder balances a slice pin against the shortest path of the slice's
-# own tree, which left the slices' port registers up to 50 ps ahead of the
-# stations at SS. One small buffer ahead of each slice clock pin brings them
-# within 30 ps at both corners on the routed top; a second one overshot by
-# as much on the other side.
-set slice_clock_delay BUFx2_ASAP7_75t_L
+# own tree, which leaves the slices' port registers ahead of the stations. One
+# buffer ahead of each slice clock pin brings them back. It is sized against
+# flat timing, not the views: an LVT buffer left the port registers up to
+# 9 ps after the latest station register at FF, and the SLVT one keeps the
+# spread under 30 ps at both corners.
+set slice_clock_delay BUFx2_ASAP7_75t_SL
 set slice_clock_stages 1
 foreach side {l r} {
   for {set pair 0} {$pair < 4} {incr pair} {

@@ -120,14 +120,13 @@ foreach layer_name {M1 M2 M3 M4 M5} {
 
 # TAPS
 # The halos remove every row beside the slices, in the plain channels and in
-# the side and south margins, which are too narrow for taps.
-set tap_master ""
-foreach lib [$db getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master getType] eq "CORE_WELLTAP" && [string match *_R [$master getName]]} {
-      set tap_master [$master getName]
-    }
-  }
+# the side and south margins, which are too narrow for taps. The top uses the
+# slice's own tap cell. Sign-off's well check knows a tap only by the masters
+# that the top itself places, so with any other tap cell every n-well inside
+# the merged slices reads as untied.
+set tap_master TAPCELL_ASAP7_75t_R
+if {[$db findMaster $tap_master] eq "NULL"} {
+  error "no tap cell $tap_master"
 }
 set halo_x [expr {$west_x + 0.1}]
 set halo_y [expr {($pair_pitch - $slice_height) / 2 + 0.5}]

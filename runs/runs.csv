@@ -22,3 +22,5 @@ scan_shift_first,2026-12-23,map_slice,6_final,,,,,,,4 chains of 964 964 964 965 
 scan_shift_first,2026-12-23,map_engine,6_final,,,,,,,20 chains (1928 to 1930 through each pair and 1008 on each own chain) traced and shifted at 10 ns with 0 mismatches
 netlist_latency_first,2026-12-23,map_engine,6_final,,,,,,,zero-delay bench on the routed netlists: fa_latency 13 and sr_latency 15; errors_config and workload (1.9952 ops per cycle) pass; four-state reset check passes
 slice_ir_drop,2026-12-23,map_slice,signoff,26.4,0,6.4,3,0,5397,M3 straps under the band straps and band stacks on every fourth rail; rails at the bank 0 back reach the halo strap; drop VDD 0.430% VSS 0.399% was 0.891% 0.815%; slack clocks electrical routing grid placement power ir pass
+top_lvs_wells,2026-12-23,map_engine,signoff,18.9,0,4.1,0,,2791.7,top taps now the slice's TAPCELL_ASAP7_75t_R; lvs wells 3224 untied n-wells to 0; lvs slack clocks electrical crossings routing grid placement pass (signoff_top_round3); drc not run
+top_clock_spread,2026-12-23,map_engine,flat,9.8,0,5.4,,,2791.7,SLVT BUFx2 ahead of each slice clock pin; flat spread SS 24.4 FF 26.9 ps was 31.9 and 28.1 (release) and 21.1 and 27.3 (new slice with LVT buffer); slice snapshot of build/map_slice

@@ -134,6 +134,40 @@ set margins [list [um [expr {[$west0 xMin] - [$die xMin]}]] [um [expr {[$die xMa
 result size:margins [expr {[tcl::mathfunc::min {*}$margins] >= 0 && [tcl::mathfunc::max {*}$margins] <= $max_margin}] \
   "west, east and south margins [lmap value $margins {format %.3f $value}] um, target $max_margin at most"
 
+# TAPS
+# The top's taps must be the slice's own tap cell, since sign-off's well
+# check knows a tap only by the masters that the top places.
+set slice_taps {}
+set file [open $::env(CHECK_SLICE_DEF)]
+set in_components 0
+while {[gets $file line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set in_components 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$in_components && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master_name]} {
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master ne "NULL" && [$master getType] eq "CORE_WELLTAP"} {
+      dict incr slice_taps $master_name
+    }
+  }
+}
+close $file
+set top_taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    dict incr top_taps [[$inst getMaster] getName]
+  }
+}
+set foreign {}
+foreach name [dict keys $top_taps] {
+  if {![dict exists $slice_taps $name]} {
+    lappend foreign $name
+  }
+}
+result taps:master [expr {[dict size $top_taps] > 0 && [dict size $slice_taps] > 0 && ![llength $foreign]}] \
+  "top taps $top_taps, slice taps $slice_taps"
+
 # PORTS
 set misplaced 0
 set wrong_half 0
