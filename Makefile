@@ -209,6 +209,7 @@ clean: clean-slice
 
 include tools/flow.mk
 -include tools/top.mk
+-include tools/handoff_top.mk
 -include tools/sim.mk
 -include tb/bench.mk
 -include model/model.mk
@@ -221,5 +222,5 @@ clean: clean-top
 endif
 
 # Other includes may add their own checks to CI_TARGETS.
-CI_TARGETS += ci-top
+CI_TARGETS += ci-top-placed
 CI_STEPS = ci-function ci-slice check-floorplan-fault views-slice-place $(CI_TARGETS)

@@ -8,9 +8,9 @@ These notes say what chip integration receives and what it must provide.
 
 The slice's views are built by ``make handoff-slice`` into
 ``build/map_slice/handoff/`` (GDS, LEF, Liberty for SS, TT and FF, netlist,
-SPEF and the SDC of each mode, with checksums). The top's GDS, netlist and
-SPEF come from ``make gds-top``. The top's own abstract and timing views are
-not built yet, and the table says so.
+SPEF and the SDC of each mode, with checksums). The top's views are collected by
+``make handoff-top`` into ``build/map_engine/handoff/`` in the same way, with
+the slices merged into its GDS.
 
 Hand-off
 --------
@@ -27,12 +27,12 @@ Hand-off
      - built, ``build/map_engine/6_final.gds``
    * - LEF
      - abstract of the top, pins on the north edge, obstructions over the
-       whole outline on M1 to M9
-     - not built yet
-   * - Liberty, SS and FF
+       whole outline on M1 to M9 except at the pins
+     - built by ``make handoff-top``, ``build/map_engine/handoff/``
+   * - Liberty, SS, TT and FF
      - timing model of the routed top, one file per corner, each written in a
        session with that corner alone
-     - not built yet
+     - built by ``make handoff-top``, ``build/map_engine/handoff/``
    * - netlist
      - the routed top and the slice module, with scan
      - built, ``6_final.v`` of each level
@@ -75,8 +75,8 @@ All ports sit on the north edge.
      - ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``
      - center, beside ``clk``
 
-The pins' exact positions and layers are set by the top's floorplan script
-and can be read from the routed DEF until the LEF is built.
+The pins' exact positions and layers are set by the top's floorplan script;
+the top's LEF is the reference.
 
 Clock and reset
 ---------------

@@ -70,7 +70,7 @@ set min_west_band 10.0
 set min_channel 14.0
 set target_aspect 2.0
 set max_aspect 2.2
-set halo 2.0
+set macro_halo 2.0
 set tap_distance 25
 set target_utilization $::env(SLICE_UTILIZATION)
 
@@ -215,7 +215,7 @@ foreach inst [$block getInsts] {
 }
 
 # TAPS
-tapcell -distance $tap_distance -halo_width_x $halo -halo_width_y $halo \
+tapcell -distance $tap_distance -halo_width_x $macro_halo -halo_width_y $macro_halo \
   -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R
 
 # PINS
@@ -310,10 +310,12 @@ close $report
 
 # The floorplan check holds the layout to these settings.
 set settings [open $build/floorplan.settings w]
-foreach name {target_utilization min_west_band min_channel channel max_aspect halo pin_layer
+foreach name {target_utilization min_west_band min_channel channel max_aspect pin_layer
     min_routing_layer max_routing_layer} {
   puts $settings "$name [set $name]"
 }
+puts $settings "halo $macro_halo"
+
 close $settings
 
 write_db $build/2_floorplan.odb

@@ -52,3 +52,10 @@ signoff:
 	exit $$status
 
 .PHONY: signoff
+
+# CI builds the slice only through placement, so the top's floorplan check
+# reads the slice's placed DEF for its tap cells.
+ci-top-placed:
+	$(MAKE) --no-print-directory ci-top SLICE_DEF=$(SLICE_BUILD)/4_place.def
+
+.PHONY: ci-top-placed
