@@ -42,7 +42,7 @@ SIGNOFF_JOBS ?= 6
 
 signoff:
 	$(MAKE) --no-print-directory gds-slice views-slice handoff-slice
-	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory gds-top handoff-top
 	@status=0; \
 	signoff run signoff/map_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/map_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
