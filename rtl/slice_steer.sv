@@ -146,15 +146,29 @@ module slice_steer (
   assign source_deferred = 6'b111000;
 
   // CHECKS
-  // Checks start once this module's own reset has acted, so that a random or
-  // unknown start state is never checked. The flag feeds only assertions, and
-  // its block is a plain always because the initial block also writes it.
-  logic checks_armed;
+  // These checks rest on the issue unit's guarantees, which hold only once the
+  // top's reset has reached the stations. From a random start the reset
+  // registers ahead of this slice (three in the synchronizer, one in the
+  // station and two here) can show at most five low edges before a high one,
+  // so the checks start only after six consecutive low edges, which must
+  // include the real reset. The flag and count feed only assertions, and
+  // their block is a plain always because the initial blocks also write them.
+  localparam logic [2:0] ARM_EDGES = 3'd6;
+
+  logic       checks_armed;
+  logic [2:0] reset_edges;
 
   initial checks_armed = 1'b0;
+  initial reset_edges = '0;
 
   always @(posedge clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      reset_edges <= '0;
+    end else if (reset_edges != ARM_EDGES) begin
+      reset_edges <= reset_edges + 3'd1;
+    end
+
+    if (!reset_n && reset_edges == ARM_EDGES - 3'd1) begin
       checks_armed <= 1'b1;
     end
   end
