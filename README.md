@@ -12,28 +12,33 @@ the hardened slice `map_slice`, placed eight times, and the top `map_engine`.
 
 ![Routed top: eight slices around the spine, north band with the ports](doc/images/map_engine.png)
 
-The design is **not signed off**. The table gives the state of the runs named
-in its last column; `signoff/pending` lists every open item.
+The design is **not signed off** at the top level yet. The slice passed its
+whole sign-off (SIGNOFF PASS, run slice_signoff_pass). The top's whole run on
+the release build of 96464df passed 28 checks, DRC and LVS among them, and
+failed only gate simulation, on an RTL assertion that armed too early from a
+random start; commit 2b906dd mends the assertion and the top's whole run is to
+be repeated (run top_signoff_first). `signoff/pending` lists what is open.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional / shift | 1.2 GHz / 100 MHz, both timed | both modes timed at SS and FF | sign-off, both levels |
-| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +21.4 ps, top +31.5 ps, flat +7.7 ps | slice and top sign-off; flat_timing_first |
-| hold at SS and FF, 10 ps uncertainty | slack >= 0 | slice +13.1 ps, top +8.5 ps, flat +8.9 ps | as above |
-| request port budget | 330 ps outside | held by the SDC, passed `sdc` | top sign-off |
-| response port budget | 375 ps outside | held by the SDC, passed `sdc` | top sign-off |
-| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 (RTL) | bench, `+test=latency` |
-| SUM_LOOKUP latency, farthest slice | at most 19 cycles | 15 (RTL) | bench, `+test=latency` |
-| throughput | at least 1.984 operations per cycle | 1.9952 | bench, `+test=workload` |
-| SLVT share | at most 35% of cells | slice 0.0%, top 7.1% | check_targets |
-| slice outline | about 2:1 at 56%, fixed at RTL freeze | 135.27 x 68.58 um, 57.2% placed | check_targets |
-| top outline | about 1.1:1, taller than wide | 290.95 x 320.22 um, 1.101 | check_targets |
+| clock, functional / shift | 1.2 GHz / 100 MHz, both timed | both modes timed at SS, TT and FF | sign-off, both levels |
+| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +26.4 ps, top +52.7 ps, flat +24.1 ps | slice_signoff_pass, top_signoff_first, flat timing of 96464df |
+| hold at SS and FF, 10 ps uncertainty | slack >= 0 | slice +6.4 ps, top +6.1 ps, flat +6.8 ps | as above |
+| clock spread, stations to slice port registers | within 30 ps | 26.3 ps SS, 26.7 ps FF (flat) | flat timing of 96464df |
+| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | bench `+test=latency`; netlist_latency_first |
+| SUM_LOOKUP latency, farthest slice | at most 19 cycles | 15 on the RTL and on the routed netlist | as above |
+| throughput | at least 1.984 operations per cycle | 1.9952 | bench `+test=workload` |
+| SLVT share | at most 35% of cells | slice 0.0%, top 8.4% | check_targets on 96464df |
+| slice outline | about 2:1 at 56%, fixed at RTL freeze | 135.27 x 68.58 um, 57.2% placed | check_targets; rtl_freeze |
+| top outline | about 1.1:1, taller than wide | 290.95 x 320.22 um, 1.101 | check_targets; rtl_freeze |
 | plain channels between slices | at most 12 um | 1.26 um | check_targets |
-| static IR drop | at most 2% per rail, shared 0.5% slice and 1.5% top | slice 0.89% (miss), top within 1.5% | slice and top sign-off |
+| static IR drop | 2% per rail, shared 0.5% slice and 1.5% top | slice 0.43% / 0.40%, top 1.28% / 1.29% | slice_ir_drop, top_pdn_vias |
+| scan | shift through every chain | 4 slice and 20 top chains, no mismatch | scan_shift_first |
 
-The figures come from the release build of the commit named in each run
-record under `runs/`. Timing of paths through the SRAMs rests on the SRAM's
-typical-only Liberty view, so those paths are estimates.
+Timing of paths through the SRAMs rests on the SRAM's typical-only Liberty
+view, and its power on that view plus 1.2 mW, so those figures are estimates.
+ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells'
+pins without extracting devices.
 
 ## Documents
 
