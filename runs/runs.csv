@@ -25,3 +25,6 @@ slice_ir_drop,2026-12-23,map_slice,signoff,26.4,0,6.4,3,0,5397,M3 straps under t
 top_lvs_wells,2026-12-23,map_engine,signoff,18.9,0,4.1,0,,2791.7,top taps now the slice's TAPCELL_ASAP7_75t_R; lvs wells 3224 untied n-wells to 0; lvs slack clocks electrical crossings routing grid placement pass (signoff_top_round3); drc not run
 top_clock_spread,2026-12-23,map_engine,flat,9.8,0,5.4,,,2791.7,SLVT BUFx2 ahead of each slice clock pin; flat spread SS 24.4 FF 26.9 ps was 31.9 and 28.1 (release) and 21.1 and 27.3 (new slice with LVT buffer); slice snapshot of build/map_slice
 top_pdn_vias,2026-12-23,map_engine,signoff,52.7,0,6.1,0,0,2726.3,top grid and slice stacks at most 8 rows at row pitch 0.082 (M6 pad 0.628 um; V6 and V7 rows equal on short landings); top M5 straps at 5.4 um; M6.W.2 598 and V7.M7.EN.1 6 to 0; drop VDD 1.28% VSS 1.29%; drc lvs grid routing slack pass (signoff_top_round4)
+slice_signoff_pass,2026-12-23,map_slice,signoff,26.4,0,6.4,3,0,3094,release build of 7134912 and again of 0a3bffa; SIGNOFF PASS 27 checks; drop 0.43% VDD 0.40% VSS
+top_signoff_first,2026-12-23,map_engine,signoff,52.7,0,6.1,0,0,2726,release build of 96464df; 28 checks pass; gatesim fails on an RTL assertion armed too early from a random start; drop 1.28% VDD 1.29% VSS
+flat_timing_96464df,2026-12-23,map_engine,flat,24.1,0,6.8,,,,release build of 96464df; all four sessions pass; station to slice clock spread 26.3 ps SS 26.7 ps FF
