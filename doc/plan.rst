@@ -826,23 +826,25 @@ rest, less 25 ps of setup uncertainty, belongs to the level.
      - 5.975 ns
      - the tester, at 10 ns
    * - station down register to ``opK_*`` to slice ingress
-     - 300 ps
-     - 508 ps
-     - station clock-to-output, channel wire, 30 ps clock window
+     - 140 ps
+     - 668 ps
+     - station clock-to-output and the channel wire
    * - station reset register to slice ``rst_n``
-     - 300 ps
-     - 508 ps
+     - 140 ps
+     - 668 ps
      - as above
    * - slice result register to ``resK_*`` to station up
+     - 100 ps
+     - 708 ps
+     - channel wire, OR of the pair's lanes, station setup
+   * - slice partial sum register to ``psum_*`` to station
      - 300 ps
      - 508 ps
-     - channel wire, OR of the pair's lanes, setup, clock window
-   * - slice partial sum register to ``psum_*`` to station
-     - 500 ps
-     - 308 ps
-     - channel wire, 64-bit pair add, setup, clock window
+     - channel wire, 64-bit pair add, station setup
 
-The trunk segments lie wholly inside the top. The launch register reaches the
+The slice's budgets are derived port by port in the Budgets document, and the
+slice's constraints and sign-off configuration hold them. Flat timing judges
+the boundary. The trunk segments lie wholly inside the top. The launch register reaches the
 pair 3 station, and each station reaches the trunk arrival register, within
 one period less uncertainty (808 ps), over up to about 270 um of repeated M5 or
 M7 and, on the up lanes, three ORs.
