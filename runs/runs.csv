@@ -28,3 +28,4 @@ top_pdn_vias,2026-12-23,map_engine,signoff,52.7,0,6.1,0,0,2726.3,top grid and sl
 slice_signoff_pass,2026-12-23,map_slice,signoff,26.4,0,6.4,3,0,3094,release build of 7134912 and again of 0a3bffa; SIGNOFF PASS 27 checks; drop 0.43% VDD 0.40% VSS
 top_signoff_first,2026-12-23,map_engine,signoff,52.7,0,6.1,0,0,2726,release build of 96464df; 28 checks pass; gatesim fails on an RTL assertion armed too early from a random start; drop 1.28% VDD 1.29% VSS
 flat_timing_96464df,2026-12-23,map_engine,flat,24.1,0,6.8,,,,release build of 96464df; all four sessions pass; station to slice clock spread 26.3 ps SS 26.7 ps FF
+top_signoff_pass,2026-12-23,map_engine,signoff,52.7,0,6.1,0,0,2726,release build of 462960d; SIGNOFF PASS 29 checks; slice SIGNOFF PASS again on the same build

@@ -12,17 +12,15 @@ the hardened slice `map_slice`, placed eight times, and the top `map_engine`.
 
 ![Routed top: eight slices around the spine, north band with the ports](doc/images/map_engine.png)
 
-The design is **not signed off** at the top level yet. The slice passed its
-whole sign-off (SIGNOFF PASS, run slice_signoff_pass). The top's whole run on
-the release build of 96464df passed 28 checks, DRC and LVS among them, and
-failed only gate simulation, on an RTL assertion that armed too early from a
-random start; commit 2b906dd mends the assertion and the top's whole run is to
-be repeated (run top_signoff_first). `signoff/pending` lists what is open.
+Both levels give SIGNOFF PASS on the release build of commit 462960d: the
+slice with 27 checks and the top with 29, DRC and LVS among them (runs
+slice_signoff_pass and top_signoff_pass). `signoff/pending` lists what stays
+open outside the command's checks.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | clock, functional / shift | 1.2 GHz / 100 MHz, both timed | both modes timed at SS, TT and FF | sign-off, both levels |
-| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +26.4 ps, top +52.7 ps, flat +24.1 ps | slice_signoff_pass, top_signoff_first, flat timing of 96464df |
+| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +26.4 ps, top +52.7 ps, flat +24.1 ps | slice_signoff_pass, top_signoff_pass, flat_timing_96464df |
 | hold at SS and FF, 10 ps uncertainty | slack >= 0 | slice +6.4 ps, top +6.1 ps, flat +6.8 ps | as above |
 | clock spread, stations to slice port registers | within 30 ps | 26.3 ps SS, 26.7 ps FF (flat) | flat timing of 96464df |
 | FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | bench `+test=latency`; netlist_latency_first |
