@@ -3,7 +3,7 @@
 # included, and the bench's last line must be BENCH PASS.
 FOUR_STATE_BUILD := build/tb/four_state
 
-bench-poppy: $(BENCH_DESIGN) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(BENCH_MODELS)
+bench-four-state: $(BENCH_DESIGN) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(BENCH_MODELS)
 	mkdir -p $(FOUR_STATE_BUILD)
 	python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); \
 	  print("\n".join("$(CURDIR)/" + name for name in d["files"] + "$(BENCH_MODELS)".split() + d["bench"]["files"]))' \
@@ -16,4 +16,4 @@ bench-poppy: $(BENCH_DESIGN) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(BENCH_MO
 	  echo "four-state run: exit $$status, last line: $$last"; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
 
-.PHONY: bench-poppy
+.PHONY: bench-four-state

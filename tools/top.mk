@@ -46,19 +46,19 @@ TOP_ENV := TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(TOP_SDC) PLATFORM_DIR=$(PLATFORM_DIR
 TOP_TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null; $(LAYPNR) --version 2>/dev/null; \
   $(EQCHECK) --version 2>/dev/null)
 
-.PHONY: synth-top floorplan-top pdn-top place-top eqcheck-top early-top check-top-floorplan \
+.PHONY: synth-top floorplan-top pdn-top place-top equiv-top early-top check-top-floorplan \
   check-top-floorplan-fault cts-top grt-top route-top gds-top timing-top ci-top clean-top
 
 synth-top: $(TOP_BUILD)/1_synth.v
 floorplan-top: $(TOP_BUILD)/2_1_floorplan.odb
 pdn-top: $(TOP_BUILD)/2_2_pdn.odb
 place-top: $(TOP_BUILD)/3_place.odb
-eqcheck-top: $(TOP_BUILD)/eqcheck/3_place.pass
+equiv-top: $(TOP_BUILD)/eqcheck/3_place.pass
 cts-top: $(TOP_BUILD)/5_cts.odb
 grt-top: $(TOP_BUILD)/5_1_grt.odb
 route-top: $(TOP_BUILD)/5_2_route.odb
 gds-top: $(TOP_BUILD)/6_final.gds
-ci-top: place-top eqcheck-top check-top-floorplan check-top-floorplan-fault early-top
+ci-top: place-top equiv-top check-top-floorplan check-top-floorplan-fault early-top
 
 $(TOP_LOGS):
 	mkdir -p $@
