@@ -38,6 +38,7 @@ SLICE_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # SLICE
 SLICE_BUILD := build/map_slice
+include tools/names.mk
 SLICE_REPORTS := $(SLICE_BUILD)/reports
 SLICE_LOGS := $(SLICE_BUILD)/logs
 SLICE_RTL ?= rtl/map_pkg.sv $(sort $(wildcard rtl/wrap_*.sv)) $(sort $(wildcard rtl/slice_*.sv)) rtl/map_slice.sv
@@ -58,7 +59,7 @@ SLICE_LIBS_FF := $(SLICE_CELL_LIBS_FF) $(SLICE_MACRO_LIBS)
 export SLICE_BUILD SLICE_SDC SLICE_SHIFT_SDC SLICE_UTILIZATION SLICE_LEFS SLICE_LIBS SLICE_LIBS_FF PLATFORM_DIR \
   SLICE_GDS_CELLS SLICE_GDS_EMPTY SLICE_GDS_TECH
 
-# Views for the top, one laypnr session each: the abstract, then the timing
+# Views for the top, one layout-tool session each: the abstract, then the timing
 # view of each corner with that corner's libraries alone. The SRAM has one
 # view, which serves every corner.
 SLICE_VIEWS := lef slow typical fast
@@ -67,7 +68,7 @@ SLICE_VIEW_LIBS_slow := $(SLICE_LIBS)
 SLICE_VIEW_LIBS_typical := $(SLICE_CELL_LIBS_TT) $(SLICE_MACRO_LIBS)
 SLICE_VIEW_LIBS_fast := $(SLICE_LIBS_FF)
 
-.PHONY: all ci ci-slice synth-slice floorplan-slice gpl-slice place-slice eqcheck-slice early-slice \
+.PHONY: all ci ci-slice synth-slice floorplan-slice gpl-slice place-slice equiv-slice early-slice \
   check-floorplan check-floorplan-fault views-slice-place views-slice cts-slice grt-slice route-slice gds-slice \
   handoff-slice clean clean-slice FORCE
 
@@ -92,7 +93,7 @@ cts-slice: $(SLICE_BUILD)/5_cts.odb
 grt-slice: $(SLICE_BUILD)/5_1_grt.odb
 route-slice: $(SLICE_BUILD)/5_2_route.odb
 gds-slice: $(SLICE_BUILD)/6_final.gds
-eqcheck-slice: $(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE).pass
+equiv-slice: $(SLICE_EQ_OUT)/$(SLICE_EQ_STAGE).pass
 
 $(SLICE_BUILD)/1_synth.sha: FORCE
 	$(call stamp,tools/synth.tcl $(SLICE_SDC) $(SLICE_RTL) $(SLICE_CELL_LIBS) $(SLICE_MACRO_LIBS),$(SLICE_TOOL_VERSIONS))
@@ -126,8 +127,8 @@ $(SLICE_BUILD)/6_final.sha: FORCE
 	$(call stamp,$(SLICE_BUILD)/5_2_route.odb flow/slice_finish.tcl flow/slice_report.tcl $(SLICE_SDC) \
 	  $(SLICE_LIBS_FF) $(SLICE_GDS_CELLS),$(SLICE_GDS_EMPTY) $(SLICE_TOOL_VERSIONS))
 
-$(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE)_eq.sha: FORCE
-	$(call stamp,$(SLICE_BUILD)/$(SLICE_EQ_STAGE).v $(SLICE_RTL) tools/eqcheck_job.py \
+$(SLICE_EQ_OUT)/$(SLICE_EQ_STAGE)_eq.sha: FORCE
+	$(call stamp,$(SLICE_BUILD)/$(SLICE_EQ_STAGE).v $(SLICE_RTL) $(SLICE_EQ_SCRIPT) \
 	  $(SLICE_BUILD)/synth_stages/ladder.txt,$(SLICE_EQ_WALL) $(SLICE_TOOL_VERSIONS))
 
 # The stamps name the stage outputs that they hash, so those must exist first.
@@ -138,7 +139,7 @@ $(SLICE_BUILD)/5_cts.sha: | $(SLICE_BUILD)/4_place.odb
 $(SLICE_BUILD)/5_1_grt.sha: | $(SLICE_BUILD)/5_cts.odb
 $(SLICE_BUILD)/5_2_route.sha: | $(SLICE_BUILD)/5_1_grt.odb
 $(SLICE_BUILD)/6_final.sha: | $(SLICE_BUILD)/5_2_route.odb
-$(SLICE_BUILD)/eqcheck/$(SLICE_EQ_STAGE)_eq.sha: | $(SLICE_BUILD)/$(SLICE_EQ_STAGE).odb
+$(SLICE_EQ_OUT)/$(SLICE_EQ_STAGE)_eq.sha: | $(SLICE_BUILD)/$(SLICE_EQ_STAGE).odb
 
 # VIEWS
 # Both targets write the same files, which the top reads: the placed views
@@ -197,12 +198,12 @@ check-floorplan-fault: $(SLICE_BUILD)/4_place.def
 	done
 
 # CONTINUOUS INTEGRATION
-ci-slice: place-slice eqcheck-slice early-slice check-floorplan
+ci-slice: place-slice equiv-slice early-slice check-floorplan
 
 clean-slice:
 	rm -rf $(SLICE_BUILD)/*.sha $(SLICE_BUILD)/*.odb $(SLICE_BUILD)/*.def $(SLICE_BUILD)/*.v \
 	  $(SLICE_BUILD)/*.gds $(SLICE_BUILD)/*.spef $(SLICE_BUILD)/*.lef $(SLICE_BUILD)/*.lib $(SLICE_BUILD)/views \
-	  $(SLICE_BUILD)/floorplan.settings $(SLICE_BUILD)/synth_stages $(SLICE_BUILD)/eqcheck \
+	  $(SLICE_BUILD)/floorplan.settings $(SLICE_BUILD)/synth_stages $(SLICE_EQ_OUT) \
 	  $(SLICE_REPORTS) $(SLICE_LOGS) $(SLICE_FAULTS) $(SLICE_HANDOFF)
 
 clean: clean-slice

@@ -73,7 +73,7 @@ alternates the SRAM pairs upside down (see the global route record). Its
 worst setup paths end at ``g_bank[6].u_bank.sum_value[61..63]`` (forward
 select and add, +38.8 ps). ``make check-floorplan`` passes on it, and
 the equivalence check proves its placed netlist equal to the RTL
-(``make eqcheck-slice``, with scan_en held at 0).
+(``make equiv-slice``, with scan_en held at 0).
 
 Not checked
 -----------

@@ -68,4 +68,4 @@ That edit was made by hand in a scratch folder and is not kept as a test
 case.
 
 The equivalence check of the placed netlist with the port buffers passes
-(``make eqcheck-slice``, scan_en held at 0), and so does the floorplan check.
+(``make equiv-slice``, scan_en held at 0), and so does the floorplan check.

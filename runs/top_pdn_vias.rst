@@ -224,4 +224,4 @@ Misses and weaknesses
   other windows were read only by the reduced deck, for the stack rules.
 - clocks, electrical, crossings, placement, antenna and the remaining checks
   of a whole sign-off were not run on this layout.
-- Equivalence of the new placed netlist (``make eqcheck-top``) was not run.
+- Equivalence of the new placed netlist (``make equiv-top``) was not run.

@@ -151,7 +151,7 @@ The final placement (``make place-top``) has a die of 290.952 x 320.220 um,
    g_port[0].u_index.op_bank[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)   776.03  734.18  41.86 (MET)
 
 The placed netlist is equivalent to the RTL with the new scan wiring
-(``make eqcheck-top``, slices compared at their pins, ``scan_en`` held at 0,
+(``make equiv-top``, slices compared at their pins, ``scan_en`` held at 0,
 the scan outputs taken off both sides). The floorplan check passes, and its
 two bad cases fail as they must (``make check-top-floorplan-fault``). The
 early sign-off on the placed DEF gives SIGNOFF PARTIAL with lock, placement,

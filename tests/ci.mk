@@ -46,7 +46,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/map_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/map_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in flat-timing check-targets scan-shift-slice scan-shift-top netlist-latency bench-poppy; do \
+	for check in flat-timing check-targets scan-shift-slice scan-shift-top netlist-latency bench-four-state; do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
