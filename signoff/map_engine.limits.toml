@@ -66,3 +66,9 @@ max = 16
 [[goal]]
 figure = "bench_sr_latency_cycles"
 max = 19
+
+# Outline at RTL freeze: 290.952 x 320.220 um
+[[goal]]
+figure = "die_area_um2"
+min = 93168.0
+max = 93169.5

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+cells = 30000
 
 [[timing.clock]]
 name = "clk"
@@ -23,3 +23,9 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 1.2 }
+
+# Outline at RTL freeze: 135.270 x 68.580 um
+[[goal]]
+figure = "die_area_um2"
+min = 9276.0
+max = 9277.5
