@@ -29,3 +29,4 @@ slice_signoff_pass,2026-12-23,map_slice,signoff,26.4,0,6.4,3,0,3094,release buil
 top_signoff_first,2026-12-23,map_engine,signoff,52.7,0,6.1,0,0,2726,release build of 96464df; 28 checks pass; gatesim fails on an RTL assertion armed too early from a random start; drop 1.28% VDD 1.29% VSS
 flat_timing_96464df,2026-12-23,map_engine,flat,24.1,0,6.8,,,,release build of 96464df; all four sessions pass; station to slice clock spread 26.3 ps SS 26.7 ps FF
 top_signoff_pass,2026-12-23,map_engine,signoff,52.7,0,6.1,0,0,2726,release build of 462960d; SIGNOFF PASS 29 checks; slice SIGNOFF PASS again on the same build
+slice_grt_overflow_halo,2026-12-23,map_slice,5_1_grt,14.9,0,15.0,17,,5397,full M2 and M3 capacity in the SRAM halos; was 3 edges over the reserve at the junction mouths (release build of 462960d); not kept
