@@ -4,7 +4,7 @@ Plan
 Battambang-MAP is the eBPF array-map engine of a 400G offload NIC. The NIC's
 sixteen packet cores send map operations (LOOKUP, UPDATE, FETCH_ADD,
 SUM_LOOKUP and CONFIG) over two request ports, and every accepted request gets
-one response on the response port of the same number. The counters live in 48
+one response on the response port of the same number. The counters live in 64
 SRAMs spread over eight identical slices. Each slice holds the per-CPU
 replicas of two cores and one stripe of the shared array, and every bank has a
 read-modify-write pipeline that forwards results still in flight, so
@@ -78,6 +78,65 @@ reset input.
 
 Both modes are timed at both levels. ``rst_n`` is timed as an ordinary input
 into the first synchronizer register, which it meets without any exception.
+
+Size
+----
+
+The bank count sets the slice's size. The specification allows 4 to 8 banks
+and estimates about 26,000 cells a slice and 16,000 for the top's own logic,
+so the slice was synthesized once for each count (run banks_trial):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``BANKS``
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - slice cells
+     - 8,844
+     - 10,154
+     - 12,032
+     - 13,535
+     - 15,078
+   * - registers
+     - 2,361
+     - 2,735
+     - 3,109
+     - 3,483
+     - 3,857
+
+Every count falls short of the estimate, so ``BANKS`` is 8, the nearest. The
+engine then holds 64 SRAMs instead of the 48 that six banks would give, and
+the capacity follows in the Memory map below. The planned sizes are twice
+the synthesized ones, so that repair and the clock tree have room: 30,000
+cells for the slice and 32,000 for the top's own logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - routed, without taps and fill
+     - planned
+   * - ``map_slice``
+     - 14,649
+     - 20,347
+     - 30,000
+   * - ``map_engine``, own logic
+     - 12,542
+     - 17,636
+     - 32,000
+   * - engine, eight slices and the top
+     - about 130,000
+     - about 180,000
+     -
+
+The figures come from the release build of 462960d (runs slice_signoff_pass
+and top_signoff_pass). Routing adds the port buffers, timing and hold repair
+and the clock tree, about 40% at each level.
 
 Memory map
 ----------
@@ -581,7 +640,7 @@ Wide data registers in the bank pipelines and pair stations load through
 only about one cycle in 24. The SRAM wrapper gates ``rclk`` with the read
 enable and ``wclk`` with the write enable. The kit's Liberty charges
 1.345 pJ on each edge, rising and falling, of each SRAM clock pin, which is
-6.5 mW for an SRAM whose clocks run every cycle, or about 310 mW for 48. With
+6.5 mW for an SRAM whose clocks run every cycle, or about 420 mW for 64. With
 the gates, an SRAM's clock pins run about one cycle in 24 and cost about
 0.3 mW, on top of the 1.2 mW assumed for every SRAM (Design review, DR-8).
 
@@ -919,12 +978,13 @@ operations per minimum frame at 400 Gb/s need. The Interface document, section
 Throughput, states the sustained rate in operations per cycle.
 
 Under random traffic the two requests of a cycle meet in one bank of one slice
-with probability 1/48 (8 slices x 6 banks). If every such pair stalled a
-cycle, the engine would run at 2 - 1/48 = 1.979 operations per cycle, or
-2.375 G/s, and miss. With deferral the pair runs at full rate. A request waits
+with probability 1/64 (8 slices x 8 banks). If every such pair stalled a
+cycle, the engine would run at 2 - 1/64 = 1.984 operations per cycle, or
+2.381 G/s, with almost nothing to spare. With deferral the pair runs at full
+rate. A request waits
 only when it shares a bank with a first request that is itself deferred, which
 also needs a deferral in the previous cycle into that same bank. Under random
-non-summed traffic that is of the order of (1/48)\ :sup:`3` of cycles.
+non-summed traffic that is of the order of (1/64)\ :sup:`3` of cycles.
 
 A summed read costs its port the issue slot two cycles later, and a CONFIG
 costs both ports about two cycles, so the sustained rate depends on how often
