@@ -211,6 +211,7 @@ clean: clean-slice
 include tools/flow.mk
 -include tools/top.mk
 -include tools/handoff_top.mk
+-include tools/handoff.mk
 -include tools/sim.mk
 -include tb/bench.mk
 -include model/model.mk

@@ -37,17 +37,19 @@ picture: build/map_engine/6_final.def
 
 # SIGN-OFF
 # Both levels to GDS, the sign-off command at each level (the slice first,
-# since the top's levels check reads its run), then the project's own checks.
+# since the top's levels check reads its run), then the project's own checks,
+# the checked hand-off folder first.
 SIGNOFF_JOBS ?= 6
 
 signoff:
-	$(MAKE) --no-print-directory gds-slice views-slice handoff-slice
-	$(MAKE) --no-print-directory gds-top handoff-top
+	$(MAKE) --no-print-directory gds-slice views-slice
+	$(MAKE) --no-print-directory gds-top
 	@status=0; \
 	signoff run signoff/map_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/map_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in flat-timing check-targets scan-shift-slice scan-shift-top netlist-latency bench-four-state; do \
-	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	for check in handoff handoff-fault flat-timing check-targets scan-shift-slice scan-shift-top netlist-latency \
+	    bench-four-state; do \
+	  $(MAKE) --no-print-directory $$check HANDOFF_VIEW_STEPS=views-top || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
