@@ -1,5 +1,7 @@
 # TESTBENCH
 # The file lists and runs come from designs/map_engine.json, so the bench runs here as sign-off runs it.
+# BENCH_READ_CHECK adds the check of the SRAM read enables, which reaches inside the design and so
+# stays out of sign-off's build.
 BENCH_DESIGN := designs/map_engine.json
 BENCH_BUILD := build/tb
 BENCH_THREADS ?= 2
@@ -19,6 +21,7 @@ $(BENCH_BUILD)/obj/bench: $(BENCH_DESIGN) $(wildcard rtl/*.sv) $(wildcard tb/*.s
 	mkdir -p $(BENCH_BUILD)
 	taskset -c $(BENCH_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(BENCH_THREADS) \
+	  +define+BENCH_READ_CHECK \
 	  --top-module map_engine_tb --Mdir $(BENCH_BUILD)/obj -o bench \
 	  $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 || (tail -20 $(BENCH_BUILD)/build.log; exit 1)
 

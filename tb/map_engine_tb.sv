@@ -67,6 +67,30 @@ module map_engine_tb;
     .scan_out   (scan_out)
   );
 
+  // SRAM READ ENABLES
+  // Sign-off builds this bench without BENCH_READ_CHECK, because its bench may not reach
+  // inside the design and must also run on netlists. make bench defines it.
+  logic [SLICES*BANKS-1:0] read_enable;   // bit slice * BANKS + bank
+
+`ifdef BENCH_READ_CHECK
+  localparam bit READ_CHECK = 1'b1;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_read_enable
+    assign read_enable[0 * BANKS + b] = dut.u_slice_l0.g_bank[b].u_bank.u_sram.u_sram.ren_in;
+    assign read_enable[1 * BANKS + b] = dut.u_slice_r0.g_bank[b].u_bank.u_sram.u_sram.ren_in;
+    assign read_enable[2 * BANKS + b] = dut.u_slice_l1.g_bank[b].u_bank.u_sram.u_sram.ren_in;
+    assign read_enable[3 * BANKS + b] = dut.u_slice_r1.g_bank[b].u_bank.u_sram.u_sram.ren_in;
+    assign read_enable[4 * BANKS + b] = dut.u_slice_l2.g_bank[b].u_bank.u_sram.u_sram.ren_in;
+    assign read_enable[5 * BANKS + b] = dut.u_slice_r2.g_bank[b].u_bank.u_sram.u_sram.ren_in;
+    assign read_enable[6 * BANKS + b] = dut.u_slice_l3.g_bank[b].u_bank.u_sram.u_sram.ren_in;
+    assign read_enable[7 * BANKS + b] = dut.u_slice_r3.g_bank[b].u_bank.u_sram.u_sram.ren_in;
+  end
+`else
+  localparam bit READ_CHECK = 1'b0;
+
+  assign read_enable = '0;
+`endif
+
   // RUN SETTINGS
   string     test_name;
   int        seed;
@@ -144,6 +168,14 @@ module map_engine_tb;
   int     status_seen [8];
   int     waits_predicted;
   longint wait_longest;
+
+  // SRAM READS BY EDGE
+  bit [SLICES*BANKS-1:0] read_seen [RING];
+  bit [SLICES*BANKS-1:0] read_claimed [RING];
+  longint                read_edge [RING];
+  longint                reads_for_sweep;
+  longint                reads_for_operations;
+  longint                reads_beside_reset;     // dropped requests, whose issue cycles are unknown
 
   // CLOCK
   initial begin
@@ -508,6 +540,80 @@ module map_engine_tb;
     if (position >= 0) flight_order[port].delete(position);
   endfunction
 
+  // SRAM READ CHECK
+  // A bank's SRAM reads at edge e only for a row of the clear sweep or for an access to that bank
+  // issued in cycle e - 3, or e - 4 when deferred, and each such access reads exactly once.
+  // The sweep reads every bank at edges 7 to 134 after release and is cut at edge A + 6 by a reset.
+  function automatic bit sweep_reads_at(longint n);
+    if (release_edge <= first_reset_edge) return 1'b0;
+    if (n < release_edge + 7 || n >= release_edge + 7 + SWEEP_CYCLES) return 1'b0;
+    return !(reset_edge > release_edge && n > reset_edge + 6);
+  endfunction
+
+  function automatic string bank_list(bit [SLICES*BANKS-1:0] banks);
+    string text = "";
+    for (int k = 0; k < SLICES * BANKS; k++)
+      if (banks[k]) text = {text, text == "" ? "" : ", ", $sformatf("slice %0d bank %0d", k / BANKS, k % BANKS)};
+    return text;
+  endfunction
+
+  function automatic void sample_reads(longint n);
+    int slot = int'(n % RING);
+    read_edge[slot] = n;
+    read_seen[slot] = read_enable;
+    read_claimed[slot] = '0;
+    if (!READ_CHECK || resets_seen == 0 || n < first_reset_edge + 7) return;
+
+    if ($isunknown(read_enable)) fail($sformatf("SRAM read enable unknown at edge %0d", n));
+    if (sweep_reads_at(n)) begin
+      if (read_enable != '1)
+        fail($sformatf("no read for sweep row at edge %0d, %0d after release: %s", n, n - release_edge, bank_list(~read_enable)));
+      read_claimed[slot] = '1;
+      reads_for_sweep += SLICES * BANKS;
+    end
+  endfunction
+
+  // Flat model word to bit slice * BANKS + bank
+  function automatic int read_bit(int address);
+    int key;
+    if (address < CORES * DEPTH) key = percpu_bank_key(address / DEPTH, address % DEPTH);
+    else key = shared_bank_key(address - CORES * DEPTH);
+    return (key / 16) * BANKS + key % 16;
+  endfunction
+
+  function automatic void claim_reads(longint cycle, int port, map_request request);
+    int addresses [$];
+    bit writes;
+    if (!READ_CHECK) return;
+    model.touched(request, addresses, writes);
+    foreach (addresses[a]) begin
+      int k = read_bit(addresses[a]);
+      bit claimed = 1'b0;
+      for (longint e = cycle + 3; e <= cycle + 4 && !claimed; e++) begin
+        int slot = int'(e % RING);
+        if (read_edge[slot] == e && read_seen[slot][k] && !read_claimed[slot][k]) begin
+          read_claimed[slot][k] = 1'b1;
+          claimed = 1'b1;
+          reads_for_operations++;
+        end
+      end
+      if (!claimed)
+        fail($sformatf("slice %0d bank %0d did not read at edge %0d or %0d for port %0d %s issued in cycle %0d", k / BANKS,
+                       k % BANKS, cycle + 3, cycle + 4, port, describe(request), cycle));
+    end
+  endfunction
+
+  // Edge e is settled once the accesses of cycle e - 3 are claimed.
+  function automatic void settle_reads(longint e);
+    int slot = int'(e % RING);
+    bit [SLICES*BANKS-1:0] extra;
+    if (!READ_CHECK || read_edge[slot] != e || resets_seen == 0 || e < first_reset_edge + 7) return;
+    extra = read_seen[slot] & ~read_claimed[slot];
+    if (extra == '0) return;
+    if (e >= reset_edge - 3 && e <= reset_edge + 6) reads_beside_reset += $countones(extra);
+    else fail($sformatf("SRAM read at edge %0d with no access or sweep row for it: %s", e, bank_list(extra)));
+  endfunction
+
   // ISSUE-ORDER MODEL
   function automatic void process_issue(longint cycle);
     int slot = int'(cycle % RING);
@@ -566,6 +672,8 @@ module map_engine_tb;
           if (requests[0].opcode == OP_SUM_LOOKUP || requests[1].opcode == OP_SUM_LOOKUP) sum_write_pairs++;
         end
     end
+
+    for (int i = 0; i < count; i++) claim_reads(cycle, ring[slot][i].port, requests[i]);
 
     if (trace_word >= 0)
       for (int i = 0; i < count; i++) begin
@@ -662,6 +770,7 @@ module map_engine_tb;
     bit [127:0] noise;
     n = edge_count + 1;
     acted = resets_seen > 0 && n >= first_reset_edge + 4;
+    sample_reads(n);
 
     // drops at A+4
     if (resets_seen > 0 && !reset_handled && n == reset_edge + 4) begin
@@ -750,6 +859,7 @@ module map_engine_tb;
     end
 
     process_issue(n - 12);
+    settle_reads(n - 9);
 
     // response time-out
     for (int p = 0; p < 2; p++)
@@ -1445,7 +1555,11 @@ module map_engine_tb;
     for (int s = 0; s < RING; s++) begin
       ring_count[s] = 0;
       ring_cycle[s] = -1;
+      read_edge[s] = -1;
     end
+    reads_for_sweep = 0;
+    reads_for_operations = 0;
+    reads_beside_reset = 0;
     foreach (status_seen[i]) status_seen[i] = 0;
     edge_count = 0;
     reset_low = 1'b0;
@@ -1511,6 +1625,12 @@ module map_engine_tb;
       if (ring_count[s] != 0) fail($sformatf("answers of issue cycle %0d were never checked", ring_cycle[s]));
     $display("%0d requests accepted, %0d answered, %0d dropped by reset, %0d edges, longest wait at the issue stage %0d cycles",
              accepted_total, answered_total, dropped_total, edge_count, wait_longest);
+    if (READ_CHECK) begin
+      $display("SRAM reads: %0d for operations, %0d for sweep rows, %0d of dropped requests beside a reset", reads_for_operations,
+               reads_for_sweep, reads_beside_reset);
+      if (reads_for_sweep == 0) fail("no clear sweep was seen at the SRAM read enables");
+    end
+    else $display("SRAM reads: not checked, since BENCH_READ_CHECK is not defined in this build");
     if (errors > 0) $display("BENCH FAIL %0d mismatches in test %s", errors, test_name);
     else $display("BENCH PASS");
     $finish;

@@ -11,6 +11,10 @@ ci-function:
 
 .PHONY: ci-function
 
+# The bench's own build adds the check of the SRAM read enables, which
+# sign-off's build leaves out.
+CI_TARGETS += bench
+
 # ALL STEPS
 # Each step runs even when an earlier one failed, and the last line counts them.
 ci:
@@ -48,7 +52,7 @@ signoff:
 	signoff run signoff/map_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/map_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in handoff handoff-fault flat-timing check-targets scan-shift-slice scan-shift-top netlist-latency \
-	    bench-four-state; do \
+	    bench bench-four-state; do \
 	  $(MAKE) --no-print-directory $$check HANDOFF_VIEW_STEPS=views-top || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
