@@ -1,19 +1,20 @@
 # PORT BUDGETS
-# Delays outside the slice in ps, from the pair station timing at SS.
-# Slice port budgets, Derivation, gives the reasons.
-set op_input_max 140        ;# station clock to QN, then the wire to the slice edge
-set op_input_min 40         ;# LVT station clock to QN at FF
-set reset_input_max 140     ;# rst_n comes from a station register like the lanes
-set reset_input_min 40
-set result_output_max 100   ;# wire, OR with the lanes from the south, station setup
-set result_output_min 0
-set psum_output_max 300     ;# wire, 64-bit pair add, station setup
-set psum_output_min 0
-set scan_input_max 200      ;# other slice of the pair, across the spine channel
+# Delays outside the slice in ps, late at SS and early at FF. The late ones
+# cover what the routed top takes, and the top's flow keeps every input
+# above its early one. Slice port budgets gives the figures behind each.
+set op_input_max 380        ;# station clock to QN, hold buffers, wire
+set op_input_min 10         ;# station clock to QN at FF, less the slices' late clock at FF
+set reset_input_max 300     ;# station reset copy and its tree to both slices
+set reset_input_min 10
+set result_output_max 290   ;# wire, up-lane clock gate enable at the station
+set result_output_min -20
+set psum_output_max 510     ;# wire, 64-bit pair add, station setup
+set psum_output_min -10
+set scan_input_max 670      ;# engine scan input port or the other slice of the pair
 set scan_input_min 40
-set scan_output_max 100
+set scan_output_max 600     ;# engine scan output port or the other slice of the pair
 set scan_output_min 0
-set scan_enable_input_max 330   ;# top port and its buffer tree
+set scan_enable_input_max 2500   ;# engine port and its untimed buffer tree
 set scan_enable_input_min 40
 
 # CLOCK

@@ -1,18 +1,20 @@
 # PORT BUDGETS
-# The same delays outside the slice as in functional mode, in ps.
-set op_input_max 140        ;# station clock to QN, then the wire to the slice edge
-set op_input_min 40         ;# LVT station clock to QN at FF
-set reset_input_max 140     ;# rst_n comes from a station register like the lanes
-set reset_input_min 40
-set result_output_max 100   ;# wire, OR with the lanes from the south, station setup
-set result_output_min 0
-set psum_output_max 300     ;# wire, 64-bit pair add, station setup
-set psum_output_min 0
-set scan_input_max 200      ;# other slice of the pair, across the spine channel
+# The delays outside the slice of functional mode, in ps, but for the scan
+# ports, which meet the engine's own scan ports and their budgets of shift
+# mode.
+set op_input_max 380
+set op_input_min 10
+set reset_input_max 300
+set reset_input_min 10
+set result_output_max 290
+set result_output_min -20
+set psum_output_max 510
+set psum_output_min -10
+set scan_input_max 4500
 set scan_input_min 40
-set scan_output_max 100
+set scan_output_max 4300
 set scan_output_min 0
-set scan_enable_input_max 330   ;# top port and its buffer tree
+set scan_enable_input_max 6000
 set scan_enable_input_min 40
 
 # CLOCK

@@ -618,8 +618,9 @@ invalid.
 
 The clear sweep must write its last row before edge 147, the read edge of a
 request accepted at edge 141, the first possible. Started when the slice logic
-first runs at edge 6, its 128 writes end at edge 133 or 134, which leaves 12
-edges to spare. The ready counter (``READY_EDGE``) is the top's own and does
+first runs at edge 6, its 128 row reads fall on edges 7 to 134, as the bench's
+read-enable check sees them, and the last write follows three edges later at
+edge 137, which leaves 10 edges to spare. The ready counter (``READY_EDGE``) is the top's own and does
 not wait for a signal from the slices.
 
 The minimum reset length is 3 edges. ``rst_n`` is asynchronous, so sync1 may

@@ -101,31 +101,36 @@ set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_R]
 set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
 
 # Every row has a tap each tap_distance and one at each end, so the taps'
-# share of the core falls slightly as the core widens.
+# share of the core falls slightly as the core widens. This sizing fixed the
+# outline at RTL freeze, and it now only tells how far the netlist has moved
+# from the frozen core.
 set placed_area [expr {$cell_area * (1.0 + $repair_allowance) + $sram_area}]
-set core_width [expr {sqrt($target_aspect * $placed_area / $target_utilization)}]
+set sized_width [expr {sqrt($target_aspect * $placed_area / $target_utilization)}]
 for {set pass 0} {$pass < 3} {incr pass} {
-  set tap_share [expr {$tap_width / $tap_distance + 2.0 * $tap_width / $core_width}]
-  set core_area [expr {$placed_area / ($target_utilization - $tap_share)}]
-  set core_width [expr {sqrt($target_aspect * $core_area)}]
+  set tap_share [expr {$tap_width / $tap_distance + 2.0 * $tap_width / $sized_width}]
+  set sized_area [expr {$placed_area / ($target_utilization - $tap_share)}]
+  set sized_width [expr {sqrt($target_aspect * $sized_area)}]
 }
 
-set channel [expr {($core_width - $min_west_band) / $pairs - 2.0 * $sram_width}]
+# FROZEN OUTLINE
+# The die stays at its size from RTL freeze, 135.270 x 68.580 um, whatever
+# the netlist. New port budgets moved synthesis by 117 cells and the sizing
+# above by three site columns, which would have moved the whole top.
+set die_width 135.270
+set die_height 68.580
+set core_width [expr {round(($die_width - 2.0 * $core_margin) / $site_width) * $site_width}]
+set core_height [expr {round(($die_height - 2.0 * $core_margin) / (2.0 * $row_height)) * 2.0 * $row_height}]
+set tap_share [expr {$tap_width / $tap_distance + 2.0 * $tap_width / $core_width}]
+
+set channel [expr {floor((($core_width - $min_west_band) / $pairs - 2.0 * $sram_width) / $site_width) * $site_width}]
 if {$channel < $min_channel} {
-  set channel [expr {ceil($min_channel / $site_width) * $site_width}]
-  set core_width [expr {$min_west_band + $pairs * (2.0 * $sram_width + $channel)}]
-} else {
-  set channel [expr {floor($channel / $site_width) * $site_width}]
+  error "floorplan: the frozen core leaves channels of [format %.3f $channel] um, below $min_channel"
 }
 set pair_pitch [expr {2.0 * $sram_width + $channel}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / (2.0 * $row_height)) * 2.0 * $row_height}]
 if {$core_width / $core_height > $max_aspect + 0.01} {
-  error "floorplan: the SRAM row needs a core of [format %.2f $core_width] x [format %.2f $core_height] um, beyond $max_aspect:1"
+  error "floorplan: the frozen core of [format %.2f $core_width] x [format %.2f $core_height] um is beyond $max_aspect:1"
 }
 
-set die_width [expr {$core_width + 2.0 * $core_margin}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
@@ -305,6 +310,7 @@ puts $report "channel [format %.3f $channel] um"
 puts $report "west band [format %.3f $west_band] um"
 puts $report "scan netlist cell area [format %.1f $cell_area] um2"
 puts $report "utilization estimate [format %.1f [expr {100.0 * ($placed_area / ($core_width * $core_height) + $tap_share)}]] %"
+puts $report "core the netlist would size [format %.2f $sized_width] um wide, [format %.2f [expr {$sized_width - $core_width}]] um from the frozen core"
 puts $report "pin pitch [format %.3f $pin_pitch] um"
 close $report
 

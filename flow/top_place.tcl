@@ -7,6 +7,7 @@ foreach lib $::env(TOP_LIBS_FF) {
 }
 read_db $::env(TOP_BUILD)/2_2_pdn.odb
 read_sdc $::env(TOP_SDC)
+source [file dirname [info script]]/top_margins.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 source [file dirname [info script]]/top_settings.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers

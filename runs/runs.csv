@@ -30,3 +30,4 @@ top_signoff_first,2026-12-23,map_engine,signoff,52.7,0,6.1,0,0,2726,release buil
 flat_timing_96464df,2026-12-23,map_engine,flat,24.1,0,6.8,,,,release build of 96464df; all four sessions pass; station to slice clock spread 26.3 ps SS 26.7 ps FF
 top_signoff_pass,2026-12-23,map_engine,signoff,52.7,0,6.1,0,0,2726,release build of 462960d; SIGNOFF PASS 29 checks; slice SIGNOFF PASS again on the same build
 slice_grt_overflow_halo,2026-12-23,map_slice,5_1_grt,14.9,0,15.0,17,,5397,full M2 and M3 capacity in the SRAM halos; was 3 edges over the reserve at the junction mouths (release build of 462960d); not kept
+slice_budgets_measured,2026-12-23,map_engine,flat,28.8,0,6.8,5,,,slice budgets from the routed top (op 380/10 rst_n 300/10 res 290/-20 psum 510/-10 scan_in 670/40 scan_out 600/0 scan_en 2500/40 ps); all four flat sessions pass; every budget met; clock spread 24.8 ps FF 17.8 ps SS; slice overflow 5 edges at global route

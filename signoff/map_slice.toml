@@ -27,49 +27,50 @@ stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
 # PORT BUDGETS
-# Delays outside the slice, derived from the pair station timing in the
-# budgets note. The station's last buffer drives every input and its input
-# pins load every output.
+# Delays outside the slice as the routed top takes them, from the budgets
+# note; shift mode's constraints widen the scan ports' further. The
+# station's last buffer drives every input and its input pins load every
+# output.
 
 [[timing.port]]
 name = "op*"
-input_ns = [0.04, 0.14]
+input_ns = [0.01, 0.38]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.04, 0.14]
+input_ns = [0.01, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "res*"
-output_ns = [0.0, 0.1]
+output_ns = [-0.02, 0.29]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "psum*"
-output_ns = [0.0, 0.3]
+output_ns = [-0.01, 0.51]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.04, 0.2]
+input_ns = [0.04, 0.67]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.1]
+output_ns = [0.0, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_en"
-input_ns = [0.04, 0.33]
+input_ns = [0.04, 2.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
