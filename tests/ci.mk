@@ -51,7 +51,8 @@ signoff:
 	@status=0; \
 	signoff run signoff/map_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/map_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in handoff handoff-fault flat-timing check-targets scan-shift-slice scan-shift-top netlist-latency \
+	for check in handoff handoff-fault flat-timing flat-timing-fault flat-budget-fault station-wires \
+	    station-wires-fault check-targets check-targets-fault scan-shift-slice scan-shift-top netlist-latency \
 	    bench bench-four-state; do \
 	  $(MAKE) --no-print-directory $$check HANDOFF_VIEW_STEPS=views-top || { echo "FAILED: $$check"; status=1; }; \
 	done; \

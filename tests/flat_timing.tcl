@@ -4,7 +4,7 @@ set corner $::env(FLAT_CORNER)
 set report_dir $::env(FLAT_REPORTS)
 file mkdir $report_dir
 set report_base $report_dir/${mode}_$corner
-foreach old [glob -nocomplain ${report_base}*.txt] {
+foreach old [glob -nocomplain ${report_base}*.txt ${report_base}*.tsv] {
   file delete $old
 }
 
@@ -355,9 +355,12 @@ result clock:spread [expr {$worst_spread(midway) <= $max_clock_spread}] \
  ([ps $worst_spread(early)] early, [ps $worst_spread(late)] late), target $max_clock_spread at most"
 
 # SPINE SEGMENTS
-# Functional mode only. Scan inputs are left out, so a chain that happens to
-# link two units is not taken for their trunk; in shift mode only such chains
-# remain.
+# Worst path of each trunk to or from each station, in both modes. Scan
+# inputs are left out of the data pins, so a chain that happens to link two
+# units is not taken for their trunk; the scan trunk is timed through the
+# slices' scan pins instead. Segment j runs between station j and the one to
+# its north (the spine head for station 0), and carries the paths of
+# stations j and south of it.
 proc data_pins {cells} {
   set found {}
   foreach pin [get_pins -of_objects $cells -filter "direction == input"] {
@@ -368,29 +371,63 @@ proc data_pins {cells} {
   return $found
 }
 
-if {$mode eq "func"} {
-  set launch [registers u_issue. 1]
-  set arrival [concat [registers "g_port\[0\].u_merge." 1] [registers "g_port\[1\].u_merge." 1]]
-  set tree [registers u_sum_tree. 1]
-  note "\nspine trunks, worst slack (ps)"
-  note "trunk  station  setup    hold"
-  for {set pair 0} {$pair < $pairs} {incr pair} {
-    set station [registers "g_pair\[$pair\].u_station." 1]
-    foreach {trunk from to} [list down $launch $station up $station $arrival sum $station $tree] {
-      set row {}
-      foreach delay {max min} {
-        set worst [worst_path $delay -from $from -to [data_pins $to]]
-        if {$worst eq ""} {
-          result segments:$trunk$pair 0 "no path on the $trunk trunk at station $pair"
-          lappend row "-"
-        } else {
-          lappend row [ps [lindex $worst 0]]
-        }
+set launch [registers u_issue. 1]
+set arrival [concat [registers "g_port\[0\].u_merge." 1] [registers "g_port\[1\].u_merge." 1]]
+set tree [registers u_sum_tree. 1]
+set engine_reset [registers u_reset.]
+set trunks {down up sums reset scan}
+set trunk_slack {}
+note "\nspine trunks, worst slack (ps)"
+note "trunk  station  setup    hold"
+for {set pair 0} {$pair < $pairs} {incr pair} {
+  set station [registers "g_pair\[$pair\].u_station." 1]
+  set scan_pins [concat [get_pins "u_slice_l$pair/scan_in*"] [get_pins "u_slice_r$pair/scan_out*"]]
+  foreach {trunk options} [list \
+      down [list -from $launch -to [data_pins $station]] \
+      up [list -from $station -to [data_pins $arrival]] \
+      sums [list -from $station -to [data_pins $tree]] \
+      reset [list -from $engine_reset -to [data_pins $station]] \
+      scan [list -through $scan_pins]] {
+    set row {}
+    foreach delay {max min} {
+      set worst [worst_path $delay {*}$options]
+      if {$worst eq ""} {
+        result segments:$trunk$pair 0 "no [expr {$delay eq "max" ? "setup" : "hold"}] path on the $trunk trunk at station $pair"
+        lappend row "-"
+      } else {
+        lappend row [lindex $worst 0]
+        dict set trunk_slack $trunk $pair $delay [lindex $worst 0]
       }
-      note [format "%-6s %-8d %-8s %s" $trunk $pair {*}$row]
     }
+    note [format "%-6s %-8d %-8s %s" $trunk $pair {*}[lmap value $row {expr {$value eq "-" ? "-" : [ps $value]}}]]
   }
 }
+
+set segment_rows [open ${report_base}_segments.tsv w]
+note "\nspine segments, worst slack of each trunk over the stations that the segment serves (ps)"
+note "segment  trunk  stations  setup    hold"
+for {set segment 0} {$segment < $pairs} {incr segment} {
+  foreach trunk $trunks {
+    set row {}
+    foreach delay {max min} {
+      set worst ""
+      for {set pair $segment} {$pair < $pairs} {incr pair} {
+        if {[dict exists $trunk_slack $trunk $pair $delay]} {
+          set slack [dict get $trunk_slack $trunk $pair $delay]
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+      }
+      lappend row [expr {$worst eq "" ? "-" : [ps $worst]}]
+    }
+    note [format "%-8d %-6s %d to %d    %-8s %s" $segment $trunk $segment [expr {$pairs - 1}] {*}$row]
+    puts $segment_rows [join [list $mode $corner $segment $trunk {*}$row] \t]
+  }
+}
+close $segment_rows
+
+source [file join [file dirname [info script]] flat_budgets.tcl]
 
 # SUMMARY
 close $summary
