@@ -8,26 +8,30 @@ OWN_PYTHON ?= python3
 
 # FLAT TIMING
 # One laypnr session for each mode and corner, with that corner's cells
-# alone. Every session runs, and the target fails if any failed.
+# alone. Every session runs, and the target fails if any failed. The tables
+# for the budgets and station plan notes are then written from the sessions'
+# reports and the slice's sign-off reports, and name FLAT_RUN.
 FLAT_REPORTS := $(OWN_CHECKS)/flat_timing
 FLAT_MODES := func shift
 FLAT_CORNERS := SS FF
 FLAT_LIBS_SS = $(TOP_CELL_LIBS_SS) $(SLICE_MACRO_LIBS)
 FLAT_LIBS_FF = $(TOP_CELL_LIBS_FF) $(SLICE_MACRO_LIBS)
+FLAT_SLICE_SIGNOFF ?= $(CHECK_BUILD)/signoff/map_slice
+FLAT_RUN ?= flat timing of $(CHECK_BUILD)
 
 # Runs mode $(1) at corner $(2) into folder $(3) with fault case $(4), and
 # fails on a constraint that matches nothing, which laypnr only warns of.
 flat_session = FLAT_PRODUCTS=$(CHECK_BUILD) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
-  FLAT_SDC=constraints/map_engine_$(1).sdc FLAT_REPORTS=$(3) FLAT_CASE=$(4) \
+  FLAT_SDC=constraints/map_engine_$(1).sdc FLAT_SLICE_SDC=constraints/map_slice_$(1).sdc FLAT_REPORTS=$(3) FLAT_CASE=$(4) \
   $(PIN) $(OWN_LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(3)/$(1)_$(2).log \
   tests/flat_timing.tcl > /dev/null \
   && ! grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' $(3)/$(1)_$(2).log
 
-.PHONY: flat-timing flat-timing-fault check-targets check-targets-fault
+.PHONY: flat-timing flat-timing-fault flat-budget-fault station-wires station-wires-fault check-targets check-targets-fault
 
 flat-timing:
 	@mkdir -p $(FLAT_REPORTS)
-	@rm -f $(FLAT_REPORTS)/summary.txt
+	@rm -f $(FLAT_REPORTS)/summary.txt $(FLAT_REPORTS)/budgets.rst $(FLAT_REPORTS)/segments.rst
 	@echo "flat timing of $(CHECK_BUILD) into $(FLAT_REPORTS)"
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS), \
@@ -37,6 +41,8 @@ flat-timing:
 	    || echo "flat $(mode) $(corner): no summary" | tee -a $(FLAT_REPORTS)/summary.txt; )) \
 	cat $(FLAT_REPORTS)/summary.txt; \
 	echo "$$failed of $(words $(foreach mode,$(FLAT_MODES),$(FLAT_CORNERS))) sessions failed"; \
+	$(PIN) $(OWN_PYTHON) tests/flat_tables.py --reports $(FLAT_REPORTS) --slice-signoff $(FLAT_SLICE_SIGNOFF) \
+	  --run "$(FLAT_RUN)" || failed=$$((failed + 1)); \
 	[ $$failed -eq 0 ]
 
 # The case drops one slice's parasitics. The session must fail, and on the
@@ -49,6 +55,42 @@ flat-timing-fault:
 	  echo "flat_drop_spef: the flat timing passed"; exit 1; fi
 	@grep '^FAIL parasitics:annotated:' $(FLAT_FAULTS)/func_SS.log \
 	  || (echo "flat_drop_spef: the flat timing did not fail parasitics:annotated"; exit 1)
+
+# The case gives the slice's partial sum a late budget of 0 ps, which no
+# pair station can meet, so the budget check must fail on psum.
+BUDGET_FAULTS := $(OWN_CHECKS)/faults/flat_budget_zero
+
+flat-budget-fault:
+	@mkdir -p $(BUDGET_FAULTS)
+	@if $(call flat_session,func,SS,$(BUDGET_FAULTS),tests/cases/flat_budget_zero.tcl); then \
+	  echo "flat_budget_zero: the flat timing passed"; exit 1; fi
+	@grep '^FAIL budget:psum:' $(BUDGET_FAULTS)/func_SS.log \
+	  || (echo "flat_budget_zero: the flat timing did not fail budget:psum"; exit 1)
+
+# STATION WIRES
+# Wire by layer, region and repeaters of each trunk in each spine segment,
+# read from the top's routed database.
+WIRES_REPORTS := $(OWN_CHECKS)/station_wires
+WIRES_LAYOUT ?= $(CHECK_BUILD)/map_engine/6_final.odb
+
+station_wires = WIRES_LAYOUT=$(WIRES_LAYOUT) WIRES_REPORTS=$(1) WIRES_CASE=$(2) \
+  $(PIN) $(OWN_LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(1)/wires.log tests/station_wires.tcl > /dev/null
+
+station-wires:
+	@mkdir -p $(WIRES_REPORTS)
+	@$(call station_wires,$(WIRES_REPORTS),); status=$$?; \
+	  cat $(WIRES_REPORTS)/station_wires.txt 2>/dev/null || grep -h Error $(WIRES_REPORTS)/wires.log; exit $$status
+
+# The case removes the routing of one down lane, which the routing check
+# must refuse.
+WIRES_FAULTS := $(OWN_CHECKS)/faults/wires_unroute_down
+
+station-wires-fault:
+	@mkdir -p $(WIRES_FAULTS)
+	@if $(call station_wires,$(WIRES_FAULTS),tests/cases/wires_unroute_down.tcl); then \
+	  echo "wires_unroute_down: the wire check passed"; exit 1; fi
+	@grep '^FAIL wires:routed:' $(WIRES_FAULTS)/station_wires.txt \
+	  || (echo "wires_unroute_down: the wire check did not fail wires:routed"; exit 1)
 
 # TARGETS
 # Read from the final DEFs, the slice's abstract and the flow's reports.

@@ -117,7 +117,7 @@ $(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/pdn.sha
 	$(call top_layout,flow/top_pdn.tcl,2_2_pdn,/dev/null)
 
 # PLACEMENT, SCAN STITCHING AND REPEATERS
-$(TOP_BUILD)/place.sha: FORCE flow/top_place.tcl flow/top_settings.tcl flow/top_scan_stitch.tcl flow/top_report.tcl \
+$(TOP_BUILD)/place.sha: FORCE flow/top_place.tcl flow/top_settings.tcl flow/top_margins.tcl flow/top_scan_stitch.tcl flow/top_report.tcl \
   $(TOP_BUILD)/2_2_pdn.odb $(TOP_SDC) $(TOP_CELL_LIBS_FF) $(SLICE_LIB_FF) | $(TOP_LOGS)
 	$(top_hash)
 
