@@ -108,33 +108,25 @@ def budget_tables(reports, signoff):
     for group in GROUPS:
         table = []
         for kind, corner in (("late", "SS"), ("late", "FF"), ("early", "SS"), ("early", "FF")):
-            values = []
-            side_modes = []
-            budget = None
-            for side in ("west", "east"):
-                taken = {}
-                for mode in MODES:
+            # Each mode has its own budget, so the worst mode is the one with
+            # the least margin over both sides, and the row shows its figures.
+            margins = {}
+            for mode in MODES:
+                side_margins = []
+                for side in ("west", "east"):
                     entry = rows.get((mode, corner, group, side, kind))
                     if entry is None:
                         raise Missing(f"no {kind} {group} {side} row for {mode} {corner}")
-                    budget = entry[0]
-                    taken[mode] = entry[1]
-                if None in taken.values():
-                    values.append(None)
-                    side_modes.append([mode for mode, value in taken.items() if value is None])
-                    continue
-                worst = max(taken.values()) if kind == "late" else min(taken.values())
-                values.append(worst)
-                side_modes.append([mode for mode in MODES if abs(taken[mode] - worst) < 0.05])
-            # The margin, the mode and the slice's own slack are those of the
-            # worse side.
-            if None in values:
+                    side_margins.append(entry[2])
+                margins[mode] = None if None in side_margins else min(side_margins)
+            if None in margins.values():
+                modes = [mode for mode, value in margins.items() if value is None]
                 margin = None
-                modes = side_modes[values.index(None)]
             else:
-                worse = values.index(max(values) if kind == "late" else min(values))
-                margin = budget - values[worse] if kind == "late" else values[worse] - budget
-                modes = side_modes[worse]
+                margin = min(margins.values())
+                modes = [mode for mode in MODES if margins[mode] - margin < 0.05]
+            budget = rows[(modes[0], corner, group, "west", kind)][0]
+            values = [rows[(modes[0], corner, group, side, kind)][1] for side in ("west", "east")]
             own_slacks = [slacks[key] for key in ((group, mode, corner, "max" if kind == "late" else "min") for mode in modes)
                           if key in slacks]
             if own_slacks:
