@@ -45,7 +45,8 @@
       "+test=mixed +seed=8",
       "+test=resets +seed=9",
       "+test=random_start +seed=10 +verilator+rand+reset+2",
-      "+test=sweep +seed=11"
+      "+test=sweep +seed=11",
+      "+test=deferral_chain +seed=12"
     ]
   },
   "spec": "doc/plan.rst",

@@ -49,6 +49,10 @@ Bench runs
    * - ``test=sweep,seed=11``
      - every slice and bank, with both ports, both priorities, each
        forwarding distance and each kind of deferral
+   * - ``test=deferral_chain,seed=12``
+     - in every slice and bank, from each port, a same-word pair and then
+       four accesses of that word on that port alone, each deferred behind
+       the one before
 
 SRAM read enables
 -----------------
@@ -136,7 +140,7 @@ sweep, which came out as above: 128 different rows, the last two 94 and 127.
      - RTL as is
      - survivor 16
      - survivor 18
-   * - ``make bench``, all 11 runs (Verilator)
+   * - ``make bench``, the first 11 runs (Verilator)
      - 11 pass
      - 11 fail
      - 11 pass
@@ -144,15 +148,107 @@ sweep, which came out as above: 128 different rows, the last two 94 and 127.
      - pass
      - fail
      - not run
-   * - all 11 runs in the simulator, four-state
+   * - the first 11 runs in the simulator, four-state
      - 11 pass
      - not run
      - not run
 
 Sign-off's bench and mutant checks pass their bars at both levels with this
 bench. The survivor numbers above are those of the top's draw, which still
-lists 16 and 18 because its bench is built without the read-enable check. The
-slice's own draw leaves six survivors, all in the bank pipeline: its numbers
-1, 18 and 23 (operand select and the reset value of ``addr_row``) and 98, 102
-and 103 (``sum_write`` and ``data_write`` stuck at 1). We have not yet worked
-out which of them a port can see.
+lists 16 and 18 because its bench is built without the read-enable check.
+
+Slice draw
+~~~~~~~~~~
+
+The slice's own draw mutates ``u_slice_r3`` and left six survivors in the
+bank pipeline. Two of them change a response, and ``deferral_chain`` now
+catches them. The other four cannot be seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - survivor
+     - mutant
+     - outcome
+   * - 1
+     - bank 4, ``addr_write`` stuck at 1 in ``operand_select[2]``
+     - caught by ``deferral_chain``
+   * - 23
+     - bank 6, ``~addr_deferred`` stuck at 1 in ``operand_select[0]``
+     - caught by ``deferral_chain``
+   * - 18
+     - bank 5, bit 3 of the multiplexer that loads ``addr_row`` inverted
+     - not observable at the ports
+   * - 98, 102
+     - banks 0 and 7, ``sum_write`` stuck at 1
+     - not observable at the ports
+   * - 103
+     - bank 2, ``data_write`` stuck at 1
+     - not observable at the ports
+
+Survivors 1 and 23 act only on a deferred access of lane 0. Survivor 1 gives
+a deferred LOOKUP (or the replica 0 read of a summed read) the operand in
+``operand_late[0]``, which is that of the last deferred write on the lane.
+Survivor 23 ORs ``operand_now[0]`` into the operand of a deferred write. That
+register holds a different operand only when port 0 sends another write to
+the slice in the next cycle. In both cases the wrong word reaches a port only
+when the next access reads it through forwarding or from the SRAM. No run
+had a deferral chain of port 0 in those two banks of slice 7.
+
+``deferral_chain`` sends a same-word FETCH_ADD pair on both ports, and then
+two FETCH_ADDs and two LOOKUPs of that word from one port in the next four
+cycles. Each of them is deferred by the reservation of the one before,
+whatever the priority. Only the second operand has bit 0 set, so both
+mutants change the answer of the access behind them (for survivor 1,
+``expected OK 0x8ea8df52a67bdb47, got OK 0x3c60a46c25028e9a``). The run covers every
+slice, bank and port in 977 edges and takes under 0.1 s.
+
+Survivor 18 inverts bit 3 at the multiplexer output, not only in the reset
+value, so ``addr_row`` holds the row with bit 3 inverted in every cycle. The
+SRAM's read row, ``data_row``, ``sum_row``, ``result_row`` and the write row
+are all copies of ``addr_row``, and the forwarding compares only these copies
+with each other. The bank therefore keeps row r in row r xor 8. The clear
+sweep still writes all 128 rows before ready rises, and the read enables do
+not change.
+
+Survivors 98, 102 and 103 make every access of the bank write its result
+back, LOOKUPs and summed reads included. Such an access has a zero operand
+and ``data_zero_old`` low, so its result is the word that it read through
+forwarding. The bank writes in read order, so the extra write puts back the
+word that the row already holds. A read of that row at the same edge takes
+``older_value``, as it does behind every write, so the undefined read data is
+never used.
+
+We rebuilt the bench on copies of the RTL with the mutant in one bank of
+``u_slice_r3`` and ran all 12 runs with the read-enable check. Survivors 1
+and 23 also ran in sign-off's build, without the check, with the same result.
+Probes in those copies compared each extra write of survivors 98, 102 and
+103 with the word in its row, and recorded the rows of every sweep of
+survivor 18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL
+     - all 12 runs (Verilator)
+   * - as is
+     - 12 pass
+   * - survivor 1
+     - ``deferral_chain`` fails, and ``sum_mix`` with default initial
+       values only
+   * - survivor 23
+     - ``deferral_chain`` fails, 11 pass
+   * - survivor 18
+     - 12 pass, each of 27 sweeps writes 128 different rows
+   * - survivors 98, 102, 103
+     - 12 pass, about 2,000 extra writes each, none of which changes a row
+
+The stimulus of a run is not fixed by ``+seed`` alone. ``clk`` has no
+initial value, so when the simulator starts variables at ones, setting it
+to 0 at time 0 is a falling edge. That edge runs the bench's cycle once more
+and moves the random generator on by two draws. Sign-off's mutant runs start
+at ones, so ``sum_mix`` sends them different traffic from ``make bench`` and
+misses survivor 1 there. We have left this as it is for now, because a fix
+changes the traffic of every run.

@@ -1235,6 +1235,39 @@ module map_engine_tb;
     exact_mode = 1'b0;
   endtask
 
+  // Deferral chains on every slice and bank from each port. A same-word pair reserves the bank,
+  // and the port alone then sends two FETCH_ADDs and two LOOKUPs of that word in the next four
+  // cycles, each deferred by the reservation of the one before. Bit 0 is set in the second operand
+  // only, so a deferred access that takes the wrong operand register, or adds one to a LOOKUP,
+  // changes the answer of the access behind it.
+  task automatic test_deferral_chain();
+    int cycle;
+    bit [63:0] first_operand;
+    bit [63:0] second_operand;
+    word_place target;
+    initial_reset(4, 1'b0);
+    configure_standard();
+    exact_mode = 1'b1;
+
+    cycle = 0;
+    for (int k = 0; k < SLICES * BANKS; k++)
+      for (int port = 0; port < 2; port++) begin
+        target = bank_word(k / BANKS, k % BANKS, (k + port) % 3);
+        first_operand = random64() & ~64'd1;
+        second_operand = random64() | 64'd1;
+        place(cycle, 0, word_access(OP_FETCH_ADD, target));
+        place(cycle, 1, word_access(OP_FETCH_ADD, target));
+        place(cycle + 1, port, make_request(OP_FETCH_ADD, target.map, target.core, target.index, first_operand));
+        place(cycle + 2, port, make_request(OP_FETCH_ADD, target.map, target.core, target.index, second_operand));
+        place(cycle + 3, port, word_access(OP_LOOKUP, target));
+        place(cycle + 4, port, word_access(OP_LOOKUP, target));
+        cycle += 6;
+      end
+    push_schedule();
+    drain(2000);
+    exact_mode = 1'b0;
+  endtask
+
   // UPDATE of every position of every region with a word that is not 0
   task automatic fill_all();
     for (int core = 0; core < 16; core++)
@@ -1612,6 +1645,7 @@ module map_engine_tb;
       "hot_bank": test_hot_bank();
       "sum_mix": test_sum_mix();
       "sweep": test_sweep();
+      "deferral_chain": test_deferral_chain();
       "errors_config": test_errors_config();
       "resets": test_resets();
       "random_start": test_random_start();
