@@ -70,8 +70,9 @@ The views have these limits:
 - The kit has no layout for the SRAM, so its cell is empty in both GDS files.
 - ASAP7 has one set of RC extraction rules, so the one SPEF of each level
   serves every corner.
-- Sign-off's DRC of the top covers the windows that the command draws, not the
-  whole die.
+- Sign-off's DRC covers the windows that the command draws, 36 of the
+  slice's 98 and 198 of the top's 990 in run release_v1, not the whole die.
+  The rest of each die was not checked.
 - ASAP7 has no LVS device deck. Sign-off traced the GDS's metal and vias to the
   cells' pins and extracted no devices.
 
@@ -189,6 +190,31 @@ To collect and check the views of another routed build, point
 ``TOP_SLICE_DIR``, ``TOP_VIEW_PRODUCTS`` and ``TOP_VIEW_OUT`` at it, set
 ``HANDOFF`` to a new folder, and set ``HANDOFF_VIEW_STEPS`` to the view targets
 that should run first. Left empty, the views are taken as they are.
+
+Boundary timing
+---------------
+
+The slice views carry each slice port's own timing, but the boundary between
+the levels is judged by flat timing of both routed netlists. ``make
+flat-timing`` reads the top's netlist and SPEF, the slice's netlist, and the
+slice's SPEF under each of the eight instances, and runs one session for each
+mode (``func``, ``shift``) and corner (SS, FF) with that corner's cells
+alone. Each session checks setup and hold across the boundary, the clock
+spread between each pair's station and slices (30 ps at most), every slice
+port group against its budget, and the trunks of each spine segment. Its
+reports go to ``build/own_checks/flat_timing/``, with the tables of the
+budgets and station plan notes. ``CHECK_BUILD`` points it at another build
+folder that holds ``map_slice/`` and ``map_engine/``.
+
+- The Slice port budgets note gives each port group's budget beside what the
+  routed top takes outside the slice, and the margin left.
+- The Station plan note gives each spine segment's trunks, their routed wire
+  by layer (``make station-wires`` reads it from the routed top), and their
+  slack at both corners.
+
+A chip that changes the top, or places the slice elsewhere, must keep every
+slice port inside its budget and run flat timing again, since the views
+cannot show the clock spread or the budgets' early bounds.
 
 Pins
 ----
