@@ -103,8 +103,9 @@ testbench on the RTL at the commit of the README's figures.
      - serious
      - The SRAM wrapper gates ``rclk`` and ``wclk`` with the read and write
        enables.
-     - full sign-off power and ir at both levels: the top passes; the
-       slice's own drop is over its 0.5% share (run slice_ir_drop)
+     - full sign-off power and ir at both levels (run release_v1): the
+       engine draws 145.1 mW, and the drop is 0.40% in the slice (its share
+       0.5%, met since run slice_ir_drop) and 1.29% at the top (1.5%)
    * - DR-9
      - About 2,800 bits pass between pair station and slice registers with
        almost no logic. At the fast corner hold has about 12 ps before skew,
@@ -116,9 +117,10 @@ testbench on the RTL at the commit of the README's figures.
        slices with 30 ps of margin, station and slice port registers see the
        clock within 30 ps, and flat timing decides.
      - flat timing with both levels' parasitics, setup and hold at SS and FF,
-       in both modes (run flat_timing_first): slack met; the station to
-       slice clock spread of 31.9 ps at SS is over 30 ps (run
-       top_clock_spread)
+       in both modes (run release_v1): slack met, hold 6.8 ps at FF; the
+       station to slice clock spread is 17.8 ps at SS and 24.8 ps at FF,
+       after 31.9 ps at SS in run flat_timing_first (runs top_clock_spread
+       and slice_budgets_measured)
    * - DR-10
      - A 14 um channel between facing SRAMs holds 470 um\ :sup:`2`, and two
        bank pipelines need about 430 um\ :sup:`2` of cells before hold

@@ -122,21 +122,21 @@ cells for the slice and 32,000 for the top's own logic.
      - routed, without taps and fill
      - planned
    * - ``map_slice``
-     - 14,649
-     - 20,347
+     - 14,731
+     - 20,485
      - 30,000
    * - ``map_engine``, own logic
-     - 12,542
-     - 17,636
+     - 12,634
+     - 18,832
      - 32,000
    * - engine, eight slices and the top
-     - about 130,000
-     - about 180,000
+     - 130,482
+     - 182,712
      -
 
-The figures come from the release build of 462960d (runs slice_signoff_pass
-and top_signoff_pass). Routing adds the port buffers, timing and hold repair
-and the clock tree, about 40% at each level.
+The figures come from the release build (run release_v1). Routing adds the
+port buffers, timing and hold repair and the clock tree, about 40% at the
+slice and 50% at the top.
 
 Memory map
 ----------

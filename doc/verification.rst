@@ -162,7 +162,9 @@ Slice draw
 
 The slice's own draw mutates ``u_slice_r3`` and left six survivors in the
 bank pipeline. Two of them change a response, and ``deferral_chain`` now
-catches them. The other four cannot be seen at the ports.
+catches them. The other four cannot be seen at the ports. In run release_v1
+the slice's draw leaves exactly these four (18, 98, 102 and 103) and the
+top's draw the two above (16 and 18).
 
 .. list-table::
    :header-rows: 1

@@ -12,42 +12,85 @@ the hardened slice `map_slice`, placed eight times, and the top `map_engine`.
 
 ![Routed top: eight slices around the spine, north band with the ports](doc/images/map_engine.png)
 
-Both levels give SIGNOFF PASS on the release build of commit 462960d: the
-slice with 27 checks and the top with 29, DRC and LVS among them (runs
-slice_signoff_pass and top_signoff_pass). `signoff/pending` lists what stays
-open outside the command's checks.
+## Status
+
+Release 1.0 is commit 8209a33 (tag `v1.0`). One `make signoff` from a
+clean checkout of that commit gave SIGNOFF PASS at both levels, the slice
+with 29 checks and the top with 30, and every own check passed (run
+release_v1). `signoff run --release` on both levels of that build also gave
+SIGNOFF PASS. The Release note (`doc/release.rst`)
+lists what was run and what stays open.
+
+Every figure below is from run release_v1, the release build of
+8209a33.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional / shift | 1.2 GHz / 100 MHz, both timed | both modes timed at SS, TT and FF | sign-off, both levels |
-| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +26.4 ps, top +52.7 ps, flat +24.1 ps | slice_signoff_pass, top_signoff_pass, flat_timing_96464df |
-| hold at SS and FF, 10 ps uncertainty | slack >= 0 | slice +6.4 ps, top +6.1 ps, flat +6.8 ps | as above |
-| clock spread, stations to slice port registers | within 30 ps | 26.3 ps SS, 26.7 ps FF (flat) | flat timing of 96464df |
-| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | bench `+test=latency`; netlist_latency_first |
-| SUM_LOOKUP latency, farthest slice | at most 19 cycles | 15 on the RTL and on the routed netlist | as above |
-| throughput | at least 1.984 operations per cycle | 1.9952 | bench `+test=workload` |
-| SLVT share | at most 35% of cells | slice 0.0%, top 8.4% | check_targets on 96464df |
-| slice outline | about 2:1 at 56%, fixed at RTL freeze | 135.27 x 68.58 um, 57.2% placed | check_targets; rtl_freeze |
-| top outline | about 1.1:1, taller than wide | 290.95 x 320.22 um, 1.101 | check_targets; rtl_freeze |
-| plain channels between slices | at most 12 um | 1.26 um | check_targets |
-| static IR drop | 2% per rail, shared 0.5% slice and 1.5% top | slice 0.43% / 0.40%, top 1.28% / 1.29% | slice_ir_drop, top_pdn_vias |
-| scan | shift through every chain | 4 slice and 20 top chains, no mismatch | scan_shift_first |
+| clock, functional / shift | 1.2 GHz (833 ps) / 100 MHz, one clock `clk` | both modes timed at SS, TT and FF at both levels | release_v1, 8209a33 |
+| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +72.6 ps, flat +28.8 ps | release_v1, 8209a33 |
+| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.6 ps, flat +6.8 ps (all at FF) | release_v1, 8209a33 |
+| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | release_v1, 8209a33 |
+| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | release_v1, 8209a33 |
+| SUM_LOOKUP latency, farthest slice | at most 19 cycles | 15 on the RTL and on the routed netlist | release_v1, 8209a33 |
+| throughput | at least 1.984 operations per cycle | 1.9952 | release_v1, 8209a33 |
+| SLVT share | at most 35% of cells | slice 0.0%, top 7.7%, engine 0.8% | release_v1, 8209a33 |
+| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | release_v1, 8209a33 |
+| cells, top's own logic | planned 32,000 | 12,634 synthesized, 18,832 routed | release_v1, 8209a33 |
+| cells, engine | | 130,482 synthesized, 182,712 routed | release_v1, 8209a33 |
+| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | release_v1, 8209a33; bank count from banks_trial |
+| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | release_v1, 8209a33 |
+| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | release_v1, 8209a33 |
+| plain channels between slices | at most 12 um | 1.260 um | release_v1, 8209a33 |
+| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40% VDD / 0.38% VSS, top 1.28% / 1.29%, summed 1.68% / 1.68% | release_v1, 8209a33 |
+| DRC | no class of error beyond a stock block's | 0 violations at both levels, in the windows that sign-off draws (slice 36 of 98, top 198 of 990) | release_v1, 8209a33 |
+| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | release_v1, 8209a33 |
+| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | release_v1, 8209a33 |
 
-Timing of paths through the SRAMs rests on the SRAM's typical-only Liberty
-view, and its power on that view plus 1.2 mW, so those figures are estimates.
-ASAP7 has no LVS deck: sign-off traced the GDS's metal and vias to the cells'
-pins without extracting devices.
+The SRAM count follows from the bank count. The specification estimated
+26,000 cells a slice, and trial synthesis at every allowed bank count fell
+short of it, so `BANKS` is 8, the largest, which gives 64 SRAMs instead of
+the 48 that six banks would give (Specification, Size).
+
+## Closed and open
+
+Closed: both levels' sign-off, flat timing in both modes at SS and FF with
+every slice port inside its budget, both latencies on the routed netlist,
+scan shift through every chain of both levels, the four-state reset run,
+the targets that sign-off does not measure, and the checked hand-off views
+of both levels (`make handoff`).
+
+Open, as `signoff/pending` and the Release note list them:
+
+- The slice's global route leaves 5 gcell edges one track over the routing
+  reserve at the SRAM junctions. The detailed router ends with no
+  violation, and the flow lets exactly that many through (run
+  slice_grt_overflow_halo).
+- Timing through the SRAMs rests on the kit's typical-only SRAM view at
+  every corner, and their power on that view plus 1.2 mW each, so those
+  figures are estimates.
+- Sign-off's DRC covers the windows that it draws, 36 of the slice's 98
+  and 198 of the top's 990, not the whole die, and ASAP7 has no LVS device
+  deck: sign-off traced the GDS's metal and vias to the cells' pins without
+  extracting devices. These are not checked.
+- Hold is thin at FF: 6.8 ps flat, 9.6 ps at the top and 10.3 ps in the
+  slice (run release_v1 lists the five worst paths of each level).
+- Mutants that survive the bench at sign-off are listed in the
+  Verification notes with what was done for each.
 
 ## Documents
 
 - `doc/plan.rst`: the specification, with its floorplan and clocking
 - `doc/interface.rst`: ports, words, opcodes, storage, ordering and reset as
   seen from outside
-- `doc/budgets.rst`: the slice's port budgets
-- `doc/station_plan.rst`: each spine segment with its stations, layer, length
-  and slack
-- `doc/design_review.rst`, `doc/model_checking.rst`,
-  `doc/integration.rst`
+- `doc/budgets.rst`: the slice's port budgets against what the routed top
+  takes
+- `doc/station_plan.rst`: each spine segment with its stations, routed
+  layers, wire and slack
+- `doc/integration.rst`: the hand-off views, their limits, and flat timing
+  of the boundary
+- `doc/verification.rst`: the benches, their checks and the mutants
+- `doc/design_review.rst`, `doc/model_checking.rst`
+- `doc/release.rst`: release 1.0
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something
 
@@ -60,13 +103,16 @@ Everything is rebuilt from this checkout by make, into `build/`:
 | `make ci` | the test command: lock, design and bench at both levels, both levels through placement with equivalence and early sign-off, and the floorplan checks |
 | `make gds-slice views-slice` | the slice to GDS and its timing views |
 | `make gds-top` | the top to GDS, with the slices merged |
-| `make flat-timing`, `make check-targets` | flat timing across both levels, and the targets that sign-off does not measure |
+| `make flat-timing`, `make station-wires`, `make check-targets` | flat timing across both levels with the slice budgets and spine segments, the spine's routed wires, and the targets that sign-off does not measure |
+| `make handoff` | both levels' views in `build/handoff/`, with checksums, and their checks |
 | `make model` | the two Murphi models (needs the Debian package `rumur`; not run in CI) |
 | `make bench` | every testbench run in Verilator |
 | `make signoff` | both levels from a clean build to GDS, then sign-off and the own checks |
 
+The test command is `make ci`. CI runs `.ci/run`, which installs its
+packages and calls it.
+
 The tools needed are the `signoff` command, which is the project's sign-off,
 the OpenROAD tools, Verilator, rumur for `make model`, and the synthesis,
 layout, simulation and equivalence tools that `tools/README.rst` lists with
-their versions. CI runs `.ci/run`, which installs its packages and calls
-`make ci`.
+their versions and the steps that each runs.
