@@ -114,8 +114,9 @@ testbench on the RTL at the commit of the README's figures.
      - serious
      - The slice's views come from the routed slice, one corner per session,
        without a driving cell on the clock. The top repairs hold into the
-       slices with 30 ps of margin, station and slice port registers see the
-       clock within 30 ps, and flat timing decides.
+       slices with 30 ps of margin (50 ps in the flow of release 1.0),
+       station and slice port registers see the clock within 30 ps, and
+       flat timing decides.
      - flat timing with both levels' parasitics, setup and hold at SS and FF,
        in both modes (run release_v1): slack met, hold 6.8 ps at FF; the
        station to slice clock spread is 17.8 ps at SS and 24.8 ps at FF,

@@ -831,9 +831,9 @@ cover it:
 
 - the slice's views are written from the routed slice, one corner per
   session, from constraints without a driving cell on the clock,
-- the top repairs hold into the slices with 30 ps of margin against those
+- the top repairs hold into the slices with 50 ps of margin against those
   views, because a view and flat timing can disagree by up to about 27 ps on
-  this kit,
+  this kit and the op lanes must also reach the slice's early budget,
 - flat timing with both levels' parasitics is the judge.
 
 Inside the slice the SRAM clock pins join the register tree rather than a tree
