@@ -217,6 +217,7 @@ include tools/flow.mk
 -include tools/sim.mk
 -include tb/bench.mk
 -include model/model.mk
+-include eco/sources.mk
 -include tests/ci.mk
 -include tools/own_sim.mk
 -include tools/own.mk
