@@ -1,0 +1,41 @@
+include = "signoff/map_engine.limits.toml"
+name = "map_engine_eco"
+design = "designs/map_engine_eco.json"
+
+[files]
+synth = "build/map_engine_eco/1_synth.v"
+def = "build/map_engine_eco/6_final.def"
+gds = "build/map_engine_eco/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/map_engine_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/map_engine_shift.sdc"]
+
+[[macro]]
+name = "map_slice"
+lef = "build/map_slice/map_slice.lef"
+gds = "build/map_slice/6_final.gds"
+lib = { slow = "build/map_slice/map_slice_slow.lib", typical = "build/map_slice/map_slice_typical.lib", fast = "build/map_slice/map_slice_fast.lib" }
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { slow = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib", fast = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["models/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow after synthesis"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous at the port and reaches only the three-register reset synchronizer"
