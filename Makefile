@@ -212,12 +212,13 @@ clean: clean-slice
 
 include tools/flow.mk
 -include tools/top.mk
+-include eco/sources.mk
+-include tools/eco.mk
 -include tools/handoff_top.mk
 -include tools/handoff.mk
 -include tools/sim.mk
 -include tb/bench.mk
 -include model/model.mk
--include eco/sources.mk
 -include tests/ci.mk
 -include tools/own_sim.mk
 -include tools/own.mk
