@@ -11,6 +11,10 @@ MODEL_OPTIONS_issue_stage :=
 
 # Run name, model, constant override (NAME=VALUE or -), and expected result:
 # pass, or the property that must fail, with dots for spaces.
+# Release 1.1's issue stage is the patched copy that make eco-sources writes.
+MODEL_SOURCE_bank_pipeline := model/bank_pipeline.m
+MODEL_SOURCE_issue_stage := build/eco/model/issue_stage.m
+
 MODEL_RUNS := \
   bank_pipeline|bank_pipeline|-|pass \
   issue_stage|issue_stage|-|pass \
@@ -19,12 +23,15 @@ MODEL_RUNS := \
   issue_old_config|issue_stage|OLD_CONFIG_RULE=1|request.starves.at.the.issue.stage \
   issue_bubble_flips|issue_stage|BUBBLE_FLIPS=1|request.starves.at.the.issue.stage \
   issue_no_slot_rule|issue_stage|FAULT=1|two.responses.in.one.cycle.of.a.port \
-  issue_no_bubble|issue_stage|FAULT=2|operation.issued.with.a.stale.descriptor
+  issue_no_bubble|issue_stage|FAULT=2|operation.issued.with.a.stale.descriptor \
+  issue_shared_summed|issue_stage|FAULT=3|two.responses.in.one.cycle.of.a.port
 
 MODEL_NAMES := $(foreach run,$(MODEL_RUNS),$(word 1,$(subst |, ,$(run))))
 
 .PHONY: model model-tool
 model: $(foreach name,$(MODEL_NAMES),$(MODEL_BUILD)/$(name).result)
+
+build/eco/model/issue_stage.m: $(ECO_SOURCES)/patched
 	@cat $^
 
 model-tool:
@@ -34,11 +41,11 @@ model-tool:
 # One run: generate the verifier, compile it, check within the time limit.
 # A run that is expected to fail must stop on exactly the named property.
 define MODEL_RULE
-$(MODEL_BUILD)/$(1).result: model/$(2).m model/model.mk | model-tool
+$(MODEL_BUILD)/$(1).result: $(MODEL_SOURCE_$(2)) model/model.mk | model-tool
 	@mkdir -p $(MODEL_BUILD)
-	@if [ "$(3)" = "-" ]; then cp model/$(2).m $(MODEL_BUILD)/$(1).m; \
+	@if [ "$(3)" = "-" ]; then cp $(MODEL_SOURCE_$(2)) $(MODEL_BUILD)/$(1).m; \
 	else sed 's/^\(  $(firstword $(subst =, ,$(3))) :\) [0-9]*;/\1 $(lastword $(subst =, ,$(3)));/' \
-	       model/$(2).m > $(MODEL_BUILD)/$(1).m; \
+	       $(MODEL_SOURCE_$(2)) > $(MODEL_BUILD)/$(1).m; \
 	     grep -q '^  $(firstword $(subst =, ,$(3))) : $(lastword $(subst =, ,$(3)));' $(MODEL_BUILD)/$(1).m \
 	       || { echo "model $(1): constant $(3) not set"; exit 1; }; fi
 	rumur --threads $(MODEL_THREADS) $(MODEL_OPTIONS_$(2)) --output $(MODEL_BUILD)/$(1).c $(MODEL_BUILD)/$(1).m

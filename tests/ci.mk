@@ -8,6 +8,8 @@ CI_SIGNOFF_JOBS ?= 8
 ci-function:
 	signoff run signoff/map_slice.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_slice -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/map_engine.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_top -j $(CI_SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eco-sources
+	signoff run signoff/map_engine_eco.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_eco -j $(CI_SIGNOFF_JOBS)
 
 .PHONY: ci-function
 
@@ -40,21 +42,40 @@ picture: build/map_engine/6_final.def
 .PHONY: picture
 
 # SIGN-OFF
-# Both levels to GDS, the sign-off command at each level (the slice first,
-# since the top's levels check reads its run), then the project's own checks,
-# the checked hand-off folder first.
+# Both levels of release 1.0 to GDS, their comparison with the release's
+# checksums, the ECO of release 1.1 on the routed top, then the sign-off
+# command on the slice and on the top after the ECO (the slice first, since
+# the top's levels check reads its run), and the project's own checks on the
+# design after the ECO, the checked hand-off folder first. The top of 1.0 is
+# not signed off again here: its GDS, DEF and netlists equal those of run
+# release_v1, which was.
 SIGNOFF_JOBS ?= 6
+RELEASE_PRODUCTS := build/release_1_1
+RELEASE_CHECKS = CHECK_BUILD=$(RELEASE_PRODUCTS) NETLIST_DIR=$(RELEASE_PRODUCTS) \
+  TOP_VIEW_PRODUCTS=$(ECO_BUILD) TOP_VIEW_OUT=$(ECO_BUILD) HANDOFF_VIEW_STEPS=views-top \
+  BENCH_DESIGN=designs/map_engine_eco.json BENCH_BUILD=build/tb_eco FOUR_STATE_BUILD=build/tb_eco/four_state \
+  LATENCY_FIGURES="fa_latency_cycles sr_latency_cycles shared_sum_latency_cycles"
+
+# The own checks read map_slice/, map_engine/ and signoff/ in one folder.
+$(RELEASE_PRODUCTS):
+	mkdir -p $@
+	ln -sfn ../map_slice $@/map_slice
+	ln -sfn ../map_engine_eco $@/map_engine
+	ln -sfn ../signoff $@/signoff
 
 signoff:
 	$(MAKE) --no-print-directory gds-slice views-slice
 	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory eco-check-base
+	$(MAKE) --no-print-directory eco-edit eco-gds
+	$(MAKE) --no-print-directory $(RELEASE_PRODUCTS)
 	@status=0; \
 	signoff run signoff/map_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/map_engine.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/map_engine_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
 	for check in handoff handoff-fault flat-timing flat-timing-fault flat-budget-fault station-wires \
 	    station-wires-fault check-targets check-targets-fault scan-shift-slice scan-shift-top netlist-latency \
-	    bench bench-four-state; do \
-	  $(MAKE) --no-print-directory $$check HANDOFF_VIEW_STEPS=views-top || { echo "FAILED: $$check"; status=1; }; \
+	    netlist-latency-fault bench bench-four-state model; do \
+	  $(MAKE) --no-print-directory $$check $(RELEASE_CHECKS) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
 
