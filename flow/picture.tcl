@@ -1,8 +1,24 @@
 # LAYOUT PICTURE
-# Draws a DEF to a PNG for the README, with the LEFs in PICTURE_LEFS.
+# Draws a DEF to a PNG with the LEFs in PICTURE_LEFS. PICTURE_HIDE names
+# layers to leave out (the supply mesh), PICTURE_AREA a window in um, and
+# PICTURE_HIGHLIGHT a pattern of instances to mark.
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -width 640 $::env(PICTURE_PNG)
+# Display settings go with the image, since the controls need a window.
+set options [list -display_option [list Instances/Physical/* false]]
+if {[info exists ::env(PICTURE_HIDE)]} {
+  foreach layer $::env(PICTURE_HIDE) {
+    lappend options -display_option [list Layers/$layer false]
+  }
+}
+if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
+  select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+}
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 640}]
+if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {
+  lappend options -area $::env(PICTURE_AREA)
+}
+save_image {*}$options -width $width $::env(PICTURE_PNG)
