@@ -17,6 +17,25 @@ map_engine,setup_slack_ns,0.072589
 map_engine,synth_cells,12634
 map_engine,timed_endpoints,19142
 map_engine,wire_length_um,264877
+map_engine_eco,bench_fa_latency_cycles,13
+map_engine_eco,bench_ops_per_cycle,1.9943
+map_engine_eco,bench_shared_sum_latency_cycles,13
+map_engine_eco,bench_sr_latency_cycles,15
+map_engine_eco,bench_steady_end_ns,3569.4
+map_engine_eco,bench_steady_start_ns,237.4
+map_engine_eco,cell_area_um2,2832.92
+map_engine_eco,core_area_um2,93011.5
+map_engine_eco,die_area_um2,93168.6
+map_engine_eco,excepted_endpoints,4
+map_engine_eco,exceptions,6
+map_engine_eco,hold_slack_ns,0.008961
+map_engine_eco,max_delays_ns,0.833
+map_engine_eco,period_ns,0.833
+map_engine_eco,power_mw,145.183
+map_engine_eco,setup_slack_ns,0.02857
+map_engine_eco,synth_cells,12499
+map_engine_eco,timed_endpoints,19142
+map_engine_eco,wire_length_um,265798
 map_slice,bench_fa_latency_cycles,13
 map_slice,bench_ops_per_cycle,1.9952
 map_slice,bench_sr_latency_cycles,15
