@@ -1,7 +1,7 @@
 # LAYOUT PICTURE
 # Draws a DEF to a PNG with the LEFs in PICTURE_LEFS. PICTURE_HIDE names
 # layers to leave out (the supply mesh), PICTURE_AREA a window in um, and
-# PICTURE_HIGHLIGHT a pattern of instances to mark.
+# PICTURE_ONLY a pattern of the standard cells to draw.
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
@@ -14,8 +14,14 @@ if {[info exists ::env(PICTURE_HIDE)]} {
     lappend options -display_option [list Layers/$layer false]
   }
 }
-if {[info exists ::env(PICTURE_HIGHLIGHT)] && $::env(PICTURE_HIGHLIGHT) ne ""} {
-  select -type Inst -name $::env(PICTURE_HIGHLIGHT) -highlight 0
+# Selection needs a window too, so other cells are dropped from the picture's
+# copy instead.
+if {[info exists ::env(PICTURE_ONLY)] && $::env(PICTURE_ONLY) ne ""} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match $::env(PICTURE_ONLY) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
 }
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 640}]
 if {[info exists ::env(PICTURE_AREA)] && $::env(PICTURE_AREA) ne ""} {

@@ -31,13 +31,20 @@ ci:
 
 .PHONY: ci
 
-# LAYOUT PICTURE
-# The picture in the README is made by this target from the routed top.
-PICTURE_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) build/map_slice/map_slice.lef
+# LAYOUT PICTURES
+# The routed top after the ECO and one routed slice, both without the supply
+# mesh, and the ECO's window over the index units with its new gates alone.
+PICTURE_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/map_slice/map_slice.lef
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" openroad -no_init -no_splash -exit flow/picture.tcl
+ECO_PICTURE_AREA := 100 285 200 321
 
-picture: build/map_engine/6_final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$< \
-	  PICTURE_PNG=doc/images/map_engine.png openroad -no_init -no_splash -exit flow/picture.tcl
+picture: build/map_engine_eco/6_final.def build/map_slice/6_final.def
+	PICTURE_DEF=build/map_engine_eco/6_final.def PICTURE_HIDE="M8 M9 V7 V8" PICTURE_PNG=doc/images/map_engine.png \
+	  $(PICTURE_RUN)
+	PICTURE_DEF=build/map_slice/6_final.def PICTURE_HIDE="M5 V4" PICTURE_WIDTH=480 PICTURE_PNG=doc/images/map_slice.png \
+	  $(PICTURE_RUN)
+	PICTURE_DEF=build/map_engine_eco/6_final.def PICTURE_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_ONLY="eco11_*" PICTURE_WIDTH=800 PICTURE_PNG=doc/images/eco_region.png $(PICTURE_RUN)
 
 .PHONY: picture
 
