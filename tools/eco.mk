@@ -100,3 +100,27 @@ $(ECO_BUILD)/final.sha: FORCE flow/top_finish.tcl flow/top_margins.tcl flow/top_
 $(ECO_BUILD)/6_final.odb $(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.v $(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.spef &: \
   $(ECO_BUILD)/final.sha
 	$(call eco_layout,flow/top_finish.tcl,6_final,$(ECO_REPORTS)/6_final_summary.txt)
+
+# CHANGED PATHS
+# Setup at SS and hold at FF at the changed register inputs, on release 1.0
+# and after the ECO, one session a corner.
+ECO_PATHS := $(ECO_BUILD)/paths
+ECO_PATHS_LIBS_SS = $(TOP_CELL_LIBS_SS) $(SLICE_LIB_SS)
+ECO_PATHS_LIBS_FF = $(TOP_CELL_LIBS_FF) $(SLICE_LIB_FF)
+
+eco-paths: $(ECO_BUILD)/6_final.odb
+	@mkdir -p $(ECO_PATHS)
+	@for layout in base:$(TOP_BUILD) eco:$(ECO_BUILD); do \
+	  for corner in SS FF; do \
+	    name=$${layout%%:*}; folder=$${layout#*:}; \
+	    libs="$(ECO_PATHS_LIBS_SS)"; [ $$corner = FF ] && libs="$(ECO_PATHS_LIBS_FF)"; \
+	    ECO_PATHS_CORNER=$$corner ECO_PATHS_LIBS="$$libs" ECO_PATHS_DB=$$folder/6_final.odb \
+	      ECO_PATHS_SPEF=$$folder/6_final.spef ECO_PATHS_SDC=$(TOP_SDC) ECO_PATHS_EDIT=$(ECO_EDIT) \
+	      ECO_PATHS_OUT=$(ECO_PATHS)/$${name}_$$corner.txt \
+	      $(PIN) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(ECO_PATHS)/$${name}_$$corner.log \
+	      tests/eco_paths.tcl > /dev/null || { tail -5 $(ECO_PATHS)/$${name}_$$corner.log; exit 1; }; \
+	    tail -1 $(ECO_PATHS)/$${name}_$$corner.txt | sed "s/^/$$name: /"; \
+	  done; \
+	done
+
+.PHONY: eco-paths
