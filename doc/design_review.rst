@@ -6,9 +6,21 @@ plan alone. Each fault below was shown by working a concrete case through the
 plan, and the plan was changed to fix it. No requirement was relaxed. DR-12
 came from a second review of the changed issue rules.
 
+DR-13 to DR-16 came from a review of release 1.1, in which a SUM_LOOKUP of a
+shared map is carried out as a LOOKUP. The change was read against the
+Interface document and the top's RTL, and concrete cases were worked through
+it without builds or simulation. No fault was found in the planned logic. The
+registered ``op_sum`` already steers the tag line, the response merge and the
+slot rules, ``op_kind`` is the only opcode that travels down the spine, and
+the re-read after a CONFIG reloads every register that the change touches.
+The faults were in the verification environment and the documents, which
+still described release 1.0.
+
 A row is closed when the test or run in its last column passes. The last
-column names the runs and their result; the bench runs are those of the
-testbench on the RTL at the commit of the README's figures.
+column names the runs and their result. For DR-1 to DR-12 the bench runs are
+those of the testbench on the RTL at the commit of the README's figures. For
+DR-13 to DR-16 they are the patched bench on the patched RTL of release 1.1,
+as the Verification notes, section Release 1.1, describe them.
 
 .. list-table::
    :header-rows: 1
@@ -153,3 +165,54 @@ testbench on the RTL at the commit of the README's figures.
      - ``+test=errors_config`` with a CONFIG on port 1 at the first edge
        after reset and port 0 idle, and the issue stage model (run
        issue_old_config shows the hang with the old rule): pass
+   * - DR-13
+     - A SUM_LOOKUP of a shared map now answers OK 13 cycles after
+       acceptance. The bench took every SUM_LOOKUP with OK as a summed read,
+       so it placed the issue cycle two cycles early, failed the response
+       timing check and mispredicted the slot rule.
+     - serious
+     - The bench's summed flag is a SUM_LOOKUP with OK on a map that is
+       per-CPU in its issue cycle.
+     - shared SUM_LOOKUPs added to ``+test=latency``, ``sum_mix``,
+       ``hot_bank``, ``errors_config``, ``sweep``, ``workload`` and
+       ``mixed``: 12 of 12 runs pass, ``shared_sum_latency_cycles`` 13
+       (run tb_eco), and the ECO configuration's function run passes its
+       bench (run signoff_eco_function). The 1.0 bench fails on the 1.1 RTL
+       in ``errors_config`` and ``mixed`` only (run tb_eco_v10). The bench on
+       the ECO's routed netlist belongs to the ECO configuration's full
+       sign-off (run release_v1_1) and is not reported here
+   * - DR-14
+     - The reference model still answered NOT_PERCPU, and for every
+       SUM_LOOKUP with OK it added all sixteen replicas.
+     - serious
+     - The model carries out a SUM_LOOKUP of a shared map as a LOOKUP of the
+       shared region.
+     - the same runs, with ``+test=errors_config`` turning map 15 between
+       shared and per-CPU around a SUM_LOOKUP that waits behind the CONFIG
+       (18 SUM_LOOKUPs changed type between acceptance and issue, run
+       tb_eco): pass. The patched bench fails 11 of 12 runs on the 1.0 RTL
+       (run tb_eco_on_v10), and each of the ECO configuration's eight fault
+       patches fails a bench run (run signoff_fault_check)
+   * - DR-15
+     - The issue stage model and the Interface document (status 3, the
+       issue + 12 row, the rule of less 12, the both-ports and reordering
+       rows) called the new behaviour a fault.
+     - serious
+     - Both describe a SUM_LOOKUP of a shared map as a non-summed request.
+       The model takes its type from the descriptor that stage 2 read.
+     - ``make model`` on the patched issue stage model: issue_stage passes,
+       and FAULT=3 (every SUM_LOOKUP issued as a summed read) stops on two
+       responses in one cycle of a port (run model_eco). The bench fails on
+       any status 3 (run tb_eco_on_v10)
+   * - DR-16
+     - A summed read that meets a SUM_LOOKUP of a shared map on the other
+       port, in one of its banks, can be deferred or wait a cycle where it
+       used to issue beside an error. Values and latencies stay as
+       specified.
+     - minor
+     - None in the design. The throughput workload is run again on
+       release 1.1.
+     - ``+test=workload`` on the 1.1 RTL: ``ops_per_cycle`` 1.9943 against
+       1.984 (run signoff_eco_function). The 1.0 RTL gives the same figure
+       for the same traffic (run tb_eco_on_v10), so the mix is too sparse to
+       show the cost of this case, which stays unmeasured

@@ -8,6 +8,9 @@ synchronous to ``clk`` (0.833 ns in functional mode). This page states what is
 seen at the ports and in the descriptor table, fully enough to build a
 reference model from.
 
+This page describes release 1.1. Where it differs from release 1.0, one line
+says what release 1.0 did.
+
 Ports
 -----
 
@@ -136,8 +139,9 @@ Opcodes
    * - 3
      - SUM_LOOKUP
      - none
-     - the sum (mod 2\ :sup:`64`) of the word at one position in all
-       sixteen per-CPU replicas
+     - on a per-CPU map, the sum (mod 2\ :sup:`64`) of the word at one
+       position in all sixteen replicas. On a shared map, the word, as
+       LOOKUP returns it
    * - 4
      - CONFIG
      - writes descriptor ``map`` from the operand
@@ -146,6 +150,10 @@ Opcodes
      - reserved
      - none
      - 0, with status BAD_OPCODE
+
+A SUM_LOOKUP of a shared map is carried out as a LOOKUP of that map, so the
+host can read a counter's total with one opcode whatever the type of its map.
+Release 1.0 answered such a request with NOT_PERCPU (3).
 
 Status codes
 ------------
@@ -166,8 +174,9 @@ Status codes
      - NO_MAP
      - the descriptor named by ``map`` is not valid
    * - 3
-     - NOT_PERCPU
-     - SUM_LOOKUP on a shared map
+     - reserved
+     - never returned. Release 1.0 returned NOT_PERCPU here for a
+       SUM_LOOKUP on a shared map
    * - 4
      - BAD_OPCODE
      - opcode 5, 6 or 7
@@ -175,10 +184,11 @@ Status codes
      - CONFIG_REJECTED
      - a CONFIG whose descriptor does not fit its region (see below)
 
-Codes 6 and 7 are never returned. Where several apply, the lowest row in this
-order wins: BAD_OPCODE, then NO_MAP, then NOT_PERCPU, then RANGE. CONFIG never
-looks at the old descriptor, so it answers only OK or CONFIG_REJECTED. Every
-response with a status other than OK has a value of 0 and changes no word.
+Codes 3, 6 and 7 are never returned. Where several codes apply, the first in
+this order wins: BAD_OPCODE, then NO_MAP, then RANGE. Release 1.0 checked
+NOT_PERCPU between NO_MAP and RANGE. CONFIG never looks at the old
+descriptor, so it answers only OK or CONFIG_REJECTED. Every response with a
+status other than OK has a value of 0 and changes no word.
 
 Descriptor table
 ----------------
@@ -242,6 +252,13 @@ overlap share those positions. Every position reads 0 after reset.
   whatever the core.
 - SUM_LOOKUP on a per-CPU map returns the sum of position p over all sixteen
   replicas.
+- SUM_LOOKUP on a shared map returns position p of the shared region, as
+  LOOKUP does, and RANGE when the index is not below the length. Release
+  1.0 answered NOT_PERCPU here.
+
+A SUM_LOOKUP on a per-CPU map that passes its checks is called a summed read.
+Whether a map is per-CPU is decided by the descriptor in force in the issue
+cycle of the request (see Order and collisions), not at acceptance.
 
 Timing of responses
 -------------------
@@ -255,28 +272,32 @@ response appears at a fixed distance after it:
    * - request
      - response appears in
      - from acceptance, without waiting
-   * - SUM_LOOKUP answered with OK
+   * - summed read (SUM_LOOKUP on a per-CPU map, answered with OK)
      - issue cycle + 12
      - 15 cycles
-   * - every other request, errors and CONFIG included
+   * - every other request, errors, CONFIG and SUM_LOOKUP on a shared map
+       included
      - issue cycle + 10
      - 13 cycles
 
 A port signal is said to be in cycle n when it is sampled at rising edge n.
 A request accepted at edge h without waiting has its response at edge h + 13
-(h + 15 for a summed read with OK). A request can wait at the issue stage, and
+(h + 15 for a summed read). A request can wait at the issue stage, and
 the responses of that request and of every request behind it on that port are
 then late by the number of cycles it waited. These latencies do not depend on which
 slice holds the word.
 
-A SUM_LOOKUP answered with an error status counts as a non-summed request
-everywhere in this document: it answers 10 cycles after issue and takes no
-slot from its port.
+A SUM_LOOKUP on a shared map, and a SUM_LOOKUP answered with an error
+status, count as non-summed requests everywhere in this document. They answer
+10 cycles after issue and take no slot from their port. In release 1.0 every
+SUM_LOOKUP with OK was a summed read, because a shared map answered
+NOT_PERCPU at issue + 10.
 
 Responses on one port appear in issue order, with one exception: a request
-that is not a summed read, issued one cycle after a SUM_LOOKUP on the same
-port, appears one cycle before it. The engine never puts two responses on one
-port in one cycle.
+that is not a summed read, issued one cycle after a summed read on the same
+port, appears one cycle before it. A SUM_LOOKUP on a shared map can be that
+request, and it is never the summed read that is passed. The engine never
+puts two responses on one port in one cycle.
 
 Order and collisions
 --------------------
@@ -284,7 +305,8 @@ Order and collisions
 The engine's order is issue order. Every operation sees the effect of every
 operation issued in an earlier cycle, on either port, and no operation issued
 in a later cycle. From outside, the issue cycle of a request is its response
-cycle less 12 (SUM_LOOKUP with OK) or less 10 (all others).
+cycle less 12 (summed read) or less 10 (all others). Release 1.0 subtracted
+12 for every SUM_LOOKUP with OK.
 
 .. list-table::
    :header-rows: 1
@@ -302,9 +324,17 @@ cycle less 12 (SUM_LOOKUP with OK) or less 10 (all others).
    * - many FETCH_ADDs to one position, back to back on both ports
      - each sees every earlier add; none is lost, and none is counted twice
    * - SUM_LOOKUP and a write to one of its positions, issued in one cycle
-     - the order is free, as above
-   * - SUM_LOOKUP on both ports
-     - at most one issues in a cycle; the other issues later
+     - the order is free, as above, for a summed read and for a SUM_LOOKUP
+       on a shared map
+   * - summed reads on both ports
+     - at most one issues in a cycle, and the other issues later
+   * - SUM_LOOKUP on a shared map beside any request other than a CONFIG
+     - both can issue in one cycle, under the same rules as a LOOKUP. In
+       release 1.0 it answered NOT_PERCPU and used no bank
+   * - a CONFIG that changes a map between per-CPU and shared, and a
+       SUM_LOOKUP of that map behind it
+     - the SUM_LOOKUP is a summed read if the map is per-CPU in its issue
+       cycle, and a LOOKUP of the shared region otherwise
    * - CONFIG against operations on the same map, on either port
      - a CONFIG issues alone. Operations issued before it use the old
        descriptor, and operations issued after it use the new one
@@ -327,8 +357,10 @@ Each port accepts one request per cycle. With both ports busy under random
 traffic, at most one request in 48 collides on a bank and is deferred within
 the bank without a stall. The engine then sustains at least 1.984 operations
 per cycle (2.38 G operations per second at 1.2 GHz), measured over both ports.
-Each SUM_LOOKUP answered with OK costs its port one issue slot two cycles later, and each CONFIG
-costs both ports about two cycles.
+Each summed read costs its port one issue slot two cycles later, and each
+CONFIG costs both ports about two cycles. A SUM_LOOKUP on a shared map costs
+no slot and uses one bank, like a LOOKUP. In release 1.0 it cost no slot and
+used no bank, because it answered NOT_PERCPU.
 
 Reset
 -----

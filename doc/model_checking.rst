@@ -290,3 +290,114 @@ Issue model:
 - the tag lines and response merges behind the response slot register
 - fairness over more than one waiting request per port, since only the
   request at the issue stage is counted
+
+The cuts of the release 1.1 issue model are listed in section Release 1.1.
+
+Release 1.1
+-----------
+
+In release 1.1 a SUM_LOOKUP of a shared map is a LOOKUP of one word and a
+non-summed request. The issue model of release 1.1 is ``model/issue_stage.m``
+with ``eco/model.patch`` applied. ``make eco-sources`` writes it to
+``build/eco/model/issue_stage.m``, and ``make model`` checks that copy. The
+committed model stays that of release 1.0, and the bank model does not
+change.
+
+What changed
+~~~~~~~~~~~~
+
+- A SUM_LOOKUP enters stage 3 as ``SUM`` when stage 2 reads its map as
+  per-CPU and as ``SHARED_SUM`` when it reads it as shared. It is then held
+  as ``SUM`` with the table version in which its map is per-CPU, and every
+  CONFIG turns that map between shared and per-CPU. The re-read after a
+  CONFIG can therefore change the type of a waiting SUM_LOOKUP.
+- The issue rules (the slot rule, one summed read per cycle, the banks and
+  ``sum_issued``) take the type from the version that stage 2 read. The
+  checks take it from the table itself, so a rule that uses a stale type
+  shows up as a failed check.
+- A SUM_LOOKUP of a shared map uses one word in slice 0, in the bank of its
+  replica 0 word, and answers at issue + 10.
+- The check "one SUM_LOOKUP per cycle" is now "one summed read per cycle".
+- A new planted fault, ``FAULT=3``, issues every SUM_LOOKUP as a summed read
+  (run issue_shared_summed).
+
+Runs
+~~~~
+
+The figures below come from run model_eco, in which the make target's rules
+checked the patched model on a scratch copy of the repository (rumur
+2025.02.02, 2 threads, compiled with ``-O2 -mcx16``, 300 s limit). The
+``FAULT=3`` run was made there under the name issue_sum_any_map, and
+``make model`` now lists it as issue_shared_summed. The bank model was not
+run again, and its figures above stand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 14 14 12
+
+   * - run
+     - result
+     - states
+     - rules fired
+     - time
+   * - issue_stage
+     - pass
+     - 167,796
+     - 10,977,972
+     - 135 s
+   * - issue_old_config
+     - caught, request starves at the issue stage
+     - 166,347
+     - 8,716,814
+     - 108 s
+   * - issue_bubble_flips
+     - caught, request starves at the issue stage
+     - 130,992
+     - 5,729,857
+     - 71 s
+   * - issue_no_slot_rule
+     - caught, two responses in one cycle of a port
+     - 28,732
+     - 269,050
+     - 4 s
+   * - issue_no_bubble
+     - caught, operation issued with a stale descriptor
+     - 12,363
+     - 80,210
+     - 1 s
+   * - issue_shared_summed (``FAULT=3``)
+     - caught, two responses in one cycle of a port
+     - 52,326
+     - 441,260
+     - 6 s
+
+In the same run the release 1.0 model gave 141,588 states and 8,005,620
+rules fired in 80 s. The bound of 4 cycles of waiting still holds when the
+re-read changes a SUM_LOOKUP's type.
+
+The trace of ``FAULT=3`` is short. Port 1 issues a summed read in cycle t,
+nothing in t + 1 and a SUM_LOOKUP of a shared map in t + 2. Taken as summed,
+the SUM_LOOKUP skips the slot rule, but it answers at t + 12, in the same
+cycle as the summed read. A SUM_LOOKUP of a shared map must therefore wait a
+cycle two cycles after a summed read of its port, like any other non-summed
+request. ``+test=latency`` sends this case, with the shared SUM_LOOKUP two
+cycles behind a summed read on one port.
+
+What the release 1.1 model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first version, in which a SUM_LOOKUP that enters as shared could take any
+bank, passed with 227,220 states and 19,270,692 rules fired, but took 244 to
+284 s against the limit of 300 s. It was cut down to the 135 s of
+issue_stage above, and the model now leaves out:
+
+- a SUM_LOOKUP that enters stage 3 as shared in any bank but bank 0. A
+  shared SUM_LOOKUP in bank 1 or 2 occurs only when the re-read after a
+  CONFIG turns a per-CPU SUM_LOOKUP into a shared one, which keeps its
+  replica 0 bank,
+- a SUM_LOOKUP of a shared map in slice 1, so it never meets a single-word
+  request there,
+- a CONFIG that leaves the type of a waiting SUM_LOOKUP's map unchanged,
+  since every CONFIG turns it,
+- the RANGE and NO_MAP answers of a SUM_LOOKUP of a shared map, which the
+  model folds into its one kind of error response.

@@ -205,7 +205,7 @@ as follows. Bank and row then follow from w as above.
    * - per-CPU, core c
      - c div 2
      - (c mod 2) x D + p
-   * - shared
+   * - shared, SUM_LOOKUP of a shared map included
      - p mod 8
      - 2D + (p div 8)
    * - summed read
@@ -245,7 +245,7 @@ document, section Timing of responses.
    * - stage
      - loads at
      - LOOKUP, UPDATE, FETCH_ADD
-     - SUM_LOOKUP
+     - summed read
      - where
    * - 1
      - h
@@ -323,6 +323,9 @@ document, section Timing of responses.
      -
      - response port register (sampled at h + 15)
      - top, north band
+
+A SUM_LOOKUP of a shared map takes the LOOKUP column from stage 3 on. In
+release 1.0 it was answered NOT_PERCPU at stage 2 and used no bank.
 
 A request that waits w cycles at the issue stage moves every later stage, and
 every request behind it on that port, by w edges. The column "loads at"
@@ -414,6 +417,11 @@ at edge e has its result or partial sum sampled by the top at edge e + 6
 (``SLICE_LATENCY``), whether or not it was deferred. Outputs are zero when
 their valid is low, so the pair stations can OR lanes together.
 
+Kind 3 reaches a slice only as a summed read. The index unit sends
+``KIND_LOOKUP`` for a SUM_LOOKUP of a shared map, because ``op_kind`` is the
+only opcode that travels down the spine. Release 1.0 sent no such request to
+the slices.
+
 The issue unit guarantees every slice that:
 
 - a bank gets at most one access in a cycle, counting a deferred operation in
@@ -498,8 +506,10 @@ Issue stage
 The issue unit decides at stage 3 which requests launch in a cycle, and in
 which cycle each uses its banks. Every rule below acts there, because the
 registered ready cannot see the opcode in time. A summed read here means a
-SUM_LOOKUP that passed its checks. A SUM_LOOKUP answered with an error is
-handled like any other error.
+SUM_LOOKUP of a per-CPU map that passed its checks. A SUM_LOOKUP of a shared
+map that passes them is a LOOKUP of its word, and one answered with an error
+is handled like any other error. In release 1.0 a SUM_LOOKUP of a shared map
+was such an error (NOT_PERCPU).
 
 Priority is one bit. It is 0 (port 0 first) after reset, and it changes at the
 end of every cycle in which both ports present a request at the issue stage.
@@ -968,7 +978,9 @@ two cycles between summed and non-summed responses, on which the slot rule
 rests, unchanged. The response timing in the Interface document would then
 change by the same two cycles. The testbench measures both latencies on the
 routed netlist (``fa_latency_cycles`` and ``sr_latency_cycles`` from
-``+test=latency``).
+``+test=latency``). From release 1.1 the same run also gives
+``shared_sum_latency_cycles`` for a SUM_LOOKUP of a shared map, which runs
+stages 1 to 13 like a FETCH_ADD and must take 13 cycles.
 
 Throughput
 ----------
@@ -989,7 +1001,10 @@ non-summed traffic that is of the order of (1/64)\ :sup:`3` of cycles.
 
 A summed read costs its port the issue slot two cycles later, and a CONFIG
 costs both ports about two cycles, so the sustained rate depends on how often
-they come. The workload run measures it (``ops_per_cycle`` from
+they come. A SUM_LOOKUP of a shared map costs what a LOOKUP costs. It uses a
+bank, so a summed read on the other port can now be deferred or wait a cycle
+behind it, where in release 1.0 it issued beside an error (Design review,
+DR-16). The workload run measures it (``ops_per_cycle`` from
 ``+test=workload``) with the mix that the testbench states.
 
 Model checking
@@ -1013,5 +1028,68 @@ The decisions that the rest of this plan relies on are:
 - When two accesses issued in one cycle share a bank, the one from the port
   without priority is the deferred one, so the slice can take the deferred
   access as the later one without seeing the priority bit.
-- A SUM_LOOKUP is deferred if either of its banks is reserved in any slice,
+- A summed read is deferred if either of its banks is reserved in any slice,
   and then reads both banks one cycle later.
+- A SUM_LOOKUP takes its type from the descriptor that stage 2 read, and the
+  re-read after a CONFIG renews it. A SUM_LOOKUP that waits behind a CONFIG
+  that turns its map between per-CPU and shared therefore issues as the new
+  type (release 1.1).
+
+Release 1.1
+-----------
+
+Release 1.1 changes one behaviour. A SUM_LOOKUP of a valid shared map is
+carried out as a LOOKUP of that map, and no longer answers NOT_PERCPU. The
+host can then read a counter's total with one opcode, whatever the type of
+its map. A SUM_LOOKUP of a per-CPU map is unchanged. The Interface document
+states the behaviour at the ports.
+
+Index unit
+~~~~~~~~~~
+
+The change is confined to the index unit (``top_index_unit``) at stage 2:
+
+- the summed steering (all eight slices, the replica 1 bank and ``op_sum``)
+  is gated by the descriptor's ``per_cpu`` bit,
+- the NOT_PERCPU branch of the status check is removed, so a SUM_LOOKUP of a
+  shared map passes the NO_MAP and RANGE checks as a LOOKUP does,
+- ``op_kind`` is forced to ``KIND_LOOKUP`` when the held request is a
+  SUM_LOOKUP and ``op_sum`` is 0.
+
+The registered ``op_sum`` already steers the tag line, the response merge and
+the issue rules, so no other RTL changes. The re-read after a
+CONFIG reloads every register that the change touches.
+
+``op_kind`` must be forced from the registered ``op_sum``. The combinational
+flag at stage 2 belongs to the request that the stage reads in that cycle,
+which is usually the next one, so using it sends the held request down the
+spine with the wrong kind.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+Release 1.1 is made as an ECO on the routed top of release 1.0. The slice
+does not change. Release 1.0's RTL, bench, model and scripts stay committed
+as they are, so that make rebuilds the frozen database and compares it with
+the checksums in ``eco/release_1.0.sha256`` before the edit.
+
+- The 1.1 RTL, bench and issue-stage model are patches in ``eco/``
+  (``index_unit.patch``, ``bench.patch`` and ``model.patch``).
+  ``make eco-sources`` copies the 1.0 files to ``build/eco`` and applies the
+  patches there.
+- The patched RTL is synthesized again, and ``eco/derive_edit.py`` derives
+  the gate-level edit by comparing that netlist with the routed one. The
+  committed edit, ``eco/index_unit_edit.tcl``, must equal the one derived in
+  the build. The ECO layout script (``flow/top_eco.tcl``) applies it to the
+  routed top before fill, places only the new gates and routes only the
+  touched nets.
+- The ECO's sign-off configuration is ``signoff/map_engine_eco.toml``. It
+  takes the same limits as the top, adds a ``[frozen]`` table for what the
+  edit must keep and its own goals, and lists the fault patches of the
+  changed logic (``tests/cases/eco_*.patch``).
+
+The Design review keeps the findings on this change (DR-13 to DR-16). The
+Verification notes and the Model checking note give its tests and its model
+in their sections Release 1.1. The Release 1.1 ECO note describes the edit,
+and the layout and sign-off figures of the ECO belong there and in the
+Release note, not in this plan.

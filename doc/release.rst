@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of Battambang-MAP is commit 8209a33, tagged ``v1.0``. It
+Release 1.0 of Battambang-MAP is commit 8209a33, built by run release_v1. It
 holds both levels, the slice ``map_slice`` and the top ``map_engine``, from
 RTL to GDS, with their sign-off configurations, the benches, the flow and the
 own checks.

@@ -254,3 +254,323 @@ and moves the random generator on by two draws. Sign-off's mutant runs start
 at ones, so ``sum_mix`` sends them different traffic from ``make bench`` and
 misses survivor 1 there. We have left this as it is for now, because a fix
 changes the traffic of every run.
+
+Release 1.1
+-----------
+
+In release 1.1 a SUM_LOOKUP of a shared map is carried out as a LOOKUP. The
+bench of release 1.1 is the 1.0 bench with ``eco/bench.patch`` applied to its
+copy in ``build/eco``. It keeps every 1.0 check and the same twelve runs with
+the same seeds, and the new traffic goes into those runs. The figures below
+come from these runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - run
+     - what was run
+   * - tb_eco
+     - the patched bench on the patched RTL, built as ``make bench`` builds
+       it (Verilator, read-enable check compiled in, 0.833 ns), all 12 runs
+   * - tb_eco_on_v10
+     - the patched bench on the 1.0 RTL as committed
+   * - tb_eco_v10, tb_v10_committed
+     - the 1.0 bench on the 1.1 RTL and on the 1.0 RTL
+   * - eco_faults
+     - each fault patch on a fresh copy of the patched RTL, in sign-off's
+       build of the bench with the RTL's assertions, and the five that an
+       assertion catches first again without them
+   * - signoff_eco_function
+     - the ECO configuration's function run:
+       ``signoff run signoff/map_engine_eco.toml --only
+       design,bench,coverage,mutants`` after ``make eco-sources``
+   * - signoff_fault_check
+     - the eight ``[[fault]]`` entries in a scratch copy of the ECO
+       configuration, ``--only faults``
+
+Summed flag
+~~~~~~~~~~~
+
+The bench now takes a response as a summed read only when it is a SUM_LOOKUP
+with OK on a map that is per-CPU in its issue cycle. It keeps each map's type
+by issue cycle, from the CONFIGs that have answered, and clears it at every
+reset. A SUM_LOOKUP with OK at edge n issued at n - 12 if its map was per-CPU
+then, and at n - 10 if it was shared then. A CONFIG that changes the type in
+cycle n - 12 or n - 11 leaves only one of the two possible, because nothing
+issues beside a CONFIG or in the cycle after it. When the issue cycle is
+processed, the flag is compared with the reference model's type in that
+cycle, and a mismatch fails the run (``... answered at edge N as a summed
+read, but its map is shared in issue cycle I``).
+
+The flag drives the slot rule's prediction, the check of one summed read per
+cycle, the latency figures and the ring of issue cycles. Only an older summed
+read may be passed by the response behind it. A SUM_LOOKUP of a shared map is
+never passed, and it may itself pass a summed read (``shared_sum_passes``).
+The check that requests dropped by a reset were due to answer before it
+allows 13 edges for a SUM_LOOKUP of a shared map.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model no longer returns NOT_PERCPU, so a SUM_LOOKUP of a shared map goes
+through the NO_MAP and RANGE checks. A new function ``summed`` holds for a
+SUM_LOOKUP with OK on a map that is per-CPU in the model's table. A
+SUM_LOOKUP of a shared map returns the word at base + index of the shared
+region, and the model lists that one word as touched, so the read-enable
+check expects a read of one bank.
+
+Status 3
+~~~~~~~~
+
+Every response on either port fails the run if its status is 3, before its
+tag is looked up (``port P: reserved status 3 returned at edge N ...``).
+``errors_config`` still requires statuses 0, 1, 2, 4 and 5 to appear, and no
+longer 3. In the patched RTL status 3 is only a constant in ``map_pkg``, and
+no line or branch is reachable only through it, so coverage needs no
+exclusion for it.
+
+New traffic
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - added traffic
+   * - ``workload``
+     - 1% SUM_LOOKUPs of the shared maps 1, 3 and 5, taken from the LOOKUP
+       share, which is now 11%. The bank mix does not change. The limit of
+       0.3% now counts summed reads only, and the run fails if the steady
+       window holds no SUM_LOOKUP of a shared map. In run tb_eco the window
+       held 23 summed reads and 69 shared SUM_LOOKUPs among 7,977 requests
+   * - ``latency``
+     - isolated shared SUM_LOOKUPs to every slice, the farthest pair first,
+       in and out of the windows of maps 3 and 5, one and two cycles behind
+       a summed read on the same port, a summed read right behind one, and
+       pairs in one cycle on both ports (with a summed read, with another
+       shared one, with a write of its word)
+   * - ``hot_bank``
+     - 200 cycles of FETCH_ADD and SUM_LOOKUP of one shared word from both
+       ports, and exact back-to-back FETCH_ADD and SUM_LOOKUP of one word on
+       one port (maps 1 and 3)
+   * - ``sum_mix``
+     - shared SUM_LOOKUPs and FETCH_ADDs at four shared positions in the
+       random mix, a shared SUM_LOOKUP right behind a summed read with
+       requests behind it, and against writes of its word on the other
+       port. The run fails if no shared SUM_LOOKUP passes a summed read, and
+       13 did in run tb_eco
+   * - ``errors_config``
+     - shared SUM_LOOKUPs in and out of range on maps 1, 3, 5 and 11, eight
+       CONFIGs that turn map 15 between shared and per-CPU with a SUM_LOOKUP
+       one or two cycles behind at exact latencies, and SUM_LOOKUPs behind
+       each CONFIG of map 2 under full load. In run tb_eco 18 SUM_LOOKUPs
+       changed type between acceptance and issue
+   * - ``mixed``
+     - the random CONFIGs of map 8 switch it between shared and per-CPU
+   * - ``sweep``
+     - a shared SUM_LOOKUP at forwarding distances 1 to 3 behind a
+       FETCH_ADD of its word, in every slice and bank, and 896 exact cases
+       in which it issues beside a request of the other port to a reserved
+       bank, which is deferred, and neither may wait. That bank runs over
+       the other banks of its slice and over its own bank in the other
+       slices
+   * - ``resets``, ``random_start``
+     - the read-back after each reset reads every other shared position
+       with SUM_LOOKUP, and the traffic around the resets contains shared
+       SUM_LOOKUPs
+   * - ``deferral_chain``
+     - unchanged
+
+The new generators change the random traffic of ``workload``, ``sum_mix``,
+``errors_config``, ``mixed``, ``resets`` and ``random_start``, and the end of
+``sweep``. Every run now prints how many SUM_LOOKUPs with OK were summed
+reads, how many were on shared maps, and how many were on a map that changed
+type between acceptance and issue.
+
+Results
+~~~~~~~
+
+The patched bench passes all 12 runs on the patched RTL (run tb_eco). The
+latency run requires exactly 13 cycles for every shared SUM_LOOKUP that did
+not wait, and reports it as ``shared_sum_latency_cycles``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - value
+     - runs
+   * - ``fa_latency_cycles``
+     - 13
+     - tb_eco, signoff_eco_function
+   * - ``sr_latency_cycles``
+     - 15
+     - tb_eco, signoff_eco_function
+   * - ``shared_sum_latency_cycles``
+     - 13
+     - tb_eco, signoff_eco_function
+   * - ``ops_per_cycle``
+     - 1.9943
+     - tb_eco, signoff_eco_function
+
+Each bench was also run on the other release's RTL. The patched bench fails
+on the 1.0 RTL in every run that sends a SUM_LOOKUP, and its first mismatch is
+the status 3 check, followed by the model's ``expected OK ..., got
+NOT_PERCPU`` and a missing SRAM read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - bench
+     - 1.0 RTL
+     - 1.1 RTL
+   * - 1.0
+     - 12 pass (run tb_v10_committed)
+     - ``errors_config`` and ``mixed`` fail, 10 pass (run tb_eco_v10)
+   * - 1.1
+     - 11 fail, ``deferral_chain`` passes (run tb_eco_on_v10)
+     - 12 pass (run tb_eco)
+
+::
+
+   workload: MISMATCH edge 238: port 0: reserved status 3 returned at edge 239 with tag 45
+   errors_config (1.0 bench): answered at edge 239, 13 edges after acceptance (under 15)
+   mixed (1.0 bench): port 0 issued tags 138 and 140 in one cycle 320
+
+The ECO configuration's function run (run signoff_eco_function) gave SIGNOFF
+PARTIAL, because only these four checks were run:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - check
+     - result
+   * - design
+     - pass, 14 of 14
+   * - bench
+     - pass, 15 of 15, all 12 runs in 2.65 s
+   * - coverage
+     - pass, lines 100% (530 of 530), branches 100% (158 of 158), nothing
+       uncovered
+   * - mutants
+     - pass, 28 of 30 caught (93.3%, bar 85%), 3 others proved equivalent
+       and 1 set aside. Control mutants 20 of 20 (bar 70%). The survivors
+       are 16 and 18, the same two as in release 1.0 (section Mutants that
+       the ports cannot see)
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - RTL
+     - workload traffic
+     - ``ops_per_cycle``
+     - run
+   * - 1.1
+     - release 1.1, with shared SUM_LOOKUPs
+     - 1.9943
+     - tb_eco, signoff_eco_function
+   * - 1.0
+     - release 1.1 (the run fails on status 3)
+     - 1.9943
+     - tb_eco_on_v10
+   * - 1.0
+     - release 1.0
+     - 1.9952
+     - release_v1, tb_v10_committed
+   * - 1.1
+     - release 1.0
+     - 1.9952
+     - tb_eco_v10
+
+Release 1.1 meets the 1.984 goal. For the same traffic both releases give
+the same figure, so this mix does not show what a summed read loses when it
+meets a shared SUM_LOOKUP in one of its banks (Design review, DR-16).
+
+Fault patches
+~~~~~~~~~~~~~
+
+The ECO configuration lists eight fault patches, ``tests/cases/eco_*.patch``,
+each with ``fails = "bench"``. Each plants one mutant of the 1.1 lines in the
+patched index unit. The failing runs are counted in run eco_faults, with the
+RTL's assertions and, where an assertion is the first catch, without them.
+Run signoff_fault_check gave 8 of 8, with the first catch in the last column.
+Where that catch is a port check, the count without assertions was not taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 20 30
+
+   * - patch
+     - fault
+     - runs failing, with assertions and without
+     - first catch
+   * - ``eco_all_slices``
+     - a shared SUM_LOOKUP is steered to all eight slices
+     - 11, 6
+     - ``workload``, assertion ``lane_once`` of the pair station
+   * - ``eco_kind_dropped``
+     - ``op_kind`` is the raw opcode
+     - 11, 9
+     - ``workload``, assertion ``sum_together``
+   * - ``eco_kind_inverted``
+     - the condition that forces ``KIND_LOOKUP`` is inverted
+     - 11, 11
+     - ``workload``, assertion ``lane_once``
+   * - ``eco_kind_stage2``
+     - ``op_kind`` is forced from the stage-2 flag, not from ``op_sum``
+     - 11, 9
+     - ``workload``, assertion ``lane_once``
+   * - ``eco_not_percpu``
+     - NOT_PERCPU is answered again
+     - 11
+     - ``workload``, the status 3 check
+   * - ``eco_range_skipped``
+     - a shared SUM_LOOKUP skips the range check
+     - 3 (``latency``, ``errors_config``, ``mixed``)
+     - ``latency``, ``expected RANGE 0x0, got OK 0x0``
+   * - ``eco_second_bank``
+     - a shared SUM_LOOKUP also takes the second bank of a summed read
+     - 1 (``sweep``)
+     - ``sweep``, ``answered at 6488, expected 6487 (latency 14,
+       expected 13)``
+   * - ``eco_sum_any_map``
+     - ``op_sum`` is set without the per-CPU term
+     - 11, 11
+     - ``workload``, assertion ``sum_together``
+
+The faults check of ``signoff/map_engine_eco.toml`` itself is part of the
+ECO configuration's full sign-off (run release_v1_1), which this section does
+not report.
+
+The patches name ``build/eco/rtl/top_index_unit.sv``. Where ``build`` is a
+symbolic link, ``patch -p1`` from the checkout refuses to write through it,
+and ``patch -p2 -d build`` must be used instead. Sign-off's fault copies have
+no link and apply all eight.
+
+Weaknesses and what was not run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``eco_second_bank`` changes no data. It shows only as a one-cycle wait, and
+  only the bank-use section of ``sweep`` catches it. The read-enable check
+  does not see it.
+- Five of the eight faults are caught first by the RTL's assertions.
+  Without the assertions the port checks still catch those five, in fewer
+  runs, and the other three are caught first by a port check.
+- Random traffic rarely meets a SUM_LOOKUP while its map changes type (none
+  in ``mixed``). The directed cases of ``errors_config`` cover it (18 in run
+  tb_eco).
+- The workload mix is too sparse to show the throughput cost of the change,
+  since 1.0 and 1.1 give the same 1.9943 for the same traffic.
+- The simulator's four-state run was not part of these runs. The short
+  stimulus of ``errors_config`` passes in Verilator (run tb_eco).
+- The bench on the ECO's routed netlist, like the rest of the ECO
+  configuration's full sign-off, is not reported here.

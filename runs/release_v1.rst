@@ -1,7 +1,7 @@
 Release build of 8209a33
 ========================
 
-Release 1.0 is commit 8209a33, tagged ``v1.0``. A clean clone of it, with
+Release 1.0 is commit 8209a33. A clean clone of it, with
 ``build/`` linked to an empty folder and the locked limits beside it, ran
 ``make signoff THREADS=4 SIGNOFF_JOBS=10``. The command exited 0 after 30
 minutes 28 seconds of wall time, and its largest process peaked at 9.2 GB

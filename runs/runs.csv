@@ -31,6 +31,6 @@ flat_timing_96464df,2026-12-23,map_engine,flat,24.1,0,6.8,,,,release build of 96
 top_signoff_pass,2026-12-23,map_engine,signoff,52.7,0,6.1,0,0,2726,release build of 462960d; SIGNOFF PASS 29 checks; slice SIGNOFF PASS again on the same build
 slice_grt_overflow_halo,2026-12-23,map_slice,5_1_grt,14.9,0,15.0,17,,5397,full M2 and M3 capacity in the SRAM halos; was 3 edges over the reserve at the junction mouths (release build of 462960d); not kept
 slice_budgets_measured,2026-12-23,map_engine,flat,28.8,0,6.8,5,,,slice budgets from the routed top (op 380/10 rst_n 300/10 res 290/-20 psum 510/-10 scan_in 670/40 scan_out 600/0 scan_en 2500/40 ps); all four flat sessions pass; every budget met; clock spread 24.8 ps FF 17.8 ps SS; slice overflow 5 edges at global route
-release_v1,2026-12-23,map_slice,signoff,12.3,0,10.3,5,0,3141,release build of 8209a33 (v1.0); SIGNOFF PASS 29 checks; drop 0.40% VDD 0.38% VSS; survivors 18 98 102 103
-release_v1,2026-12-23,map_engine,signoff,72.6,0,9.6,0,0,2826,release build of 8209a33 (v1.0); SIGNOFF PASS 30 checks; drop 1.28% VDD 1.29% VSS; 145.1 mW; survivors 16 18
-release_v1,2026-12-23,map_engine,flat,28.8,0,6.8,,,,release build of 8209a33 (v1.0); all four sessions pass; every slice budget met; clock spread 17.8 ps SS 24.8 ps FF; make signoff 30:28 wall 9.2 GB
+release_v1,2026-12-23,map_slice,signoff,12.3,0,10.3,5,0,3141,release build of 8209a33 (release 1.0); SIGNOFF PASS 29 checks; drop 0.40% VDD 0.38% VSS; survivors 18 98 102 103
+release_v1,2026-12-23,map_engine,signoff,72.6,0,9.6,0,0,2826,release build of 8209a33 (release 1.0); SIGNOFF PASS 30 checks; drop 1.28% VDD 1.29% VSS; 145.1 mW; survivors 16 18
+release_v1,2026-12-23,map_engine,flat,28.8,0,6.8,,,,release build of 8209a33 (release 1.0); all four sessions pass; every slice budget met; clock spread 17.8 ps SS 24.8 ps FF; make signoff 30:28 wall 9.2 GB
