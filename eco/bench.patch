@@ -112,7 +112,7 @@
          if (choice < 70) return access(OP_SUM_LOOKUP, below(9), below(16), below(300));
          map = below(9);
          return access(below(4) == 0 ? OP_LOOKUP : 1 + below(2), map, below(16), below(8) == 0 ? below(4096) : random_index(map));
-@@ -451,10 +485,35 @@
+@@ -451,10 +485,37 @@
      endcase
    endfunction
  
@@ -127,7 +127,9 @@
 +
 +  function automatic bit per_cpu_at(int map, longint cycle);
 +    bit per_cpu = 1'b0;
-+    foreach (type_changes[map][k]) if (type_changes[map][k].issue < cycle) per_cpu = type_changes[map][k].per_cpu;
++    for (int k = 0; k < type_changes[map].size(); k++) begin
++      if (type_changes[map][k].issue < cycle) per_cpu = type_changes[map][k].per_cpu;
++    end
 +    return per_cpu;
 +  endfunction
 +
@@ -150,7 +152,7 @@
      longint issue = response_edge - (summed ? 12 : 10);
      int slot = int'(issue % RING);
      answer_entry answer;
-@@ -470,6 +529,7 @@
+@@ -470,6 +531,7 @@
      answer.exact = flight.exact;
      answer.status = status;
      answer.value = value;
@@ -158,7 +160,7 @@
      if (ring_cycle[slot] != issue) begin
        if (ring_count[slot] != 0) fail($sformatf("bench ring slot for issue cycle %0d was not processed", ring_cycle[slot]));
        ring_cycle[slot] = issue;
-@@ -492,6 +552,11 @@
+@@ -492,6 +554,11 @@
      flight_entry flight;
      map_request request;
      int position;
@@ -170,7 +172,7 @@
  
      if (sum_due_edge[port] == n && tag != sum_due_tag[port]) begin
        fail($sformatf("port %0d: SUM_LOOKUP tag %0d was due at edge %0d, one edge after the request behind it, but tag %0d came",
-@@ -506,6 +571,9 @@
+@@ -506,6 +573,9 @@
  
      flight = in_flight[port][tag];
      request = unpack_request(flight.data);
@@ -180,7 +182,7 @@
      if (core != request.core) fail($sformatf("port %0d tag %0d: core %0d, expected %0d", port, tag, core, request.core));
      if (flight.latency > 0 && n - flight.accept_edge != flight.latency)
        fail($sformatf("port %0d %s accepted at edge %0d answered at %0d, expected %0d (latency %0d, expected %0d)", port,
-@@ -513,20 +581,23 @@
+@@ -513,20 +583,23 @@
                       flight.latency));
  
      // Issue order with its one exception: the answer of a non-summed request may pass an older
@@ -208,7 +210,7 @@
        end
        else fail($sformatf("port %0d tag %0d answered at edge %0d ahead of older tag %0d (%s): two responses claim one slot or order is lost",
                            port, tag, n, flight_order[port][0], describe(older)));
-@@ -535,7 +606,7 @@
+@@ -535,7 +608,7 @@
        fail($sformatf("port %0d tag %0d answered at edge %0d ahead of %0d older requests (oldest tag %0d): responses lost or out of order",
                       port, tag, n, position, flight_order[port][0]));
  
@@ -217,7 +219,7 @@
      in_flight[port].delete(tag);
      if (position >= 0) flight_order[port].delete(position);
    endfunction
-@@ -621,6 +692,7 @@
+@@ -621,6 +694,7 @@
      map_request requests [];
      map_result observed [];
      map_result expected [];
@@ -225,7 +227,7 @@
      int order [];
      int kept;
      int sums;
-@@ -646,6 +718,7 @@
+@@ -646,6 +720,7 @@
  
      requests = new[count];
      observed = new[count];
@@ -233,7 +235,7 @@
      sums = 0;
      configs = 0;
      for (int i = 0; i < count; i++) begin
-@@ -653,7 +726,17 @@
+@@ -653,7 +728,17 @@
        requests[i] = unpack_request(answer.data);
        observed[i].status = answer.status;
        observed[i].value = answer.value;
@@ -252,7 +254,7 @@
        if (requests[i].opcode == OP_CONFIG) configs++;
        for (int j = 0; j < i; j++)
          if (ring[slot][j].port == answer.port)
-@@ -699,7 +782,7 @@
+@@ -699,7 +784,7 @@
      for (int i = 0; i < count; i++) begin
        answer_entry answer = ring[slot][i];
        int p = answer.port;
@@ -261,7 +263,7 @@
        int latency = int'(answer.response_edge - answer.accept_edge);
        longint arrival = answer.accept_edge + 3;
        if (answer.seq <= last_seq[p])
-@@ -722,6 +805,10 @@
+@@ -722,6 +807,10 @@
            if (latency > sr_latency_max) sr_latency_max = latency;
            if (latency < sr_latency_min) sr_latency_min = latency;
          end
@@ -272,7 +274,7 @@
        end
  
        // A request reaches the issue stage 3 edges after acceptance, or one cycle after the request ahead of it issued.
-@@ -749,7 +836,8 @@
+@@ -749,7 +838,8 @@
        foreach (flight_order[p][i]) begin
          flight_entry flight = in_flight[p][flight_order[p][i]];
          map_request request = unpack_request(flight.data);
@@ -282,7 +284,7 @@
            fail($sformatf("port %0d %s accepted at edge %0d: no response by edge %0d, reset sampled at %0d", p, describe(request),
                           flight.accept_edge, reset_edge + 3, reset_edge));
          dropped_total++;
-@@ -759,6 +847,7 @@
+@@ -759,6 +849,7 @@
        sum_due_edge[p] = -1;
      end
      clear_marks.push_back(reset_edge - 6);
@@ -290,7 +292,7 @@
    endfunction
  
    // ONE CYCLE
-@@ -832,7 +921,10 @@
+@@ -832,7 +923,10 @@
          accepts_since_reset++;
          if (window_open) begin
            window_accepts++;
@@ -302,7 +304,7 @@
          end
        end
      end
-@@ -985,12 +1077,16 @@
+@@ -985,12 +1079,16 @@
      $display("FIGURE ops_per_cycle %0.4f", rate);
      $display("FIGURE steady_start_ns %0.1f", real'(window_start_edge) * period_ns);
      $display("FIGURE steady_end_ns %0.1f", real'(window_end_edge) * period_ns);
@@ -321,7 +323,7 @@
      initial_reset(4, 1'b0);
      configure_standard();
      run_cycles(20);
-@@ -1031,14 +1127,55 @@
+@@ -1031,14 +1129,55 @@
      push(0, access(OP_LOOKUP, 0, 12, below(DEPTH)));
      push(0, access(OP_LOOKUP, 0, 13, below(DEPTH)));
      drain();
@@ -380,7 +382,7 @@
      if (fa_latency_max > 16 || sr_latency_max > 19) fail("latency over its limit of 16 or 19");
      if (waits_predicted == 0) fail("no SUM_LOOKUP slot wait was exercised");
    endtask
-@@ -1055,6 +1192,13 @@
+@@ -1055,6 +1194,13 @@
      drain();
      push(0, access(OP_LOOKUP, 1, 0, hot_index));
  
@@ -394,7 +396,7 @@
      hot_core = below(16);
      hot_index = below(DEPTH);
      traffic[0] = HOT_PERCPU;
-@@ -1095,6 +1239,16 @@
+@@ -1095,6 +1241,16 @@
        drain();
      end
  
@@ -411,7 +413,7 @@
      // UPDATE on port 1, then a SUM_LOOKUP of its word two cycles later beside a LOOKUP in one of its banks.
      // Each pass flips priority once, so every other SUM_LOOKUP is the deferred one.
      for (int k = 0; k < 8; k++) begin
-@@ -1232,6 +1386,52 @@
+@@ -1232,6 +1388,52 @@
      end
      push_schedule();
      drain(4000);
@@ -464,7 +466,7 @@
      exact_mode = 1'b0;
    endtask
  
-@@ -1278,19 +1478,22 @@
+@@ -1278,19 +1480,22 @@
      drain(6000);
    endtask
  
@@ -489,7 +491,7 @@
  
      traffic[0] = SUM_MIX;
      traffic[1] = SUM_MIX;
-@@ -1326,9 +1529,44 @@
+@@ -1326,9 +1531,44 @@
      end
      drain();
  
@@ -537,7 +539,7 @@
    endtask
  
    task automatic test_errors_config();
-@@ -1356,6 +1594,10 @@
+@@ -1356,6 +1596,10 @@
        push(p, access(OP_SUM_LOOKUP, 1, 2, 3), 2);
        push(p, access(OP_SUM_LOOKUP, 1, 2, 4095), 2);
        push(p, access(OP_SUM_LOOKUP, 11, 2, 4095), 2);
@@ -548,7 +550,7 @@
        push(p, access(OP_FETCH_ADD, 4, 2, 6), 2);
        push(p, access(OP_UPDATE, 4, 2, 4095), 2);
        push(p, access(OP_SUM_LOOKUP, 4, 2, 6), 2);
-@@ -1374,15 +1616,17 @@
+@@ -1374,15 +1618,17 @@
        push(p, config_request(11, SHARED - 1, 1, 1'b0, 1'b1), 2);
        push(p, access(OP_UPDATE, 11, 9, 0), 2);
        push(p, access(OP_UPDATE, 11, 9, 1), 2);
@@ -569,7 +571,7 @@
  
      // CONFIG two cycles behind a SUM_LOOKUP of its own port, the other port idle
      for (int k = 0; k < 4; k++) begin
-@@ -1431,20 +1675,46 @@
+@@ -1431,20 +1677,46 @@
        drain();
      end
  
@@ -617,7 +619,7 @@
        run_cycles(30);
        traffic[1 - p] = IDLE;
        drain();
-@@ -1547,6 +1817,7 @@
+@@ -1547,6 +1819,7 @@
      initial_reset(4, 1'b0);
      configure_standard();
      for (int k = 0; k < 4; k++) sum_positions[k] = below(DEPTH);
@@ -625,7 +627,7 @@
      traffic[0] = MIXED;
      traffic[1] = SUM_MIX;
      run_cycles(600);
-@@ -1557,7 +1828,7 @@
+@@ -1557,7 +1830,7 @@
      traffic[1] = MIXED;
      run_cycles(600);
      drain();
@@ -634,7 +636,7 @@
               reversed_pairs, slot_exceptions);
    endtask
  
-@@ -1612,6 +1883,7 @@
+@@ -1612,6 +1885,7 @@
      window_cycles = 0;
      window_accepts = 0;
      window_sums = 0;
@@ -642,7 +644,7 @@
      window_start_edge = 0;
      window_end_edge = 0;
      same_word_pairs = 0;
-@@ -1623,6 +1895,12 @@
+@@ -1623,6 +1897,12 @@
      fa_latency_min = 1000;
      sr_latency_max = 0;
      sr_latency_min = 1000;
@@ -655,7 +657,7 @@
      waits_predicted = 0;
      wait_longest = 0;
      hot_index = 0;
-@@ -1659,6 +1937,8 @@
+@@ -1659,6 +1939,8 @@
        if (ring_count[s] != 0) fail($sformatf("answers of issue cycle %0d were never checked", ring_cycle[s]));
      $display("%0d requests accepted, %0d answered, %0d dropped by reset, %0d edges, longest wait at the issue stage %0d cycles",
               accepted_total, answered_total, dropped_total, edge_count, wait_longest);
