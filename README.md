@@ -10,41 +10,51 @@ summed read adds each slice's two replicas locally and the eight partial sums
 in a tree at the top. The engine is built in ASAP7 at 1.2 GHz as two levels:
 the hardened slice `map_slice`, placed eight times, and the top `map_engine`.
 
-![Routed top: eight slices around the spine, north band with the ports](doc/images/map_engine.png)
+![Routed top after the 1.1 ECO without the supply mesh: eight slices around the spine, the north band with the ports](doc/images/map_engine.png)
+
+![One routed slice without its M5 straps: eight SRAMs in a row, the ports on the west edge](doc/images/map_slice.png)
 
 ## Status
 
-Release 1.0 is commit 8209a33 (tag `v1.0`). One `make signoff` from a
-clean checkout of that commit gave SIGNOFF PASS at both levels, the slice
-with 29 checks and the top with 30, and every own check passed (run
-release_v1). `signoff run --release` on both levels of that build also gave
-SIGNOFF PASS. The Release note (`doc/release.rst`)
+Release 1.1 carries out a SUM_LOOKUP of a shared map as a LOOKUP of its
+word (Interface, Status codes), made as an ECO on the routed top of release
+1.0 (ECO note, `doc/eco.rst`). Its layout, built from commit f7502fc on top
+of a clean build of release 1.0, gave SIGNOFF PASS on the top after the ECO
+(31 checks, its `[frozen]` table included), and every own check passed on
+it once the four-state run's bench was mended in commit 06c222f (run
+eco_work). The clean-checkout `make signoff` of 06c222f (run release_v1_1),
+which is to make it release 1.1, had not ended when this was written, so
+release 1.1 is not yet recorded as signed off. Release 1.0 is commit
+8209a33, built by run release_v1. The Release note (`doc/release.rst`)
 lists what was run and what stays open.
 
-Every figure below is from run release_v1, the release build of
-8209a33.
+Every figure below is from run eco_work, the working build of f7502fc's
+layout. The slice is that of release 1.0, so its figures equal run
+release_v1's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional / shift | 1.2 GHz (833 ps) / 100 MHz, one clock `clk` | both modes timed at SS, TT and FF at both levels | release_v1, 8209a33 |
-| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +72.6 ps, flat +28.8 ps | release_v1, 8209a33 |
-| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.6 ps, flat +6.8 ps (all at FF) | release_v1, 8209a33 |
-| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | release_v1, 8209a33 |
-| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | release_v1, 8209a33 |
-| SUM_LOOKUP latency, farthest slice | at most 19 cycles | 15 on the RTL and on the routed netlist | release_v1, 8209a33 |
-| throughput | at least 1.984 operations per cycle | 1.9952 | release_v1, 8209a33 |
-| SLVT share | at most 35% of cells | slice 0.0%, top 7.7%, engine 0.8% | release_v1, 8209a33 |
-| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | release_v1, 8209a33 |
-| cells, top's own logic | planned 32,000 | 12,634 synthesized, 18,832 routed | release_v1, 8209a33 |
-| cells, engine | | 130,482 synthesized, 182,712 routed | release_v1, 8209a33 |
-| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | release_v1, 8209a33; bank count from banks_trial |
-| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | release_v1, 8209a33 |
-| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | release_v1, 8209a33 |
-| plain channels between slices | at most 12 um | 1.260 um | release_v1, 8209a33 |
-| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40% VDD / 0.38% VSS, top 1.28% / 1.29%, summed 1.68% / 1.68% | release_v1, 8209a33 |
-| DRC | no class of error beyond a stock block's | 0 violations at both levels, in the windows that sign-off draws (slice 36 of 98, top 198 of 990) | release_v1, 8209a33 |
-| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | release_v1, 8209a33 |
-| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | release_v1, 8209a33 |
+| clock, functional / shift | 1.2 GHz (833 ps) / 100 MHz, one clock `clk` | both modes timed at SS, TT and FF at both levels | eco_work, f7502fc |
+| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +28.6 ps, flat +6.6 ps | eco_work, f7502fc |
+| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.0 ps, flat +7.2 ps (all at FF) | eco_work, f7502fc |
+| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | eco_work, f7502fc |
+| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | eco_work, f7502fc |
+| SUM_LOOKUP latency, farthest slice, per-CPU map | at most 19 cycles | 15 on the RTL and on the routed netlist | eco_work, f7502fc |
+| SUM_LOOKUP latency, shared map | 13 cycles, as a LOOKUP | 13 on the RTL and on the routed netlist | eco_work, f7502fc |
+| throughput | at least 1.984 operations per cycle | 1.9943 | eco_work, f7502fc |
+| ECO: cells moved, added, removed; nets routed again | 0; the edit's 88 and 30; at most 300 | 0; 88; 30; 278 | eco_work, f7502fc |
+| SLVT share | at most 35% of cells | slice 0.0%, top 7.8%, engine 0.8% | eco_work, f7502fc |
+| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | eco_work, f7502fc |
+| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | eco_work, f7502fc |
+| cells, engine | | 130,347 synthesized, 182,770 routed | eco_work, f7502fc |
+| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | eco_work, f7502fc; bank count from banks_trial |
+| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | eco_work, f7502fc |
+| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | eco_work, f7502fc |
+| plain channels between slices | at most 12 um | 1.260 um | eco_work, f7502fc |
+| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40% VDD / 0.38% VSS, top 1.29% at most, summed 1.69% at most | eco_work, f7502fc |
+| DRC | no class of error beyond a stock block's | 0 violations at both levels, in the windows that sign-off draws (slice 36 of 98, top 198 of 990) | eco_work, f7502fc |
+| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | eco_work, f7502fc |
+| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | eco_work, f7502fc |
 
 The SRAM count follows from the bank count. The specification estimated
 26,000 cells a slice, and trial synthesis at every allowed bank count fell
@@ -53,11 +63,14 @@ the 48 that six banks would give (Specification, Size).
 
 ## Closed and open
 
-Closed: both levels' sign-off, flat timing in both modes at SS and FF with
-every slice port inside its budget, both latencies on the routed netlist,
-scan shift through every chain of both levels, the four-state reset run,
-the targets that sign-off does not measure, and the checked hand-off views
-of both levels (`make handoff`).
+Closed: release 1.1's change as an ECO (no 1.0 cell moved, equivalence of
+the routed netlist with the resynthesized 1.1 RTL, and the comparison with
+that RTL), both levels' sign-off, flat timing in both modes at SS and FF with
+every slice port inside its budget, all three latencies on the routed
+netlist, scan shift through every chain of both levels, the four-state
+reset run, the targets that sign-off does not measure, the patched
+issue-stage model, and the checked hand-off views of the slice and of the
+top after the ECO (`make handoff`).
 
 Open, as `signoff/pending` and the Release note list them:
 
@@ -72,8 +85,9 @@ Open, as `signoff/pending` and the Release note list them:
   and 198 of the top's 990, not the whole die, and ASAP7 has no LVS device
   deck: sign-off traced the GDS's metal and vias to the cells' pins without
   extracting devices. These are not checked.
-- Hold is thin at FF: 6.8 ps flat, 9.6 ps at the top and 10.3 ps in the
-  slice (run release_v1 lists the five worst paths of each level).
+- Hold is thin at FF: 7.2 ps flat, 9.0 ps at the top and 10.3 ps in the
+  slice. Setup after the ECO is thinner too: the changed index-unit paths
+  are now the top's worst, 6.6 ps flat and 28.6 ps at the top (ECO note).
 - Mutants that survive the bench at sign-off are listed in the
   Verification notes with what was done for each.
 
@@ -90,7 +104,8 @@ Open, as `signoff/pending` and the Release note list them:
   of the boundary
 - `doc/verification.rst`: the benches, their checks and the mutants
 - `doc/design_review.rst`, `doc/model_checking.rst`
-- `doc/release.rst`: release 1.0
+- `doc/eco.rst`: the ECO of release 1.1
+- `doc/release.rst`: releases 1.0 and 1.1
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something
 
@@ -100,14 +115,16 @@ Everything is rebuilt from this checkout by make, into `build/`:
 
 | target | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench at both levels, both levels through placement with equivalence and early sign-off, and the floorplan checks |
+| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels and on the 1.1 sources of the top after the ECO, both levels through placement with equivalence and early sign-off, and the floorplan checks |
 | `make gds-slice views-slice` | the slice to GDS and its timing views |
 | `make gds-top` | the top to GDS, with the slices merged |
 | `make flat-timing`, `make station-wires`, `make check-targets` | flat timing across both levels with the slice budgets and spine segments, the spine's routed wires, and the targets that sign-off does not measure |
 | `make handoff` | both levels' views in `build/handoff/`, with checksums, and their checks |
-| `make model` | the two Murphi models (needs the Debian package `rumur`; not run in CI) |
+| `make model` | the two Murphi models, the issue stage as patched for release 1.1 (needs the Debian package `rumur`; not run in CI) |
 | `make bench` | every testbench run in Verilator |
-| `make signoff` | both levels from a clean build to GDS, then sign-off and the own checks |
+| `make eco` | release 1.1: the patched sources, the check of the rebuilt release 1.0 against its checksums, the derived edit and its check, and the ECO on the routed top to GDS in `build/map_engine_eco` |
+| `make picture` | the layout pictures in `doc/images` |
+| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, then sign-off on the slice and on the top after the ECO, and the own checks |
 
 The test command is `make ci`. CI runs `.ci/run`, which installs its
 packages and calls it.
