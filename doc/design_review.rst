@@ -180,7 +180,7 @@ as the Verification notes, section Release 1.1, describe them.
        bench (run signoff_eco_function). The 1.0 bench fails on the 1.1 RTL
        in ``errors_config`` and ``mixed`` only (run tb_eco_v10). On the ECO's
        routed netlist sign-off's gate-level runs pass and the latency run
-       gives 13, 15 and 13 cycles (run eco_work)
+       gives 13, 15 and 13 cycles (run release_v1_1)
    * - DR-14
      - The reference model still answered NOT_PERCPU, and for every
        SUM_LOOKUP with OK it added all sixteen replicas.

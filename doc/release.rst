@@ -1,62 +1,66 @@
 Release 1.1
 ===========
 
-Release 1.1 of Battambang-MAP carries out a SUM_LOOKUP of a valid shared
-map as a LOOKUP of its word, where release 1.0 answered NOT_PERCPU
-(Interface, Status codes). The change is an ECO on the routed top of release
-1.0: the slice, every placed cell of the top, the clock tree, the pins and
-the outline are those of 1.0, and the ECO note (``doc/eco.rst``) describes
-the edit.
+Release 1.1 of Battambang-MAP is commit 06c222f, built by run release_v1_1.
+A SUM_LOOKUP of a valid shared map is carried out as a LOOKUP of its word,
+where release 1.0 answered NOT_PERCPU (Interface, Status codes). The change
+is an ECO on the routed top of release 1.0: the slice, every placed cell of
+the top, the clock tree, the pins and the outline are those of 1.0, and the
+ECO note (``doc/eco.rst``) describes the edit.
 
 What was run
 ------------
 
-In run eco_work the release 1.0 build of run release_v1 was the base, and
-make took it through every step of ``make signoff`` for release 1.1:
+A clean clone of the commit, with ``build/`` linked to an empty folder, ran
+``make signoff THREADS=4 CPUS=4-7 SIGNOFF_JOBS=10`` (run release_v1_1). That
+one command:
 
-- the comparison of the base with ``eco/release_1.0.sha256``: all nine
-  files equal,
-- synthesis of the patched 1.1 RTL with the locked synthesis script, the
-  edit derived again and found equal to ``eco/index_unit_edit.tcl``, the ECO
-  stage, and the locked finish script on the ECO's folder,
-- sign-off on the ECO's configuration, with ``--record``,
-- every own check on the design after the ECO: the hand-off of the slice and
-  of the top after the ECO and its fault cases, flat timing in both modes at
-  SS and FF with the slice budgets and spine segments and its fault cases,
-  the spine's routed wires, the targets, scan shift through the top's
-  chains, the three latencies by the patched bench on the routed netlist and
-  the check's fault case, every run of the patched bench with the
-  read-enable check, the four-state run, and ``make model`` on the patched
-  issue-stage model.
+- rebuilt release 1.0 at both levels to GDS from the committed RTL and
+  scripts, which equal the locked ones,
+- compared the rebuilt netlists, DEF and GDS of both levels and the routed
+  top before fill with ``eco/release_1.0.sha256``: all nine equal,
+- synthesized the patched 1.1 RTL with the locked synthesis script, derived
+  the edit again and found it equal to ``eco/index_unit_edit.tcl``, applied
+  it to the routed top, and finished the ECO's folder with the locked finish
+  script,
+- ran sign-off on the slice and on the ECO's configuration,
+- ran every own check on the design after the ECO: the hand-off of the
+  slice and of the top after the ECO and its fault cases, flat timing in
+  both modes at SS and FF with the slice budgets and spine segments and its
+  fault cases, the spine's routed wires and its fault case, the targets and
+  their fault cases, scan shift through every chain of both levels, the
+  three latencies by the patched bench on the routed netlist and the check's
+  fault case, every run of the patched bench with the read-enable check, the
+  four-state run, and ``make model`` on the patched issue-stage model.
+
+The configuration of the 1.0 top was not run again: its GDS, DEF and
+netlists equal those of run release_v1, which signed it off.
 
 .. code-block:: text
 
-  SIGNOFF PASS map_engine_eco: 31 passed; not applicable: antenna, rebuilt, record
-
-The four-state run first failed on the bench of f7502fc: the simulator
-printed a summary of its foreach warnings after the bench's BENCH PASS line.
-Commit 06c222f rewrote the one new loop, and the run then passed. The
-slice's sign-off, its scan shift and the fault cases of the station wires
-and the targets were not run again in eco_work, since the slice is release
-1.0's (run release_v1).
-
-The clean-checkout ``make signoff`` of 06c222f, run release_v1_1, had not
-ended when this note was written. Until it passes, release 1.1 is not
-recorded as signed off.
+  SIGNOFF PASS map_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_engine_eco: 32 passed; not applicable: antenna, rebuilt
 
 The ECO's ``[frozen]`` check kept ports, clock tree, pins, pin order,
 outline, placement and the wires of M8 and M9, with cells_moved 0,
 cells_added 88, cells_removed 30 (each listed) and nets_rerouted 278.
 ``equiv`` proved the routed netlist equal to the 1.1 RTL as synthesized, and
 ``rtl`` compared it with that RTL. The eight faults planted in the changed
-logic each failed the bench.
+logic each failed the bench. Run eco_work, on the same layout, is the record
+of how the edit was derived and closed.
+
+What is delivered
+-----------------
+
+``make handoff`` with the ECO's folder, as ``make signoff`` runs it, writes
+the slice's views and the views of the top after the ECO into
+``build/handoff/``, with ``SHA256SUMS``.
 
 What stays open
 ---------------
 
 Everything that release 1.0 left open stands, with these changes:
 
-- Run release_v1_1 must pass before release 1.1 is signed off.
 - Setup margin at SS fell where the ECO's gates sit: the worst flat setup
   slack is 6.6 ps and the top's 28.6 ps, both at the index units' changed
   register inputs (72.6 ps at the top in 1.0).
@@ -64,6 +68,9 @@ Everything that release 1.0 left open stands, with these changes:
 - The bench's second-bank fault shows only as a one-cycle wait and only the
   ``sweep`` run catches it, and random traffic seldom meets a map that
   changes type (Verification notes, Release 1.1).
+
+Commits after 06c222f change documents only, unless they go through
+``make signoff`` again before the README names their figures.
 
 Release 1.0
 ===========

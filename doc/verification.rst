@@ -548,7 +548,7 @@ Where that catch is a port check, the count without assertions was not taken.
      - ``workload``, assertion ``sum_together``
 
 In the ECO configuration's full sign-off, its faults check failed the bench
-on each of the eight, 8 of 8 (run eco_work).
+on each of the eight, 8 of 8 (run release_v1_1).
 
 The patches name ``build/eco/rtl/top_index_unit.sv``. Where ``build`` is a
 symbolic link, ``patch -p1`` from the checkout refuses to write through it,
@@ -571,6 +571,6 @@ Weaknesses and what was not run
   since 1.0 and 1.1 give the same 1.9943 for the same traffic.
 - The simulator's four-state run was not part of these runs. The short
   stimulus of ``errors_config`` passes in Verilator (run tb_eco), and the
-  four-state run of the patched bench passes in run eco_work.
+  four-state run of the patched bench passes in run release_v1_1.
 - On the ECO's routed netlist, sign-off's gate-level runs of every bench run
-  pass, and the latency run gives 13, 15 and 13 cycles (run eco_work).
+  pass, and the latency run gives 13, 15 and 13 cycles (run release_v1_1).

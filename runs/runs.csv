@@ -36,3 +36,6 @@ release_v1,2026-12-23,map_engine,signoff,72.6,0,9.6,0,0,2826,release build of 82
 release_v1,2026-12-23,map_engine,flat,28.8,0,6.8,,,,release build of 8209a33 (release 1.0); all four sessions pass; every slice budget met; clock spread 17.8 ps SS 24.8 ps FF; make signoff 30:28 wall 9.2 GB
 eco_work,2026-12-23,map_engine,signoff,28.6,0,9.0,0,0,2833,ECO of release 1.1 on release_v1's build with f7502fc; SIGNOFF PASS map_engine_eco 31 checks; 88 gates added 30 removed 0 moved 278 nets rerouted; survivors 16 18
 eco_work,2026-12-23,map_engine,flat,6.6,0,7.2,,,,ECO of release 1.1; all four sessions pass; every slice budget met; four-state run passes from 06c222f
+release_v1_1,2026-12-23,map_slice,signoff,12.3,0,10.3,5,0,3141,release build of 06c222f (release 1.1); slice of release 1.0; SIGNOFF PASS 29 checks
+release_v1_1,2026-12-23,map_engine,signoff,28.6,0,9.0,0,0,2833,release build of 06c222f (release 1.1); SIGNOFF PASS map_engine_eco 32 checks; base equal to release 1.0's checksums; 88 added 30 removed 0 moved 278 rerouted
+release_v1_1,2026-12-23,map_engine,flat,6.6,0,7.2,,,,release build of 06c222f (release 1.1); all four sessions pass; every slice budget met; make signoff 48:14 wall 9.5 GB

@@ -16,45 +16,43 @@ the hardened slice `map_slice`, placed eight times, and the top `map_engine`.
 
 ## Status
 
-Release 1.1 carries out a SUM_LOOKUP of a shared map as a LOOKUP of its
-word (Interface, Status codes), made as an ECO on the routed top of release
-1.0 (ECO note, `doc/eco.rst`). Its layout, built from commit f7502fc on top
-of a clean build of release 1.0, gave SIGNOFF PASS on the top after the ECO
-(31 checks, its `[frozen]` table included), and every own check passed on
-it once the four-state run's bench was mended in commit 06c222f (run
-eco_work). The clean-checkout `make signoff` of 06c222f (run release_v1_1),
-which is to make it release 1.1, had not ended when this was written, so
-release 1.1 is not yet recorded as signed off. Release 1.0 is commit
-8209a33, built by run release_v1. The Release note (`doc/release.rst`)
-lists what was run and what stays open.
+Release 1.1 is commit 06c222f, built by run release_v1_1. In it a
+SUM_LOOKUP of a shared map is carried out as a LOOKUP of its word
+(Interface, Status codes), made as an ECO on the routed top of release 1.0
+(ECO note, `doc/eco.rst`). One `make signoff` from a clean checkout of that
+commit rebuilt release 1.0 at both levels, matched its checksums, applied
+the ECO, and gave SIGNOFF PASS on the slice (29 checks) and on the top after
+the ECO (32 checks, its `[frozen]` table and the record included), and
+every own check passed on the design after the ECO. Release 1.0 is commit 8209a33, built by
+run release_v1. The Release note (`doc/release.rst`) lists what was run and
+what stays open.
 
-Every figure below is from run eco_work, the working build of f7502fc's
-layout. The slice is that of release 1.0, so its figures equal run
-release_v1's.
+Every figure below is from run release_v1_1, the release build of 06c222f.
+The slice is that of release 1.0, so its figures equal run release_v1's.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock, functional / shift | 1.2 GHz (833 ps) / 100 MHz, one clock `clk` | both modes timed at SS, TT and FF at both levels | eco_work, f7502fc |
-| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +28.6 ps, flat +6.6 ps | eco_work, f7502fc |
-| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.0 ps, flat +7.2 ps (all at FF) | eco_work, f7502fc |
-| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | eco_work, f7502fc |
-| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | eco_work, f7502fc |
-| SUM_LOOKUP latency, farthest slice, per-CPU map | at most 19 cycles | 15 on the RTL and on the routed netlist | eco_work, f7502fc |
-| SUM_LOOKUP latency, shared map | 13 cycles, as a LOOKUP | 13 on the RTL and on the routed netlist | eco_work, f7502fc |
-| throughput | at least 1.984 operations per cycle | 1.9943 | eco_work, f7502fc |
-| ECO: cells moved, added, removed; nets routed again | 0; the edit's 88 and 30; at most 300 | 0; 88; 30; 278 | eco_work, f7502fc |
-| SLVT share | at most 35% of cells | slice 0.0%, top 7.8%, engine 0.8% | eco_work, f7502fc |
-| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | eco_work, f7502fc |
-| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | eco_work, f7502fc |
-| cells, engine | | 130,347 synthesized, 182,770 routed | eco_work, f7502fc |
-| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | eco_work, f7502fc; bank count from banks_trial |
-| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | eco_work, f7502fc |
-| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | eco_work, f7502fc |
-| plain channels between slices | at most 12 um | 1.260 um | eco_work, f7502fc |
-| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40% VDD / 0.38% VSS, top 1.29% at most, summed 1.69% at most | eco_work, f7502fc |
-| DRC | no class of error beyond a stock block's | 0 violations at both levels, in the windows that sign-off draws (slice 36 of 98, top 198 of 990) | eco_work, f7502fc |
-| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | eco_work, f7502fc |
-| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | eco_work, f7502fc |
+| clock, functional / shift | 1.2 GHz (833 ps) / 100 MHz, one clock `clk` | both modes timed at SS, TT and FF at both levels | release_v1_1, 06c222f |
+| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +28.6 ps, flat +6.6 ps | release_v1_1, 06c222f |
+| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.0 ps, flat +7.2 ps (all at FF) | release_v1_1, 06c222f |
+| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | release_v1_1, 06c222f |
+| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | release_v1_1, 06c222f |
+| SUM_LOOKUP latency, farthest slice, per-CPU map | at most 19 cycles | 15 on the RTL and on the routed netlist | release_v1_1, 06c222f |
+| SUM_LOOKUP latency, shared map | 13 cycles, as a LOOKUP | 13 on the RTL and on the routed netlist | release_v1_1, 06c222f |
+| throughput | at least 1.984 operations per cycle | 1.9943 | release_v1_1, 06c222f |
+| ECO: cells moved, added, removed; nets routed again | 0; the edit's 88 and 30; at most 300 | 0; 88; 30; 278 | release_v1_1, 06c222f |
+| SLVT share | at most 35% of cells | slice 0.0%, top 7.8%, engine 0.8% | release_v1_1, 06c222f |
+| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | release_v1_1, 06c222f |
+| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | release_v1_1, 06c222f |
+| cells, engine | | 130,347 synthesized, 182,770 routed | release_v1_1, 06c222f |
+| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | release_v1_1, 06c222f; bank count from banks_trial |
+| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | release_v1_1, 06c222f |
+| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | release_v1_1, 06c222f |
+| plain channels between slices | at most 12 um | 1.260 um | release_v1_1, 06c222f |
+| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40% VDD / 0.38% VSS, top 1.29% at most, summed 1.69% at most | release_v1_1, 06c222f |
+| DRC | no class of error beyond a stock block's | 0 violations at both levels, in the windows that sign-off draws (slice 36 of 98, top 198 of 990) | release_v1_1, 06c222f |
+| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | release_v1_1, 06c222f |
+| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | release_v1_1, 06c222f |
 
 The SRAM count follows from the bank count. The specification estimated
 26,000 cells a slice, and trial synthesis at every allowed bank count fell
