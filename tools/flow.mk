@@ -20,7 +20,7 @@ slice_sdc_matched = ! grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' $
 $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.sha
 	@mkdir -p $(SLICE_REPORTS) $(SLICE_LOGS)
 	rm -rf $(SLICE_BUILD)/synth_stages
-	$(PIN) $(SLICE_GATESYN) tools/synth.tcl map_slice $(SLICE_BUILD) $(THREADS) $(SLICE_SDC) \
+	$(PIN) $(SLICE_GATESYN) $(SLICE_SYNTH_SCRIPT) map_slice $(SLICE_BUILD) $(THREADS) $(SLICE_SDC) \
 	  "$(SLICE_MACRO_LIBS)" $(SLICE_RTL) > $(SLICE_LOGS)/1_synth.log 2>&1 \
 	  || $(call slice_fail,$(SLICE_LOGS)/1_synth.log)
 	@grep -h 'FLOW-040' $(SLICE_LOGS)/1_synth.log
@@ -34,7 +34,7 @@ $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.sha
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
 $(SLICE_BUILD)/3_gpl.odb: $(SLICE_BUILD)/3_gpl.sha
-	SLICE_PLACE_STEP=global $(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/3_gpl.log flow/slice_place.tcl > /dev/null \
+	SLICE_PLACE_STEP=global $(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/3_gpl.log $(SLICE_PLACE_TCL) > /dev/null \
 	  || $(call slice_fail,$(SLICE_LOGS)/3_gpl.log)
 	@$(call slice_sdc_matched,$(SLICE_LOGS)/3_gpl.log)
 	@grep -h 'scan stitch' $(SLICE_LOGS)/3_gpl.log
@@ -42,7 +42,7 @@ $(SLICE_BUILD)/3_gpl.odb: $(SLICE_BUILD)/3_gpl.sha
 
 # DETAILED PLACEMENT
 $(SLICE_BUILD)/4_place.odb $(SLICE_BUILD)/4_place.def $(SLICE_BUILD)/4_place.v &: $(SLICE_BUILD)/4_place.sha
-	SLICE_PLACE_STEP=detail $(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/4_place.log flow/slice_place.tcl > /dev/null \
+	SLICE_PLACE_STEP=detail $(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/4_place.log $(SLICE_PLACE_TCL) > /dev/null \
 	  || $(call slice_fail,$(SLICE_LOGS)/4_place.log)
 	@$(call slice_sdc_matched,$(SLICE_LOGS)/4_place.log)
 	@if [ -s $(SLICE_REPORTS)/4_place_setup.txt ]; then cat $(SLICE_REPORTS)/4_place_setup.txt; exit 1; fi
@@ -77,7 +77,7 @@ $(SLICE_BUILD)/5_2_route.odb: $(SLICE_BUILD)/5_2_route.sha
 # FILL, FINAL DATABASE AND GDS
 $(SLICE_BUILD)/6_final.odb $(SLICE_BUILD)/6_final.def $(SLICE_BUILD)/6_final.v $(SLICE_BUILD)/6_final.gds &: \
     $(SLICE_BUILD)/6_final.sha
-	$(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/6_final.log flow/slice_finish.tcl > /dev/null \
+	$(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/6_final.log $(SLICE_FINISH_TCL) > /dev/null \
 	  || $(call slice_fail,$(SLICE_LOGS)/6_final.log)
 	@$(call slice_sdc_matched,$(SLICE_LOGS)/6_final.log)
 	@cat $(SLICE_REPORTS)/6_final_wns.txt $(SLICE_REPORTS)/6_final_tns.txt $(SLICE_REPORTS)/6_final_hold.txt \

@@ -32,6 +32,14 @@ TOP_CELL_LIBS_FF := $(call top_cell_libs,FF)
 TOP_GDS_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 TOP_GDS_CELLS := $(foreach vt,$(TOP_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
+# SCRIPTS
+# The grade replaces some of them (tools/grade.mk).
+TOP_PLACE_TCL := flow/top_place.tcl
+TOP_CTS_TCL := flow/top_cts.tcl
+TOP_ROUTE_TCL := flow/top_route.tcl
+TOP_FINISH_TCL := flow/top_finish.tcl
+TOP_MARGINS_TCL := flow/top_margins.tcl
+
 # SOURCES
 TOP_RTL := rtl/map_pkg.sv rtl/wrap_clock_gate.sv rtl/wrap_sync.sv $(sort $(wildcard rtl/top_*.sv)) rtl/map_engine.sv
 TOP_SDC := constraints/map_engine_func.sdc
@@ -117,21 +125,21 @@ $(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/pdn.sha
 	$(call top_layout,flow/top_pdn.tcl,2_2_pdn,/dev/null)
 
 # PLACEMENT, SCAN STITCHING AND REPEATERS
-$(TOP_BUILD)/place.sha: FORCE flow/top_place.tcl flow/top_settings.tcl flow/top_margins.tcl flow/top_scan_stitch.tcl flow/top_report.tcl \
+$(TOP_BUILD)/place.sha: FORCE $(TOP_PLACE_TCL) flow/top_settings.tcl $(TOP_MARGINS_TCL) flow/top_scan_stitch.tcl flow/top_report.tcl \
   $(TOP_BUILD)/2_2_pdn.odb $(TOP_SDC) $(TOP_CELL_LIBS_FF) $(SLICE_LIB_FF) | $(TOP_LOGS)
 	$(top_hash)
 
 $(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def $(TOP_BUILD)/3_place.v &: $(TOP_BUILD)/place.sha
-	$(call top_layout,flow/top_place.tcl,3_place,$(TOP_REPORTS)/3_place_summary.txt)
+	$(call top_layout,$(TOP_PLACE_TCL),3_place,$(TOP_REPORTS)/3_place_summary.txt)
 	@$(call top_constrained,3_place)
 
 # CLOCK TREE, TIMING AND HOLD REPAIR
-$(TOP_BUILD)/cts.sha: FORCE flow/top_cts.tcl flow/top_settings.tcl flow/top_margins.tcl flow/top_report.tcl \
+$(TOP_BUILD)/cts.sha: FORCE $(TOP_CTS_TCL) flow/top_settings.tcl $(TOP_MARGINS_TCL) flow/top_report.tcl \
   $(TOP_BUILD)/3_place.odb $(TOP_SDC) | $(TOP_LOGS)
 	$(top_hash)
 
 $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/cts.sha
-	$(call top_layout,flow/top_cts.tcl,5_cts,$(TOP_REPORTS)/5_cts_summary.txt)
+	$(call top_layout,$(TOP_CTS_TCL),5_cts,$(TOP_REPORTS)/5_cts_summary.txt)
 	@$(call top_constrained,5_cts)
 	@tail -6 $(TOP_REPORTS)/5_cts_clock.txt
 
@@ -140,12 +148,12 @@ $(TOP_BUILD)/5_cts.odb: $(TOP_BUILD)/cts.sha
 # routing starts only from a global route worth finishing.
 TOP_GRT_WNS_LIMIT ?= -20
 
-$(TOP_BUILD)/grt.sha: FORCE flow/top_route.tcl flow/top_settings.tcl flow/top_margins.tcl flow/top_report.tcl \
+$(TOP_BUILD)/grt.sha: FORCE $(TOP_ROUTE_TCL) flow/top_settings.tcl $(TOP_MARGINS_TCL) flow/top_report.tcl \
   $(TOP_BUILD)/5_cts.odb $(TOP_SDC) | $(TOP_LOGS)
 	$(top_hash)
 
 $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.sha
-	$(call top_layout,flow/top_route.tcl,5_1_grt,$(TOP_REPORTS)/5_1_grt_summary.txt $(TOP_REPORTS)/5_1_grt_overflow.txt)
+	$(call top_layout,$(TOP_ROUTE_TCL),5_1_grt,$(TOP_REPORTS)/5_1_grt_summary.txt $(TOP_REPORTS)/5_1_grt_overflow.txt)
 	@$(call top_constrained,5_1_grt)
 	@awk '/^overflow/ && $$2 > 0 {print "global route overflows"; exit 1}' $(TOP_REPORTS)/5_1_grt_overflow.txt
 	@awk -v limit=$(TOP_GRT_WNS_LIMIT) '/^setup at SS/ {sub(/ ps,.*/, ""); sub(/.*WNS /, ""); \
@@ -155,22 +163,22 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.sha
 $(TOP_BUILD)/5_1_grt.odb: export TOP_ROUTE_STEP = global
 
 # DETAILED ROUTE
-$(TOP_BUILD)/route.sha: FORCE flow/top_route.tcl flow/top_settings.tcl flow/top_margins.tcl flow/top_report.tcl $(TOP_BUILD)/5_1_grt.odb \
+$(TOP_BUILD)/route.sha: FORCE $(TOP_ROUTE_TCL) flow/top_settings.tcl $(TOP_MARGINS_TCL) flow/top_report.tcl $(TOP_BUILD)/5_1_grt.odb \
   | $(TOP_LOGS)
 	$(top_hash)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/route.sha
-	$(call top_layout,flow/top_route.tcl,5_2_route,$(TOP_REPORTS)/5_2_route_summary.txt $(TOP_REPORTS)/5_2_route_drc_count.txt)
+	$(call top_layout,$(TOP_ROUTE_TCL),5_2_route,$(TOP_REPORTS)/5_2_route_summary.txt $(TOP_REPORTS)/5_2_route_drc_count.txt)
 
 $(TOP_BUILD)/5_2_route.odb: export TOP_ROUTE_STEP = detail
 
 # FILL, FINAL DATABASE, PARASITICS AND GDS
-$(TOP_BUILD)/final.sha: FORCE flow/top_finish.tcl flow/top_margins.tcl flow/top_report.tcl $(TOP_BUILD)/5_2_route.odb \
+$(TOP_BUILD)/final.sha: FORCE $(TOP_FINISH_TCL) $(TOP_MARGINS_TCL) flow/top_report.tcl $(TOP_BUILD)/5_2_route.odb \
   $(TOP_GDS_CELLS) | $(TOP_LOGS)
 	$(call top_hash,$(wildcard $(SLICE_GDS)))
 
 $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.gds &: $(TOP_BUILD)/final.sha
-	$(call top_layout,flow/top_finish.tcl,6_final,$(TOP_REPORTS)/6_final_summary.txt)
+	$(call top_layout,$(TOP_FINISH_TCL),6_final,$(TOP_REPORTS)/6_final_summary.txt)
 
 # TOP-ONLY TIMING SIGN-OFF
 # Slack, electrical rules and clocks of the routed top, the slices by their
