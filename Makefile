@@ -5,6 +5,12 @@
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
 
+# GRADE
+# GRADE=1300 builds the 1.3 GHz grade into folders of its own, with its own
+# constraints and the scripts that it changes (tools/grade.mk). Without it,
+# every variable below keeps the value of release 1.0.
+include tools/grade.mk
+
 # MACHINE
 # Tools get THREADS threads and are pinned to the CPUs in CPUS.
 THREADS ?= 4
@@ -42,6 +48,9 @@ include tools/names.mk
 SLICE_REPORTS := $(SLICE_BUILD)/reports
 SLICE_LOGS := $(SLICE_BUILD)/logs
 SLICE_RTL ?= rtl/map_pkg.sv $(sort $(wildcard rtl/wrap_*.sv)) $(sort $(wildcard rtl/slice_*.sv)) rtl/map_slice.sv
+SLICE_SYNTH_SCRIPT := tools/synth.tcl
+SLICE_PLACE_TCL := flow/slice_place.tcl
+SLICE_FINISH_TCL := flow/slice_finish.tcl
 SLICE_SDC := constraints/map_slice_func.sdc
 SLICE_SHIFT_SDC := constraints/map_slice_shift.sdc
 SLICE_UTILIZATION ?= 0.56
@@ -98,18 +107,18 @@ gds-slice: $(SLICE_BUILD)/6_final.gds
 equiv-slice: $(SLICE_EQ_OUT)/$(SLICE_EQ_STAGE).pass
 
 $(SLICE_BUILD)/1_synth.sha: FORCE
-	$(call stamp,tools/synth.tcl $(SLICE_SDC) $(SLICE_RTL) $(SLICE_CELL_LIBS) $(SLICE_MACRO_LIBS),$(SLICE_TOOL_VERSIONS))
+	$(call stamp,$(SLICE_SYNTH_SCRIPT) $(SLICE_SDC) $(SLICE_RTL) $(SLICE_CELL_LIBS) $(SLICE_MACRO_LIBS),$(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/2_floorplan.sha: FORCE
 	$(call stamp,$(SLICE_BUILD)/1_synth.v flow/slice_floorplan.tcl flow/scan_swap.tcl flow/slice_pdn.tcl \
 	  $(SLICE_SDC) $(SLICE_LEFS),$(SLICE_UTILIZATION) $(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/3_gpl.sha: FORCE
-	$(call stamp,$(SLICE_BUILD)/2_floorplan.odb flow/slice_place.tcl flow/slice_report.tcl flow/scan_stitch.tcl \
+	$(call stamp,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_PLACE_TCL) flow/slice_report.tcl flow/scan_stitch.tcl \
 	  $(SLICE_SDC),$(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/4_place.sha: FORCE
-	$(call stamp,$(SLICE_BUILD)/3_gpl.odb flow/slice_place.tcl flow/slice_report.tcl $(SLICE_SDC),$(SLICE_TOOL_VERSIONS))
+	$(call stamp,$(SLICE_BUILD)/3_gpl.odb $(SLICE_PLACE_TCL) flow/slice_report.tcl $(SLICE_SDC),$(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/5_cts.sha: FORCE
 	$(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice_cts.tcl flow/slice_report.tcl $(SLICE_SDC) \
@@ -126,7 +135,7 @@ $(SLICE_BUILD)/5_2_route.sha: FORCE
 	  $(SLICE_LIBS_FF),$(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/6_final.sha: FORCE
-	$(call stamp,$(SLICE_BUILD)/5_2_route.odb flow/slice_finish.tcl flow/slice_report.tcl $(SLICE_SDC) \
+	$(call stamp,$(SLICE_BUILD)/5_2_route.odb $(SLICE_FINISH_TCL) flow/slice_report.tcl $(SLICE_SDC) \
 	  $(SLICE_LIBS_FF) $(SLICE_GDS_CELLS),$(SLICE_GDS_EMPTY) $(SLICE_TOOL_VERSIONS))
 
 $(SLICE_EQ_OUT)/$(SLICE_EQ_STAGE)_eq.sha: FORCE
