@@ -5,17 +5,28 @@
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_JOBS ?= 8
 
+# The sources that ship are those of release 1.1, which the grade shares, so
+# their coverage and mutants run on the ECO's configuration, and the grade's
+# configurations add lock, design and the bench at 769 ps. The top of 1.0
+# keeps lock, design and bench here; its coverage and mutants left CI for the
+# grade's slice flow and run in make signoff (CI_TOP_10_ONLY).
+CI_GRADE_ONLY ?= lock,design,bench
+CI_TOP_10_ONLY ?= lock,design,bench
+CI_TOP_10_SIGNOFF_ONLY ?= coverage,mutants
+
 ci-function:
 	signoff run signoff/map_slice.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_slice -j $(CI_SIGNOFF_JOBS)
-	signoff run signoff/map_engine.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_top -j $(CI_SIGNOFF_JOBS)
+	signoff run signoff/map_engine.toml --only $(CI_TOP_10_ONLY) --out build/signoff_ci_top -j $(CI_SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/map_engine_eco.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_eco -j $(CI_SIGNOFF_JOBS)
+	signoff run signoff/map_slice_1300.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_slice_1300 -j $(CI_SIGNOFF_JOBS)
+	signoff run signoff/map_engine_1300.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_top_1300 -j $(CI_SIGNOFF_JOBS)
 
 .PHONY: ci-function
 
 # The bench's own build adds the check of the SRAM read enables, which
 # sign-off's build leaves out.
-CI_TARGETS += bench
+CI_TARGETS += bench ci-grade-slice
 
 # ALL STEPS
 # Each step runs even when an earlier one failed, and the last line counts them.
@@ -33,28 +44,45 @@ ci:
 
 # LAYOUT PICTURES
 # The routed top after the ECO and one routed slice, both without the supply
-# mesh, and the ECO's window over the index units with its new gates alone.
+# mesh, and the ECO's window over the index units with its new gates and the
+# nets that it routed again, found by comparing the routing before and after.
 PICTURE_LEFS = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef build/map_slice/map_slice.lef
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" openroad -no_init -no_splash -exit flow/picture.tcl
-ECO_PICTURE_AREA := 100 285 200 321
+ECO_PICTURE_AREA := 92 296 192 321
 
-picture: build/map_engine_eco/6_final.def build/map_slice/6_final.def
+picture: build/map_engine_eco/6_final.def build/map_slice/6_final.def build/map_engine_eco/base/5_2_route.def
 	PICTURE_DEF=build/map_engine_eco/6_final.def PICTURE_HIDE="M8 M9 V7 V8" PICTURE_PNG=doc/images/map_engine.png \
 	  $(PICTURE_RUN)
 	PICTURE_DEF=build/map_slice/6_final.def PICTURE_HIDE="M5 V4" PICTURE_WIDTH=480 PICTURE_PNG=doc/images/map_slice.png \
 	  $(PICTURE_RUN)
-	PICTURE_DEF=build/map_engine_eco/6_final.def PICTURE_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
-	  PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_ONLY="eco11_*" PICTURE_WIDTH=800 PICTURE_PNG=doc/images/eco_region.png $(PICTURE_RUN)
+	tclsh flow/rerouted_nets.tcl build/map_engine_eco/base/5_2_route.def build/map_engine_eco/6_final.def \
+	  build/map_engine_eco/rerouted_nets.txt
+	PICTURE_DEF=build/map_engine_eco/6_final.def PICTURE_NETS=build/map_engine_eco/rerouted_nets.txt \
+	  PICTURE_GATES="eco11_*" PICTURE_AREA="$(ECO_PICTURE_AREA)" PICTURE_WIDTH=800 PICTURE_PNG=doc/images/eco_region.png \
+	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" openroad -gui -no_init -no_splash -exit flow/picture_eco.tcl
 
-.PHONY: picture
+# The grade's routed top and slice, drawn alike.
+PICTURE_LEFS_1300 = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  build/map_slice_1300/map_slice.lef
+PICTURE_RUN_1300 = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_1300)" openroad -no_init -no_splash -exit \
+  flow/picture.tcl
+
+picture-1300: build/map_engine_1300/6_final.def build/map_slice_1300/6_final.def
+	PICTURE_DEF=build/map_engine_1300/6_final.def PICTURE_HIDE="M8 M9 V7 V8" \
+	  PICTURE_PNG=doc/images/map_engine_1300.png $(PICTURE_RUN_1300)
+	PICTURE_DEF=build/map_slice_1300/6_final.def PICTURE_HIDE="M5 V4" PICTURE_WIDTH=480 \
+	  PICTURE_PNG=doc/images/map_slice_1300.png $(PICTURE_RUN_1300)
+
+.PHONY: picture picture-1300
 
 # SIGN-OFF
 # Both levels of release 1.0 to GDS, their comparison with the release's
-# checksums, the ECO of release 1.1 on the routed top, then the sign-off
-# command on the slice and on the top after the ECO (the slice first, since
-# the top's levels check reads its run), and the project's own checks on the
-# design after the ECO, the checked hand-off folder first. The top of 1.0 is
-# not signed off again here: its GDS, DEF and netlists equal those of run
+# checksums, the ECO of release 1.1 on the routed top, both levels of the
+# 1.3 GHz grade (release 1.2) from synthesis, then the sign-off command on
+# the two slices and the two tops (each slice first, since its top's levels
+# check reads its run), and the project's own checks on the design after the
+# ECO and on the grade, the checked hand-off folders first. The top of 1.0
+# is not signed off again here: its GDS, DEF and netlists equal those of run
 # release_v1, which was.
 SIGNOFF_JOBS ?= 6
 RELEASE_PRODUCTS := build/release_1_1
@@ -63,6 +91,24 @@ RELEASE_CHECKS = CHECK_BUILD=$(RELEASE_PRODUCTS) NETLIST_DIR=$(RELEASE_PRODUCTS)
   BENCH_DESIGN=designs/map_engine_eco.json BENCH_BUILD=build/tb_eco FOUR_STATE_BUILD=build/tb_eco/four_state \
   LATENCY_FIGURES="fa_latency_cycles sr_latency_cycles shared_sum_latency_cycles"
 
+# The grade's checks read its own folders, constraints, views script and
+# period, and write to folders of their own.
+GRADE_PRODUCTS := build/release_1_2
+GRADE_CHECKS = GRADE=1300 CHECK_BUILD=$(GRADE_PRODUCTS) NETLIST_DIR=$(GRADE_PRODUCTS) \
+  OWN_CHECKS=build/own_checks_1300 OWN_SIM_BUILD=build/own_sims_1300 SDC_GRADE=_1300 \
+  FLAT_SLICE_SIGNOFF=build/signoff/map_slice_1300 FLAT_RUN="flat timing of the grade" \
+  TARGET_SLICE_SIGNOFF=build/signoff/map_slice_1300/report.json TARGET_TOP_SIGNOFF=build/signoff/map_engine_1300/report.json \
+  TOP_VIEW_PRODUCTS=build/map_engine_1300 TOP_VIEW_OUT=build/map_engine_1300 TOP_VIEWS_TCL=flow/top_views_1300.tcl \
+  TOP_VIEW_SDC=constraints/map_engine_1300_func.sdc TOP_SHIFT_SDC=constraints/map_engine_1300_shift.sdc \
+  HANDOFF=build/handoff_1300 HANDOFF_PERIOD=769 HANDOFF_VIEW_STEPS="views-slice views-top" \
+  BENCH_DESIGN=designs/map_engine_1300.json BENCH_BUILD=build/tb_1300 FOUR_STATE_BUILD=build/tb_1300/four_state \
+  BENCH_PERIOD=0.769 NETLIST_BENCH_PERIOD=0.769 LATENCY_LIMITS=signoff/map_engine_1300.limits.toml \
+  LATENCY_FIGURES="fa_latency_cycles sr_latency_cycles shared_sum_latency_cycles"
+
+OWN_RELEASE_CHECKS := handoff handoff-fault flat-timing flat-timing-fault flat-budget-fault station-wires \
+  station-wires-fault check-targets check-targets-fault scan-shift-slice scan-shift-top netlist-latency \
+  netlist-latency-fault bench bench-four-state
+
 # The own checks read map_slice/, map_engine/ and signoff/ in one folder.
 $(RELEASE_PRODUCTS):
 	mkdir -p $@
@@ -70,22 +116,43 @@ $(RELEASE_PRODUCTS):
 	ln -sfn ../map_engine_eco $@/map_engine
 	ln -sfn ../signoff $@/signoff
 
+$(GRADE_PRODUCTS):
+	mkdir -p $@
+	ln -sfn ../map_slice_1300 $@/map_slice
+	ln -sfn ../map_engine_1300 $@/map_engine
+	ln -sfn ../signoff $@/signoff
+
 signoff:
 	$(MAKE) --no-print-directory gds-slice views-slice
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory eco-check-base
 	$(MAKE) --no-print-directory eco-edit eco-gds
-	$(MAKE) --no-print-directory $(RELEASE_PRODUCTS)
+	$(MAKE) --no-print-directory grade-slice
+	$(MAKE) --no-print-directory grade-top
+	$(MAKE) --no-print-directory $(RELEASE_PRODUCTS) $(GRADE_PRODUCTS)
 	@status=0; \
-	signoff run signoff/map_slice.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/map_engine_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
-	for check in handoff handoff-fault flat-timing flat-timing-fault flat-budget-fault station-wires \
-	    station-wires-fault check-targets check-targets-fault scan-shift-slice scan-shift-top netlist-latency \
-	    netlist-latency-fault bench bench-four-state model; do \
+	for config in map_slice map_engine_eco map_slice_1300 map_engine_1300; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	signoff run signoff/map_engine.toml --only $(CI_TOP_10_SIGNOFF_ONLY) --out build/signoff_top_10_function \
+	  -j $(SIGNOFF_JOBS) || status=1; \
+	for check in $(OWN_RELEASE_CHECKS) model; do \
 	  $(MAKE) --no-print-directory $$check $(RELEASE_CHECKS) || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
+# The grade's own checks alone, on its routed levels. The issue-stage model
+# is left out: the grade's sources are those of release 1.1, which the
+# release checks above model.
+grade-checks: $(GRADE_PRODUCTS)
+	@status=0; \
+	for check in $(OWN_RELEASE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(GRADE_CHECKS) || { echo "FAILED: $$check (grade)"; status=1; }; \
 	done; \
 	exit $$status
 
+.PHONY: grade-checks
 .PHONY: signoff
 
 # CI builds the slice only through placement, so the top's floorplan check
