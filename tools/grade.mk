@@ -26,11 +26,12 @@ GRADE_TOP_RTL := $(GRADE_SOURCES)/map_pkg.sv $(GRADE_SOURCES)/wrap_clock_gate.sv
 GRADE_SLICE_BUILD ?= build/map_slice_1300
 GRADE_TOP_BUILD ?= build/map_engine_1300
 
-# The grade's slice leaves 3 gcell edges at the routing reserve after the
-# blockages at its channel mouths (10 without them), all at junction 1, and
-# the router ends with no violation (runs grade_slice_a and grade_slice_b).
-# The gate lets that many through, as release 1.0's does with its 5.
-GRADE_SLICE_GRT_OVERFLOW ?= 3
+# The grade's slice leaves 1 gcell edge at the routing reserve after the
+# blockages at its channel mouths (10 without them), and the router ends
+# with no violation (runs grade_slice_a to grade_slice_d). The count moves
+# from 1 to 10 with small changes of placement, so the gate lets that many
+# through, as release 1.0's does with its 5.
+GRADE_SLICE_GRT_OVERFLOW ?= 1
 
 ifeq ($(GRADE),1300)
 # SLICE
@@ -39,6 +40,8 @@ override SLICE_SYNTH_SCRIPT := tools/synth_1300.tcl
 override SLICE_PLACE_TCL := flow/slice_place_1300.tcl
 override SLICE_FINISH_TCL := flow/slice_finish_1300.tcl
 override SLICE_GRT_OVERFLOW := $(GRADE_SLICE_GRT_OVERFLOW)
+override SLICE_CONFIG := signoff/map_slice_1300.toml
+override SLICE_EARLY_OUT := build/signoff_early_slice_1300
 override SLICE_SDC := constraints/map_slice_1300_func.sdc
 override SLICE_SHIFT_SDC := constraints/map_slice_1300_shift.sdc
 override SLICE_RTL := $(GRADE_SLICE_RTL)
@@ -67,7 +70,7 @@ endif
 # Each runs the grade's stages in a make of its own.
 GRADE_MAKE = $(MAKE) --no-print-directory GRADE=1300
 
-.PHONY: grade-slice grade-slice-place grade-top grade-top-place grade
+.PHONY: grade-slice grade-slice-place grade-top grade-top-place grade ci-grade-slice
 
 grade-slice-place:
 	$(MAKE) --no-print-directory eco-sources
@@ -87,3 +90,9 @@ grade-top:
 
 grade: grade-slice
 	$(MAKE) --no-print-directory grade-top
+
+# The grade's slice in CI: through placement, with equivalence, early
+# sign-off and the floorplan check.
+ci-grade-slice:
+	$(MAKE) --no-print-directory eco-sources
+	$(GRADE_MAKE) place-slice equiv-slice early-slice check-floorplan

@@ -11,6 +11,7 @@ HANDOFF_TOP_VIEWS ?= $(TOP_VIEW_OUT)
 HANDOFF_VIEW_STEPS ?= views-slice views-top
 HANDOFF_LOGS = $(HANDOFF_CHECKS)/logs
 HANDOFF_CORNERS := slow typical fast
+HANDOFF_PERIOD ?= 833
 
 .PHONY: handoff check-handoff handoff-fault clean-handoff
 
@@ -42,7 +43,7 @@ handoff:
 # $(1) is the level, $(2) the folder with its views, $(3) its routed DEF.
 handoff_view_check = CHECK_CELL=$(1) CHECK_TECH_LEF=$(TOP_TECH_LEF) CHECK_NETLIST=$(2)/$(1).v \
   CHECK_LEF=$(2)/$(1).lef CHECK_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(2)/$(1)_$(corner).lib)" \
-  CHECK_DEF=$(3) CHECK_WORK=$(HANDOFF_CHECKS)/work $(PIN) openroad -exit -no_init -no_splash tests/check_views.tcl
+  CHECK_DEF=$(3) CHECK_WORK=$(HANDOFF_CHECKS)/work CHECK_PERIOD=$(HANDOFF_PERIOD) $(PIN) openroad -exit -no_init -no_splash tests/check_views.tcl
 
 # $(1) is the folder with both levels.
 handoff_gds_check = $(PIN) python3 tests/check_views.py --top-gds $(1)/map_engine/map_engine.gds \

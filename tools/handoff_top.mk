@@ -7,6 +7,7 @@ TOP_VIEW_LOGS = $(TOP_VIEW_OUT)/logs
 TOP_HANDOFF = $(TOP_VIEW_OUT)/handoff
 TOP_VIEW_SDC ?= constraints/map_engine_func.sdc
 TOP_SHIFT_SDC ?= constraints/map_engine_shift.sdc
+TOP_VIEWS_TCL ?= flow/top_views.tcl
 
 # One laypnr session a view: the abstract, then each corner's timing view
 # with that corner's cells, the slice's view of the same corner and the
@@ -22,11 +23,11 @@ TOP_VIEW_RUN = $(PIN) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
 .PHONY: views-top check-top-views check-top-views-fault handoff-top clean-top-views
 
-# $(1) is the step, $(2) the tool that runs flow/top_views.tcl, $(3) the
+# $(1) is the step, $(2) the tool that runs TOP_VIEWS_TCL, $(3) the
 # step's own settings.
 define top_view_session
-	@echo "flow/top_views.tcl $(1) > $(TOP_VIEW_LOGS)/views_$(1).log"
-	@$(TOP_VIEW_ENV) $(3) $(2) flow/top_views.tcl > $(TOP_VIEW_LOGS)/views_$(1).log 2>&1 \
+	@echo "$(TOP_VIEWS_TCL) $(1) > $(TOP_VIEW_LOGS)/views_$(1).log"
+	@$(TOP_VIEW_ENV) $(3) $(2) $(TOP_VIEWS_TCL) > $(TOP_VIEW_LOGS)/views_$(1).log 2>&1 \
 	  || (tail -20 $(TOP_VIEW_LOGS)/views_$(1).log; exit 1)
 
 endef
@@ -62,12 +63,12 @@ check-top-views-fault:
 	  $(TOP_VIEW_FAULTS)/views/
 	sed 's/map_engine_slow/map_engine_fast/' $(TOP_VIEW_OUT)/map_engine_slow.lib > $(TOP_VIEW_FAULTS)/slow_as_fast.lib
 	@$(TOP_VIEW_ENV) TOP_VIEW_OUT=$(TOP_VIEW_FAULTS) TOP_VIEW=check_lef TOP_VIEW_TECH_LEF=$(TOP_TECH_LEF) \
-	  TOP_VIEW_LEF=$(TOP_VIEW_OUT)/views/map_engine_raw.lef $(TOP_VIEW_CHECK_LEF) flow/top_views.tcl \
+	  TOP_VIEW_LEF=$(TOP_VIEW_OUT)/views/map_engine_raw.lef $(TOP_VIEW_CHECK_LEF) $(TOP_VIEWS_TCL) \
 	  > $(TOP_VIEW_FAULTS)/raw_lef.log 2>&1; \
 	  if ! grep -m3 '^FAIL pins:access:' $(TOP_VIEW_FAULTS)/raw_lef.log; then \
 	    echo "raw_lef: the check did not fail pins:access"; exit 1; fi
 	@$(TOP_VIEW_ENV) TOP_VIEW_OUT=$(TOP_VIEW_FAULTS) TOP_VIEW=check_lib TOP_VIEW_CORNER=fast \
-	  TOP_VIEW_LIB=$(TOP_VIEW_FAULTS)/slow_as_fast.lib $(TOP_VIEW_CHECK_LIB) flow/top_views.tcl \
+	  TOP_VIEW_LIB=$(TOP_VIEW_FAULTS)/slow_as_fast.lib $(TOP_VIEW_CHECK_LIB) $(TOP_VIEWS_TCL) \
 	  > $(TOP_VIEW_FAULTS)/slow_as_fast.log 2>&1; \
 	  if ! grep '^FAIL lib:corner:' $(TOP_VIEW_FAULTS)/slow_as_fast.log; then \
 	    echo "slow_as_fast: the check did not fail lib:corner"; exit 1; fi

@@ -18,11 +18,13 @@ FLAT_LIBS_SS = $(TOP_CELL_LIBS_SS) $(SLICE_MACRO_LIBS)
 FLAT_LIBS_FF = $(TOP_CELL_LIBS_FF) $(SLICE_MACRO_LIBS)
 FLAT_SLICE_SIGNOFF ?= $(CHECK_BUILD)/signoff/map_slice
 FLAT_RUN ?= flat timing of $(CHECK_BUILD)
+# The grade's constraints are named with its suffix (_1300).
+SDC_GRADE ?=
 
 # Runs mode $(1) at corner $(2) into folder $(3) with fault case $(4), and
 # fails on a constraint that matches nothing, which laypnr only warns of.
 flat_session = FLAT_PRODUCTS=$(CHECK_BUILD) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
-  FLAT_SDC=constraints/map_engine_$(1).sdc FLAT_SLICE_SDC=constraints/map_slice_$(1).sdc FLAT_REPORTS=$(3) FLAT_CASE=$(4) \
+  FLAT_SDC=constraints/map_engine$(SDC_GRADE)_$(1).sdc FLAT_SLICE_SDC=constraints/map_slice$(SDC_GRADE)_$(1).sdc FLAT_REPORTS=$(3) FLAT_CASE=$(4) \
   $(PIN) $(OWN_LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(3)/$(1)_$(2).log \
   tests/flat_timing.tcl > /dev/null \
   && ! grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' $(3)/$(1)_$(2).log
@@ -97,11 +99,15 @@ station-wires-fault:
 TARGET_REPORTS := $(OWN_CHECKS)/targets
 TARGET_SLICE_DEF ?= $(CHECK_BUILD)/map_slice/6_final.def
 
-check_targets = $(PIN) $(OWN_PYTHON) tests/check_targets.py --products $(CHECK_BUILD) --slice-def $(1)
+TARGET_SLICE_SIGNOFF ?= $(CHECK_BUILD)/signoff/map_slice/report.json
+TARGET_TOP_SIGNOFF ?= $(CHECK_BUILD)/signoff/map_engine_eco/report.json
+
+check_targets = $(PIN) $(OWN_PYTHON) tests/check_targets.py --products $(CHECK_BUILD) --slice-def $(1) \
+  --slice-signoff $(2) --top-signoff $(TARGET_TOP_SIGNOFF)
 
 check-targets:
 	@mkdir -p $(TARGET_REPORTS)
-	@$(call check_targets,$(TARGET_SLICE_DEF)) > $(TARGET_REPORTS)/check_targets.log 2>&1; status=$$?; \
+	@$(call check_targets,$(TARGET_SLICE_DEF),$(TARGET_SLICE_SIGNOFF)) > $(TARGET_REPORTS)/check_targets.log 2>&1; status=$$?; \
 	  cat $(TARGET_REPORTS)/check_targets.log; exit $$status
 
 # The case swaps every RVT cell of the slice for its SLVT twin in a copy of
@@ -111,7 +117,22 @@ TARGET_FAULTS := $(OWN_CHECKS)/faults/targets_slvt_slice
 check-targets-fault:
 	@mkdir -p $(TARGET_FAULTS)
 	sed -f tests/cases/targets_slvt_slice.sed $(TARGET_SLICE_DEF) > $(TARGET_FAULTS)/map_slice.def
-	@if $(call check_targets,$(TARGET_FAULTS)/map_slice.def) > $(TARGET_FAULTS)/check_targets.log 2>&1; then \
+	@if $(call check_targets,$(TARGET_FAULTS)/map_slice.def,$(TARGET_SLICE_SIGNOFF)) > $(TARGET_FAULTS)/check_targets.log 2>&1; then \
 	  echo "targets_slvt_slice: the target check passed"; exit 1; fi
 	@grep '^FAIL slvt:map_slice:' $(TARGET_FAULTS)/check_targets.log \
 	  || (echo "targets_slvt_slice: the target check did not fail slvt:map_slice"; exit 1)
+	@$(MAKE) --no-print-directory check-targets-ir-fault
+
+# The case raises the slice's IR drop to 2.0% in a copy of its sign-off
+# report, which the summed drop must refuse.
+TARGET_IR_FAULTS := $(OWN_CHECKS)/faults/targets_ir_summed
+
+check-targets-ir-fault:
+	@mkdir -p $(TARGET_IR_FAULTS)
+	$(OWN_PYTHON) tests/cases/targets_ir_summed.py $(TARGET_SLICE_SIGNOFF) $(TARGET_IR_FAULTS)/report.json
+	@if $(call check_targets,$(TARGET_SLICE_DEF),$(TARGET_IR_FAULTS)/report.json) > $(TARGET_IR_FAULTS)/check_targets.log 2>&1; then \
+	  echo "targets_ir_summed: the target check passed"; exit 1; fi
+	@grep '^FAIL ir:summed:' $(TARGET_IR_FAULTS)/check_targets.log \
+	  || (echo "targets_ir_summed: the target check did not fail ir:summed"; exit 1)
+
+.PHONY: check-targets-ir-fault

@@ -4,7 +4,7 @@
 # map_engine/ below it).
 NETLIST_DIR ?= build
 NETLIST_STAGE ?= 6_final
-OWN_SIM_BUILD := build/own_sims
+OWN_SIM_BUILD ?= build/own_sims
 OWN_SIM_THREADS ?= $(THREADS)
 OWN_SIM_CPUS ?= $(CPUS)
 OWN_SIM_PIN := taskset -c $(OWN_SIM_CPUS)
@@ -133,7 +133,7 @@ scan-shift-fault: $(SCAN_FAULT)/obj/sim $(SCAN_SLICE)/chains.args
 # The project's bench against the top's netlist with the slice's netlist as
 # map_slice. Zero delay: a functional simulation, not a timing one.
 NETLIST_BENCH := $(OWN_SIM_BUILD)/bench
-NETLIST_BENCH_PERIOD := 0.833
+NETLIST_BENCH_PERIOD ?= 0.833
 NETLIST_LATENCY_RUN := +test=latency +seed=2
 NETLIST_BENCH_RUNS := "+test=latency +seed=2" "+test=errors_config +seed=5" "+test=workload +seed=1"
 
@@ -158,7 +158,7 @@ endef
 # limits, which are read from the sign-off limits.
 define LATENCY_CHECK
 import os, re, sys, tomllib
-goals = tomllib.load(open("signoff/map_engine.limits.toml", "rb"))["goal"]
+goals = tomllib.load(open(os.environ.get("LATENCY_LIMITS", "signoff/map_engine.limits.toml"), "rb"))["goal"]
 limits = {goal["figure"]: goal["max"] for goal in goals if "max" in goal}
 text = open(sys.argv[1]).read()
 failed = False
@@ -175,6 +175,8 @@ endef
 export LATENCY_CHECK
 LATENCY_FIGURES ?= fa_latency_cycles sr_latency_cycles
 export LATENCY_FIGURES
+LATENCY_LIMITS ?= signoff/map_engine.limits.toml
+export LATENCY_LIMITS
 
 netlist-latency: $(NETLIST_BENCH)/obj/sim
 	@$(call netlist_bench_run,$(NETLIST_LATENCY_RUN),$(NETLIST_BENCH)/latency.log)
