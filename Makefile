@@ -180,8 +180,11 @@ handoff-slice: views-slice $(SLICE_BUILD)/6_final.gds
 	@cat $(SLICE_HANDOFF)/SHA256SUMS
 
 # EARLY SIGN-OFF
+SLICE_CONFIG := signoff/map_slice.toml
+SLICE_EARLY_OUT := build/signoff_early_slice
+
 early-slice: $(SLICE_BUILD)/4_place.def
-	$(PIN) signoff run signoff/map_slice.toml --early $(SLICE_BUILD)/4_place.def
+	$(PIN) signoff run $(SLICE_CONFIG) --early $(SLICE_BUILD)/4_place.def --out $(SLICE_EARLY_OUT)
 
 # FLOORPLAN CHECK
 SLICE_CHECK = $(PIN) openroad -exit -no_init -no_splash -threads $(THREADS) tests/check_floorplan.tcl

@@ -174,6 +174,36 @@ if {$step eq "global"} {
     incr mouths
   }
   puts "channel mouths: $mouths blockages removed"
+
+  # SCAN ENABLE TREE
+  # scan_en is held by case analysis in both modes, so repair sees no slew on
+  # its tree, and placement had left 17 enables of clock gates on one RVT
+  # INVx2 (365 ps at sign-off against 320, run grade_slice_b). Every buffer
+  # and inverter of the tree becomes its SLVT twin, which has the same
+  # footprint, and is held, so that no later repair weakens it again. Larger
+  # cells moved placement enough to give 9 overflowing edges at global route
+  # (run grade_slice_c).
+  set block [ord::get_db_block]
+  set queue [list [$block findNet scan_en]]
+  set tree {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^((INV|BUF)x[0-9a-z]+)_ASAP7_75t_(R|L|SL)$} \
+          [[$inst getMaster] getName] -> cell kind vt]} {
+        continue
+      }
+      if {![$inst isDoNotTouch]} {
+        $inst swapMaster [[ord::get_db] findMaster ${cell}_ASAP7_75t_SL]
+        lappend tree [$inst getName]
+      }
+      lappend queue [[$inst findITerm Y] getNet]
+    }
+  }
+  set_dont_touch [get_cells $tree]
+  puts "scan enable tree: [llength $tree] buffers and inverters in SLVT"
   detailed_placement
   optimize_mirroring
   check_placement

@@ -6,7 +6,7 @@ BENCH_DESIGN := designs/map_engine.json
 BENCH_BUILD := build/tb
 BENCH_THREADS ?= 2
 BENCH_CPUS ?= 0-$(shell echo $$(( $(BENCH_THREADS) - 1 )))
-BENCH_PERIOD := 0.833
+BENCH_PERIOD ?= 0.833
 BENCH_MODELS := models/fakeregfile_128x64.sv models/ICGx1_ASAP7_75t_R.sv
 
 bench_json = $(shell python3 -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print($(1))')

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
@@ -18,6 +19,7 @@ SLICE_SUPPLY_LAYERS = (1, 5)
 TOP_SIGNAL_LAYERS = (1, 7)
 TOP_SUPPLY_LAYERS = (1, 9)
 PAIRS = 4
+MAX_SUMMED_IR_DROP = 2.0        # % per rail, slice and top together
 
 CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 PHYSICAL_ONLY = re.compile(r"^(FILLER|TAPCELL|DECAP)")
@@ -181,6 +183,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--products", required=True, help="folder with map_slice/ and map_engine/")
     parser.add_argument("--slice-def", help="slice DEF in place of map_slice/6_final.def")
+    parser.add_argument("--slice-signoff", required=True, help="the slice's sign-off report.json")
+    parser.add_argument("--top-signoff", required=True, help="the top's sign-off report.json")
     args = parser.parse_args()
     products = Path(args.products)
     slice_def = Path(args.slice_def or products / "map_slice/6_final.def")
@@ -188,7 +192,7 @@ def main():
     slice_lef = products / "map_slice/map_slice.lef"
     floorplan_report = products / "map_slice/reports/2_floorplan.txt"
     place_report = products / "map_slice/reports/4_place_area.txt"
-    for path in (slice_def, top_def, slice_lef, floorplan_report, place_report):
+    for path in (slice_def, top_def, slice_lef, floorplan_report, place_report, args.slice_signoff, args.top_signoff):
         print(f"reads {path}")
 
     slice_layout = Def(slice_def)
@@ -274,6 +278,23 @@ def main():
             found = layout.layers[kind]
             result(f"{level}:{kind}_layers", within(found, limits),
                    f"{kind} wires and vias on {layer_range(found)}, target M{limits[0]} to M{limits[1]}")
+
+    # SUMMED IR DROP
+    # Each level's sign-off holds its own share of the drop (0.5% and 1.5%).
+    # The drops add, so the worst rail of each is summed against the whole.
+    drops = {}
+    for level, path in (("slice", args.slice_signoff), ("top", args.top_signoff)):
+        report = json.loads(Path(path).read_text())
+        drop = report.get("figures", {}).get("ir_drop_pct")
+        if report.get("verdict") != "PASS" or not isinstance(drop, (int, float)):
+            result("ir:summed", False, f"{path} has verdict {report.get('verdict')} and IR drop {drop}")
+            break
+        drops[level] = drop
+    else:
+        total = drops["slice"] + drops["top"]
+        result("ir:summed", total <= MAX_SUMMED_IR_DROP,
+               f"{total:.2f}% ({drops['slice']:.2f}% slice, {drops['top']:.2f}% top), "
+               f"target {MAX_SUMMED_IR_DROP}% at most")
 
     print(f"check_targets: {failures} failed" if failures else "check_targets: all targets met")
     return 1 if failures else 0

@@ -1,5 +1,6 @@
 set cell $::env(CHECK_CELL)
 set corners {slow typical fast}
+set check_period [expr {[info exists ::env(CHECK_PERIOD)] ? $::env(CHECK_PERIOD) : 833}]
 
 # RULES
 # Pin side and layer of each level's abstract, as it is written (the slice
@@ -297,7 +298,7 @@ if {[dict get $corner_order $cell]} {
   read_verilog $wrapper
   link_design view_check
 
-  create_clock -name clk -period 833 [get_ports clk]
+  create_clock -name clk -period $check_period [get_ports clk]
   set_propagated_clock [get_clocks clk]
   set_input_delay 0 -clock clk [all_inputs -no_clocks]
   set_output_delay 0 -clock clk [all_outputs]
