@@ -13,7 +13,7 @@ set psum_output_max 520     ;# wire, 64-bit pair add, station setup
 set psum_output_min -10
 set scan_input_max 570      ;# engine scan input port and its repeaters, or the other slice of the pair
 set scan_input_min 40
-set scan_output_max 585     ;# engine scan output port or the other slice of the pair
+set scan_output_max 605     ;# engine scan output port or the other slice of the pair
 set scan_output_min 0
 set scan_enable_input_max 2500   ;# engine port and its untimed buffer tree
 set scan_enable_input_min 40

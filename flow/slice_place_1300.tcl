@@ -91,12 +91,14 @@ proc place_port_buffers {buffers} {
 if {$step eq "global"} {
   # CHANNEL MOUTHS
   # The slice's global route overflows by a track or two in the gcells at
-  # the SRAM corners where a channel opens into the band above or below the
-  # row (Design review, DR-19): there the lanes out of the channel turn into
-  # the band, and the cells packed against the corner take the M2 tracks
-  # that the turn needs for their pin access. Each such corner gets a
-  # partial placement blockage, so that fewer cells stand where the turning
-  # wires bunch.
+  # the SRAM corners where a channel opens into the band above the row
+  # (Design review, DR-19): there the lanes out of the channel turn into the
+  # band, and the cells packed against the corner take the M2 tracks that
+  # the turn needs for their pin access. Each such corner gets a partial
+  # placement blockage, so that fewer cells stand where the turning wires
+  # bunch. The same blockages below the row had moved a clock buffer to the
+  # end of a rail in the SRAM halo, 0.63% of VSS drop against 0.5 (runs
+  # grade_slice_b and grade_slice_d), so the south band has none.
   set mouth_width 2.0
   set mouth_depth 3.0
   set mouth_density 30
@@ -105,23 +107,20 @@ if {$step eq "global"} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
-      lappend sram_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+      lappend sram_boxes [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}]]
     }
   }
   set sram_boxes [lsort -real -index 0 $sram_boxes]
   set mouths 0
   for {set i 0} {$i + 1 < [llength $sram_boxes]} {incr i 2} {
-    lassign [lindex $sram_boxes $i] west_x1 west_y1 west_x2 west_y2
-    lassign [lindex $sram_boxes [expr {$i + 1}]] east_x1 east_y1 east_x2 east_y2
+    lassign [lindex $sram_boxes $i] west_x1 west_top west_x2
+    lassign [lindex $sram_boxes [expr {$i + 1}]] east_x1 east_top east_x2
+    set top [expr {max($west_top, $east_top)}]
     foreach corner_x [list $west_x2 $east_x1] {
-      set top [expr {max($west_y2, $east_y2)}]
-      set bottom [expr {min($west_y1, $east_y1)}]
       create_blockage -region [list [expr {$corner_x - $mouth_width}] $top [expr {$corner_x + $mouth_width}] \
         [expr {$top + $mouth_depth}]] -max_density $mouth_density
-      create_blockage -region [list [expr {$corner_x - $mouth_width}] [expr {$bottom - $mouth_depth}] \
-        [expr {$corner_x + $mouth_width}] $bottom] -max_density $mouth_density
-      incr mouths 2
+      incr mouths
     }
   }
   puts "channel mouths: $mouths partial blockages"

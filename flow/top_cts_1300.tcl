@@ -32,23 +32,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12
 clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx12f_ASAP7_75t_L -max_skew 20
 
 # SLICE CLOCK DELAY
-# The builder balances a slice pin against the shortest path of the slice's
-# own tree, which leaves the slices' port registers ahead of the stations. One
-# buffer ahead of each slice clock pin brings them back. It is sized against
-# flat timing, not the views: an LVT buffer left the port registers up to
-# 9 ps after the latest station register at FF, and the SLVT one keeps the
-# spread under 30 ps at both corners.
-set slice_clock_delay BUFx2_ASAP7_75t_SL
-set slice_clock_stages 1
-foreach side {l r} {
-  for {set pair 0} {$pair < 4} {incr pair} {
-    set slice u_slice_$side$pair
-    for {set stage 0} {$stage < $slice_clock_stages} {incr stage} {
-      insert_buffer -buffer_cell $slice_clock_delay -load_pins [get_pins $slice/clk] \
-        -buffer_name ${slice}_clock_delay -net_name ${slice}_clock_delay
-    }
-  }
-}
+# Release 1.0 puts one buffer ahead of each slice clock pin, because the
+# builder balances a slice pin against the shortest path of the slice's own
+# tree. The grade's slice has the longer tree (325 ps at most against 316),
+# and with the buffer its port registers came 20 to 45 ps after the
+# stations' in flat timing (run grade_top_d), so the grade has none.
 
 # CONSTRAINTS WITH THE TREE
 # Port delays follow the mean clock arrival at the registers once the tree
@@ -62,6 +50,25 @@ report_top_clocks 5_cts_tree
 # TIMING REPAIR
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin $hold_margin
+
+# SCAN INPUT HOLD
+# The slices' input chains are held, so the pass above leaves them. Their
+# port nets get hold buffers here, against 40 ps of margin on the slices'
+# clock pins in place of 50, since every hold buffer added at FF takes about
+# three times its delay at SS from the late budget. With 50 ps the west
+# slices' scan inputs took 587 ps of their 570, and with 30 ps their early
+# figure at FF was 31.9 ps against 40 (runs grade_top_j and grade_top_k).
+# The later stages' hold repairs keep the 50 ps and find these paths held,
+# so their reports show the chains that much short of it.
+set scan_hold_margin 40
+source $flow_dir/top_scan_inputs_1300.tcl
+for {set chain 0} {$chain < 16} {incr chain} {
+  unset_dont_touch [get_nets -of_objects [get_ports "scan_in\[$chain\]"]]
+}
+set_clock_uncertainty -hold [expr {10 + $scan_hold_margin}] [get_pins u_slice_*/clk]
+repair_timing -hold -hold_margin $hold_margin
+set_clock_uncertainty -hold [expr {10 + $slice_hold_margin}] [get_pins u_slice_*/clk]
+hold_scan_inputs
 
 # DETAILED PLACEMENT
 detailed_placement

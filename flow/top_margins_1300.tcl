@@ -21,19 +21,16 @@ set_clock_uncertainty -hold [expr {10 + $slice_hold_margin}] [get_pins u_slice_*
 # the slices' clock pins and 130 ps on the pair sum registers would leave the
 # pair add no way to meet the period. The pair sum registers may take the
 # time that the grade's slice view leaves beyond the partial sum's budget of
-# 520 ps: the view's clock to psum_value, about 160 ps from the mean clock
-# arrival, leaves 769 - 25 - 160 = 584 ps, so 60 ps keeps the add within 520
-# ps before the tree, and 70 ps once it stands, since the add grows from
-# placement to routing. On the slices' clock pins 50 ps keeps the west
-# slices' scan inputs within their budget of 570 ps, which the slice's 126 ps
-# from its pin would otherwise let grow to 618 ps. The grade note gives the
-# figures that each run measured. The engine's port budgets count from the
-# clock pin of one register, which may be a pair sum register, and that pin
-# keeps the SDC's uncertainty, so that the margin stays off the ports.
+# 520 ps. With 60 ps before the tree and 70 after it, the routed pair add
+# took 538 ps in flat timing (run grade_top_i), so the margins are 25 ps
+# more. On the slices' clock pins 30 ps keeps the scan inputs and outputs
+# within their budgets. The engine's port budgets count from the clock pin
+# of one register, which may be a pair sum register, and that pin keeps the
+# SDC's uncertainty, so that the margin stays off the ports.
 set slice_setup_margin 30
-set pair_sum_setup_margin 60
+set pair_sum_setup_margin 85
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  set pair_sum_setup_margin 70
+  set pair_sum_setup_margin 95
 }
 set_clock_uncertainty -setup [expr {25 + $slice_setup_margin}] [get_pins u_slice_*/clk]
 set port_reference [expr {[info exists outside] && [llength $outside] == 4 ? [get_full_name [lindex $outside 3]] : ""}]

@@ -134,48 +134,17 @@ for {set pair 0} {$pair < 4} {incr pair} {
 # edge, as far away as the scan outputs are. At 769 ps the functional budget
 # of those ports leaves no room for the unrepeated wire (283.6 ps to the west
 # slices in release 1.0), so they get the same repeaters (Design review,
-# DR-18). insert_buffer puts each new buffer between the driver and the
-# net's loads, so, as for the outputs, the repeater farthest from the driver,
-# here the port's buffer, goes in first, on the net that the driver drives.
-# Timing-driven placement has already buffered these nets by its own
-# estimate (three to four buffers of 30 to 45 ps between the port's buffer
-# and the first repeater in run grade_top_b), so every buffer between the
-# port's own buffer and the slice pin is taken out first.
-proc scan_input_buffers {port_name} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm $port_name] getNet]
-  set buffers {}
-  set first 1
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      error "scan input repeaters: a net of $port_name has [llength $loads] loads"
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      break
-    }
-    if {!$first} {
-      lappend buffers [$inst getName]
-    }
-    set first 0
-    set net NULL
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set net [$iterm getNet]
-      }
-    }
-  }
-  return $buffers
-}
+# DR-18). Timing-driven placement has already buffered these nets by its own
+# estimate (three to four buffers of 30 to 45 ps, some of them 150 um from
+# the port, runs grade_top_b and grade_top_f), so every buffer between the
+# port and the slice pin is taken out, and a strong one goes in at the port.
+# insert_buffer puts each new buffer between the driver and the net's loads,
+# so, as for the outputs, the repeater farthest from the driver, here the
+# port's buffer, goes in first, on the net that the driver drives.
+source [file dirname [info script]]/top_scan_inputs_1300.tcl
 set removed {}
 for {set chain 0} {$chain < 16} {incr chain} {
-  lappend removed {*}[scan_input_buffers "scan_in\[$chain\]"]
+  lappend removed {*}[lmap inst [lindex [scan_input_chain $chain] 1] {$inst getName}]
 }
 if {[llength $removed] > 0} {
   remove_buffers {*}$removed
@@ -188,21 +157,12 @@ for {set pair 0} {$pair < 4} {incr pair} {
   for {set k 0} {$k < 4} {incr k} {
     set chain [expr {4 * $pair + $k}]
     set sink [$west findITerm "scan_in\[$k\]"]
-    set net [$sink getNet]
-    if {$net eq "NULL"} {
-      error "scan input repeaters: u_slice_l$pair/scan_in\[$k\] has no net"
-    }
-    set driver {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend driver $iterm
-      }
-    }
-    if {[llength $driver] != 1} {
-      error "scan input repeaters: the net of u_slice_l$pair/scan_in\[$k\] has [llength $driver] drivers"
-    }
+    set port [$block findBTerm "scan_in\[$chain\]"]
     lassign [box_center [$sink getBBox]] x0 y0
-    lassign [box_center [[$block findBTerm "scan_in\[$chain\]"] getBBox]] x1 y1
+    lassign [box_center [$port getBBox]] x1 y1
+    insert_buffer -buffer_cell $repeater_cell -net [[$port getNet] getName] -location [list $x1 [expr {$y1 - 2.0}]] \
+      -buffer_name scan_in_buffer_$chain -net_name scan_in_buffer_$chain
+    set driver [[lindex [lindex [scan_input_chain $chain] 1] 0] findITerm Y]
     set length [expr {abs($lane_x - $x0) + abs($y1 - $y0) + abs($x1 - $lane_x)}]
     set count [expr {int(($length - $repeater_step / 2) / $repeater_step)}]
     for {set i 1} {$i <= $count} {incr i} {
@@ -222,7 +182,7 @@ puts "scan input repeaters: $input_repeaters"
 detailed_placement
 set_dont_touch [get_cells scan_repeater_*]
 foreach inst [$block getInsts] {
-  if {[string match scan_repeater_* [$inst getName]]} {
+  if {[string match scan_repeater_* [$inst getName]] || [string match scan_in_buffer_* [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
@@ -233,7 +193,12 @@ puts "scan repeaters: $repeaters"
 # the repeaters alone a chain takes about 30 ps a stage, and repair, timing
 # them by the estimate's mean layer, had strung four to five more buffers of
 # 25 to 45 ps on each at the ports and the slice pins (run grade_top_a).
-set scan_chain_nets {}
+# The scan inputs' chains are held from the port on. Hold repair with the
+# slices' 50 ps margin had put four hold buffers on them behind a BUFx4
+# 150 um from the port, which took the west slices' scan inputs 51 ps past
+# their budget (run grade_top_d). The clock tree stage pads them for hold
+# with a margin of their own.
+lassign [hold_scan_inputs] scan_chain_nets
 foreach inst [$block getInsts] {
   if {[string match scan_repeater_* [$inst getName]]} {
     foreach iterm [$inst getITerms] {

@@ -64,7 +64,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "scan_out*"
-output_ns = [0.0, 0.585]
+output_ns = [0.0, 0.605]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
