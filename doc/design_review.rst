@@ -16,6 +16,14 @@ the re-read after a CONFIG reloads every register that the change touches.
 The faults were in the verification environment and the documents, which
 still described release 1.0.
 
+DR-17 to DR-20 came from a review of the 1.3 GHz grade's plan (release
+1.2) against the slice port budgets, the station plan and the run records
+of the 1.2 GHz builds. It confirmed 414 and 369 ps inside the engine
+behind the fabric's fixed port delays, room on the spine trunks at SS and a
+scaled IR drop of about 0.43% in the slice and 1.40% at the top. The faults
+were in the figures that the 1.2 GHz flow carries, and each one got its
+run.
+
 A row is closed when the test or run in its last column passes. The last
 column names the runs and their result. For DR-1 to DR-12 the bench runs are
 those of the testbench on the RTL at the commit of the README's figures. For
@@ -216,3 +224,59 @@ as the Verification notes, section Release 1.1, describe them.
        1.984 (run signoff_eco_function). The 1.0 RTL gives the same figure
        for the same traffic (run tb_eco_on_v10), so the mix is too sparse to
        show the cost of this case, which stays unmeasured
+   * - DR-17
+     - The top's setup margins (80 ps on the slices' clock pins, 130 ps on
+       the pair sum registers once the tree stands) are figures for 833 ps.
+       At 769 ps they leave the pair add about 58 ps short. The hold margin
+       of 50 ps into the slices must stay, so that the op lanes reach the
+       slices' early budget at FF.
+     - serious
+     - The grade's margins are derived again from its slice view and its
+       routed top: 30 ps on the slices' clock pins, 85 ps on the pair sum
+       registers before the tree and 95 ps after it (70 ps let the routed
+       add take 538 ps of its 520, run grade_top_i). The hold margin stays
+       at 50 ps, but for the scan input chains (DR-18).
+     - flat timing of the grade in both modes at SS and FF: every slice port
+       inside its budget, the partial sum at 494.3 ps of 520 and the op
+       lanes' early figure at FF at 23.7 ps against 10 (run grade_top_l)
+   * - DR-18
+     - ``scan_in`` is timed in the functional mode at 330 ps outside the
+       engine, the 1.0 top took 283.6 ps to the west slices and the slice
+       needs 125.7 ps from its pin, which leaves 4.7 ps for both levels at
+       769 ps.
+     - serious
+     - The scan inputs get SLVT repeaters every 75 um on M6 and M7, as the
+       scan outputs do, with a strong buffer at the port and the whole chain
+       held against repair. The chains are padded for hold in a pass of
+       their own, against 40 ps of margin instead of 50. The slice's budget
+       stays at 570 ps, and the scan outputs' goes to 605 ps from the routed
+       top.
+     - flat timing: the top takes at most 548.5 ps of the scan inputs' 570
+       and 541.4 ps of the scan outputs' 605 at SS, and the scan inputs'
+       early figure at FF is 42.0 ps against 40, thin (run grade_top_l);
+       scan shift through every chain of both levels (run grade_checks)
+   * - DR-19
+     - No slice layout at this outline has reached zero overflow at global
+       route. The traffic through junction 1's east mouth from the replica
+       adder and the result-lane select trees crowds the gcells at the SRAM
+       corners.
+     - minor
+     - Partial placement blockages at the SRAM corners of each channel
+       mouth in the band above the row (30% density, 4 x 3 um). Below the
+       row they moved a clock buffer to a rail end in the SRAM halo and
+       broke the slice's IR limit, so that band has none. The count still
+       moves with small changes of placement, so 1.0's rule stands with the
+       measured count, and the row stays listed.
+     - the slice's global route: 10 and 32 edges without the blockages, 1
+       and 8 with them, 8 on the final netlist; the router ends with no
+       violation and sign-off passes (runs grade_slice_a to grade_slice_f)
+   * - DR-20
+     - The slice's SRAM read takes 239.8 ps with the doubled late derate of
+       its typical-only view, so the forward select, the add and the setup
+       must lose about 35 ps against release_v1's worst slice path.
+     - serious
+     - SLVT is open to the slice's synthesis and repair. The select and the
+       adder map to SLVT cells on this path, and the slice's SLVT share
+       stays far under 35% of cells.
+     - the slice's sign-off at 769 ps: worst setup +17.2 ps, on the SRAM
+       read of bank 0 into its sum register (run grade_slice_f)

@@ -39,3 +39,20 @@ eco_work,2026-12-23,map_engine,flat,6.6,0,7.2,,,,ECO of release 1.1; all four se
 release_v1_1,2026-12-23,map_slice,signoff,12.3,0,10.3,5,0,3141,release build of 06c222f (release 1.1); slice of release 1.0; SIGNOFF PASS 29 checks
 release_v1_1,2026-12-23,map_engine,signoff,28.6,0,9.0,0,0,2833,release build of 06c222f (release 1.1); SIGNOFF PASS map_engine_eco 32 checks; base equal to release 1.0's checksums; 88 added 30 removed 0 moved 278 rerouted
 release_v1_1,2026-12-23,map_engine,flat,6.6,0,7.2,,,,release build of 06c222f (release 1.1); all four sessions pass; every slice budget met; make signoff 48:14 wall 9.5 GB
+grade_slice_a,2026-12-23,map_slice_1300,signoff,24.4,0,13.3,10,0,3074,first slice at 769 ps with SLVT; placed -9.8; gate stopped at 10 edges; FAIL electrical on 7 scan enable pins (321.6 ps of 320)
+grade_slice_b,2026-12-23,map_slice_1300,signoff,,,,3,0,,mouth blockages above and below the row; FAIL electrical (54 enable pins; 365 ps) and ir (VSS 0.621% at a clock buffer in the halo below bank 1)
+grade_slice_c,2026-12-23,map_slice_1300,5_1_grt,,,,9,,,scan enable tree: case-port repair 10 or 2 edges (extracted slew 399 ps); x4 upsizing 9 edges
+grade_slice_d,2026-12-23,map_slice_1300,signoff,29.1,0,11.2,1,0,3027,SLVT twins in the scan enable tree (worst 291 ps); FAIL ir VSS 0.625%; trials: no blockages 32 edges; above the row only 1 edge and 0.448%
+grade_slice_e,2026-12-23,map_slice_1300,signoff,14.8,0,12.4,1,0,3074,blockages above the row only; SIGNOFF PASS 28 checks
+grade_slice_f,2026-12-23,map_slice_1300,signoff,17.2,0,11.2,8,0,3085,scan output budget 605 ps from the routed top; new netlist 8 edges; SIGNOFF PASS 28 checks
+grade_top_a,2026-12-23,map_engine_1300,5_1_grt,-134.6,-721.1,9.6,0,,,first top at 769 ps; placed -154.2 on the scan inputs to the farthest west slices; stopped at global route
+grade_top_b,2026-12-23,map_engine_1300,3_place,49.7,0,6.8,,,2448,SLVT repeaters told M6-M7 and held; input repeaters from the port side; placement buffers out of both chains
+grade_top_c,2026-12-23,map_engine_1300,5_2_route,5.9,0,10.2,0,0,,routed on slice a; on slice b the top-only timing sign-off read +29.4 / +9.2
+grade_top_d,2026-12-23,map_engine_1300,flat,12.3,0,9.6,0,0,,on slice e; FAIL clock spread 44.5 ps and scan inputs 621.4 ps of 570
+grade_top_e,2026-12-23,map_engine_1300,flat,12.3,0,9.6,0,0,,no slice clock delay; spread 28.0 ps; scan inputs 610.3 ps of 570
+grade_top_g,2026-12-23,map_engine_1300,flat,12.3,0,8.7,0,0,,chains rebuilt with a port buffer and padded at 15 ps; scan inputs early 30.4 ps at FF against 40
+grade_top_h,2026-12-23,map_engine_1300,flat,12.3,0,9.8,0,0,,padded at 30 ps; scan outputs 586.0 ps of 585; slice scan output budget set to 605 ps
+grade_top_i,2026-12-23,map_engine_1300,flat,15.7,0,1.7,0,0,,on slice f; partial sum 537.7 ps of 520
+grade_top_j,2026-12-23,map_engine_1300,flat,15.7,0,8.1,0,0,,pair sum margins 85 and 95 ps; scan inputs early 31.9 ps at FF
+grade_top_k,2026-12-23,map_engine_1300,flat,15.7,0,8.5,0,0,,no own hold pass; scan inputs 587.1 ps of 570; partial sum early -11.5 ps at SS
+grade_top_l,2026-12-23,map_engine_1300,signoff,49.4,0,9.7,0,0,2691,padded at 40 ps; all four flat sessions pass (setup 15.7 hold 8.4); SIGNOFF PASS map_engine_1300 29 checks

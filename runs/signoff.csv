@@ -17,6 +17,25 @@ map_engine,setup_slack_ns,0.072589
 map_engine,synth_cells,12634
 map_engine,timed_endpoints,19142
 map_engine,wire_length_um,264877
+map_engine_1300,bench_fa_latency_cycles,13
+map_engine_1300,bench_ops_per_cycle,1.9943
+map_engine_1300,bench_shared_sum_latency_cycles,13
+map_engine_1300,bench_sr_latency_cycles,15
+map_engine_1300,bench_steady_end_ns,3295.2
+map_engine_1300,bench_steady_start_ns,219.2
+map_engine_1300,cell_area_um2,2691.32
+map_engine_1300,core_area_um2,93011.5
+map_engine_1300,die_area_um2,93168.6
+map_engine_1300,excepted_endpoints,4
+map_engine_1300,exceptions,6
+map_engine_1300,hold_slack_ns,0.009651
+map_engine_1300,max_delays_ns,0.769
+map_engine_1300,period_ns,0.769
+map_engine_1300,power_mw,159.694
+map_engine_1300,setup_slack_ns,0.04938
+map_engine_1300,synth_cells,12654
+map_engine_1300,timed_endpoints,19142
+map_engine_1300,wire_length_um,261580
 map_engine_eco,bench_fa_latency_cycles,13
 map_engine_eco,bench_ops_per_cycle,1.9943
 map_engine_eco,bench_shared_sum_latency_cycles,13
@@ -53,3 +72,21 @@ map_slice,setup_slack_ns,0.012303
 map_slice,synth_cells,14731
 map_slice,timed_endpoints,17242
 map_slice,wire_length_um,200965
+map_slice_1300,bench_fa_latency_cycles,13
+map_slice_1300,bench_ops_per_cycle,1.9943
+map_slice_1300,bench_shared_sum_latency_cycles,13
+map_slice_1300,bench_sr_latency_cycles,15
+map_slice_1300,bench_steady_end_ns,3295.2
+map_slice_1300,bench_steady_start_ns,219.2
+map_slice_1300,cell_area_um2,3084.69
+map_slice_1300,core_area_um2,8841.17
+map_slice_1300,die_area_um2,9276.82
+map_slice_1300,excepted_endpoints,0
+map_slice_1300,exceptions,2
+map_slice_1300,hold_slack_ns,0.011239
+map_slice_1300,period_ns,0.769
+map_slice_1300,power_mw,18.4704
+map_slice_1300,setup_slack_ns,0.017243
+map_slice_1300,synth_cells,14544
+map_slice_1300,timed_endpoints,17242
+map_slice_1300,wire_length_um,199057
