@@ -604,3 +604,23 @@ All groups failed the first budgets (op lanes 140 ps, result lanes 100,
 partial sum 300) on the routed top of release build 462960d, which took
 297 ps of the op lanes' budget and 507 ps of the partial sum's (run
 slice_budgets_measured).
+
+The 1.3 GHz grade
+-----------------
+
+The grade of release 1.2 keeps the ports and their groups, and holds budgets
+of its own in ``constraints/map_slice_1300_func.sdc`` and
+``constraints/map_slice_1300_shift.sdc``, which ``signoff/map_slice_1300.toml``
+names. They were derived from the grade's routed top, as the Grade note
+(section Slice port budgets) tells: the late figures that the top takes at
+SS, with room for the slice's own paths at 769 ps. Flat timing of the grade
+checks every port against them in both modes at SS and FF, the same way as
+above (``make grade-checks``).
+
+The tables below are those that ``tests/flat_tables.py`` wrote for the grade
+in run release_v1_2, copied unchanged by ``make doc-tables-1300``. Every
+figure passes its budget. The early figures with the least margin are the
+scan inputs' at FF, 42.0 ps against an early budget of 40 ps, which the top
+reaches through hold buffers that it holds in place, and the op lanes' at FF.
+
+.. include:: generated/grade_1300_budgets.rst

@@ -1124,6 +1124,68 @@ These figures are from flat timing of run release_v1. The west slices arrive
 Taken at the early or the late arrival alone, the worst spread is 23.1 and
 26.5 ps at FF.
 
+The 1.3 GHz grade
+-----------------
+
+The grade of release 1.2 keeps the floorplan, the station places, one
+station a pair and the trunks of this plan, at a period of 769 ps. Its top
+has no delay buffer ahead of the slice clock pins: at 769 ps the grade's tree
+alone keeps the spread inside the plan's 30 ps, as the clock table below
+shows (Grade note, section What changed).
+
+Slack
+~~~~~
+
+Flat timing of the grade in run release_v1_2, in the same way as above
+(``make grade-checks``). The tables are those that ``tests/flat_tables.py``
+wrote for the grade, one for each mode, copied unchanged by
+``make doc-tables-1300``. The least setup slack of a trunk is the scan
+trunk's, 69.6 ps at SS in func; the least hold slack is the sum trunk's at
+FF, 25.2 ps, into the sum tree.
+
+.. include:: generated/grade_1300_segments.rst
+
+Clock at the stations
+~~~~~~~~~~~~~~~~~~~~~
+
+Flat timing of the grade in run release_v1_2, taken midway between the early
+and late arrival of each register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - stations' registers (ps)
+     - slices' port registers (ps)
+     - worst spread in a pair (ps)
+   * - SS
+     - 430.9 to 448.9
+     - 432.2 to 444.6
+     - 13.9 (pair 3)
+   * - FF
+     - 246.8 to 257.7
+     - 259.1 to 271.9
+     - 25.2 (pair 3)
+
+At FF the slices' port registers arrive 12 to 15 ps after the stations', so
+the spread at FF is 4.8 ps inside the plan's 30 ps, about as in release 1.1.
+Taken at the early or the late arrival alone, the worst spread at FF is 23.4
+and 27.0 ps.
+
+Routed wires
+~~~~~~~~~~~~
+
+The station wire check on the grade's routed top in run release_v1_2 passes:
+no net between units is left without routed wire, it classes 179 signals as
+down, 564 as up, 263 as sums and 268 as scan, and all four stations take the
+down trunk and send on the up and sum trunks. The tables are those that
+``tests/station_wires.tcl`` wrote, copied unchanged by
+``make doc-tables-1300``: wire by layer and repeaters, then wire by region.
+
+.. include:: generated/grade_1300_wires_layers.rst
+
+.. include:: generated/grade_1300_wires_regions.rst
+
 Open points
 -----------
 
