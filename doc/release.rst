@@ -1,3 +1,94 @@
+Release 1.2
+===========
+
+Release 1.2 of Battambang-MAP is commit 8862b14, built by run release_v1_2.
+It adds the 1.3 GHz grade of the engine of release 1.1: the same function
+and every cycle of the Interface, built again from synthesis at both levels
+at 769 ps in the same outlines, with its own constraints, scripts where the
+locked ones fix a 1.2 GHz figure, folders and sign-off configurations
+(Grade note, ``doc/grade_1300.rst``). Releases 1.0 and 1.1 are built beside
+it unchanged.
+
+What was run
+------------
+
+A clean clone of the commit, with ``build/`` linked to an empty folder, ran
+``make signoff THREADS=4 CPUS=4-7 SIGNOFF_JOBS=10`` (run release_v1_2),
+in 1 h 34 min of wall time and 9.3 GB at most, and exited 0. That one command:
+
+- rebuilt release 1.0 at both levels and matched all nine checksums of
+  ``eco/release_1.0.sha256``,
+- applied the ECO of release 1.1 after deriving its edit again, which
+  equalled ``eco/index_unit_edit.tcl``,
+- built both levels of the grade from the 1.1 sources to GDS and views,
+- ran sign-off on the slice of 1.0, on the ECO's configuration and on both
+  levels of the grade, and coverage and mutants on the 1.0 top's
+  configuration, which left CI,
+- ran every own check on the design after the ECO, as for release 1.1, now
+  with the summed IR drop among the targets,
+- ran every own check on the grade: the hand-off of both levels and its
+  fault cases, flat timing in both modes at SS and FF with the grade's
+  budgets and segments and its fault cases, the spine's routed wires and
+  their fault case, the targets (SLVT share, channels, summed IR drop,
+  utilization, outlines, pins and layers) and their fault cases, scan shift
+  through every chain of both levels, the three latencies by the locked
+  bench on the routed netlist at 769 ps and the check's fault case, every
+  run of the bench at 769 ps with the read-enable check, and the four-state
+  run.
+
+The issue-stage model is that of release 1.1, whose sources the grade
+shares, and was run once.
+
+An earlier run of the same command on the same commit, run release_v1_2a,
+exited 2 after 1 h 22 min: every sign-off and every own check passed, but
+the model step stopped because rumur was not installed on the machine
+(``model: rumur not found``). Run release_v1_2 ran the whole command again
+from an empty build with rumur installed; its figures equal release_v1_2a's.
+
+.. code-block:: text
+
+  SIGNOFF PASS map_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_engine_eco: 32 passed; not applicable: antenna, rebuilt
+  SIGNOFF PASS map_slice_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_engine_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The grade at sign-off: slice setup +17.2 ps and hold +11.2 ps, top +49.4 and
++9.7 ps. Flat timing: setup +15.7 ps at SS, hold +8.4 ps at FF, clock spread
+13.9 ps at SS and 25.2 at FF, every slice port inside its budget. SLVT share
+21.2% in the slice, 7.6% in the top and 19.9% in the engine. The latencies
+on the routed netlist at 769 ps are 13, 15 and 13 cycles, and throughput
+1.9943 operations a cycle.
+
+What is delivered
+-----------------
+
+The grade's hand-off, written by ``make handoff`` with the grade's settings
+(``GRADE_CHECKS`` in ``tests/ci.mk``), is ``build/handoff_1300/``: GDS, LEF,
+Liberty at each corner, netlist, SPEF and constraints of both levels, with
+``SHA256SUMS``. Release 1.1's is ``build/handoff/``.
+
+What stays open
+---------------
+
+Everything that release 1.1 left open stands, with these for the grade:
+
+- The slice's global route leaves 8 gcell edges at the reserve (row
+  ``slice_1300_route_overflow``); the router ends with no violation. This
+  was the second attempt at that row, after release 1.0's halo trial.
+- Hold at FF: 8.4 ps flat, 9.7 ps at the top and 11.2 ps in the slice, and
+  the scan inputs' early figure at FF 2.0 ps above its budget.
+- The top's flow reports show the scan input chains short of their 50 ps
+  hold margin, by design (Grade note, What stays open).
+- The SRAM view is typical-only, and its power is taken as 1.3 mW beyond
+  Liberty at the grade's clock, so timing through it, power and IR drop are
+  estimates.
+
+Commits after 8862b14 change documents, the README's list of needed tools
+and ``make doc-tables-1300``, which copies the grade's flat timing and
+station wire tables from the build into ``doc/generated`` for the station
+plan and budget notes. None of them changes what ``make signoff`` builds or
+checks.
+
 Release 1.1
 ===========
 

@@ -574,3 +574,24 @@ Weaknesses and what was not run
   four-state run of the patched bench passes in run release_v1_1.
 - On the ECO's routed netlist, sign-off's gate-level runs of every bench run
   pass, and the latency run gives 13, 15 and 13 cycles (run release_v1_1).
+
+Release 1.2
+-----------
+
+The 1.3 GHz grade runs the bench of release 1.1 unchanged: the locked
+``tb/map_engine_tb.sv`` and ``tb/map_ref_model.sv`` with ``eco/bench.patch``,
+on the 1.1 sources. Sign-off adds ``+period_ns=0.769`` to every run, and the
+own checks give the bench the same period (``BENCH_PERIOD`` and
+``NETLIST_BENCH_PERIOD`` in ``GRADE_CHECKS``). The grade changes no RTL, so
+the bench's cycle counts are those of release 1.1.
+
+- Sign-off of ``map_slice_1300`` and ``map_engine_1300`` runs all twelve
+  bench runs on the RTL and the gate-level runs on the synthesized and the
+  final netlists of each level, with coverage and mutants (run
+  release_v1_2). The grade's mutant draw and coverage are those of the 1.1
+  sources; the survivors are the ones listed for release 1.1.
+- On the grade's routed netlist the latency run gives 13, 15 and 13 cycles
+  at 769 ps, the project's bench build passes all twelve runs, and the
+  simulator's four-state run ends on BENCH PASS (run release_v1_2).
+- The scan shift runs through the grade's 4 slice chains and 20 top chains
+  with no mismatch (run release_v1_2).

@@ -56,3 +56,7 @@ grade_top_i,2026-12-23,map_engine_1300,flat,15.7,0,1.7,0,0,,on slice f; partial 
 grade_top_j,2026-12-23,map_engine_1300,flat,15.7,0,8.1,0,0,,pair sum margins 85 and 95 ps; scan inputs early 31.9 ps at FF
 grade_top_k,2026-12-23,map_engine_1300,flat,15.7,0,8.5,0,0,,no own hold pass; scan inputs 587.1 ps of 570; partial sum early -11.5 ps at SS
 grade_top_l,2026-12-23,map_engine_1300,signoff,49.4,0,9.7,0,0,2691,padded at 40 ps; all four flat sessions pass (setup 15.7 hold 8.4); SIGNOFF PASS map_engine_1300 29 checks
+release_v1_2a,2026-12-24,map_engine_1300,release,15.7,0,8.4,8,0,,make signoff on 8862b14 exit 2: every sign-off and own check passed; the model step found no rumur on the machine; 1:21:54 wall
+release_v1_2,2026-12-24,map_slice_1300,signoff,17.2,0,11.2,8,0,3085,release build of 8862b14 (release 1.2); SIGNOFF PASS 29 checks; SLVT 21.2%; IR 0.42%
+release_v1_2,2026-12-24,map_engine_1300,signoff,49.4,0,9.7,0,0,2691,release build of 8862b14 (release 1.2); SIGNOFF PASS 30 checks; SLVT 7.6% top 19.9% engine; IR 1.43% summed 1.85%
+release_v1_2,2026-12-24,map_engine_1300,flat,15.7,0,8.4,,,,release build of 8862b14 (release 1.2); all four sessions pass; every grade budget met; latencies 13/15/13 at 769 ps; make signoff exit 0 1:34:19 wall 9.3 GB; 1.0 checksums matched; SIGNOFF PASS map_slice 29 and map_engine_eco 32

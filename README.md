@@ -7,52 +7,63 @@ the response port of the same number. The counters live in 64 SRAMs spread
 over eight mirrored slices. Every bank has a read-modify-write pipeline with
 forwarding, so back-to-back FETCH_ADDs to one counter run at full rate, and a
 summed read adds each slice's two replicas locally and the eight partial sums
-in a tree at the top. The engine is built in ASAP7 at 1.2 GHz as two levels:
-the hardened slice `map_slice`, placed eight times, and the top `map_engine`.
+in a tree at the top. The engine is built in ASAP7 as two levels: the
+hardened slice `map_slice`, placed eight times, and the top `map_engine`, at
+1.2 GHz (releases 1.0 and 1.1) and as a 1.3 GHz grade (release 1.2).
 
-![Routed top after the 1.1 ECO without the supply mesh: eight slices around the spine, the north band with the ports](doc/images/map_engine.png)
+![Routed top of the 1.3 GHz grade without the supply mesh: eight slices around the spine, the north band with the ports](doc/images/map_engine_1300.png)
 
-![One routed slice without its M5 straps: eight SRAMs in a row, the ports on the west edge](doc/images/map_slice.png)
+![One routed slice of the grade without its M5 straps: eight SRAMs in a row, the ports on the west edge](doc/images/map_slice_1300.png)
 
 ## Status
+
+Release 1.2 is commit 8862b14, built by run release_v1_2. It adds the 1.3
+GHz grade (769 ps) of the engine of release 1.1: the same function and
+every cycle of the Interface, built again from synthesis at both levels in
+the same outlines (Grade note, `doc/grade_1300.rst`). One `make signoff`
+from a clean checkout of that commit rebuilt release 1.0 at both levels and
+matched its checksums, applied the 1.1 ECO, built both levels of the grade,
+and gave SIGNOFF PASS on `map_slice` (29 checks), `map_engine_eco` (32),
+`map_slice_1300` (29) and `map_engine_1300` (30), and every own check passed
+on the design after the ECO and on the grade. The Release note
+(`doc/release.rst`) lists what was run and what stays open.
 
 Release 1.1 is commit 06c222f, built by run release_v1_1. In it a
 SUM_LOOKUP of a shared map is carried out as a LOOKUP of its word
 (Interface, Status codes), made as an ECO on the routed top of release 1.0
-(ECO note, `doc/eco.rst`). One `make signoff` from a clean checkout of that
-commit rebuilt release 1.0 at both levels, matched its checksums, applied
-the ECO, and gave SIGNOFF PASS on the slice (29 checks) and on the top after
-the ECO (32 checks, its `[frozen]` table and the record included), and
-every own check passed on the design after the ECO. Release 1.0 is commit 8209a33, built by
-run release_v1. The Release note (`doc/release.rst`) lists what was run and
-what stays open.
+(ECO note, `doc/eco.rst`). Release 1.0 is commit 8209a33, built by run
+release_v1. Make rebuilds both from this checkout, and release 1.2's build
+gave the figures of run release_v1_1 for them.
 
-Every figure below is from run release_v1_1, the release build of 06c222f.
-The slice is that of release 1.0, so its figures equal run release_v1's.
+Every figure below is from run release_v1_2, the release build of 8862b14.
+The grade's figures stand beside those of release 1.1, whose slice is that
+of release 1.0.
 
-| target | specification | measured | run |
+| target | specification | release 1.1, 1.2 GHz | release 1.2, 1.3 GHz grade |
 |---|---|---|---|
-| clock, functional / shift | 1.2 GHz (833 ps) / 100 MHz, one clock `clk` | both modes timed at SS, TT and FF at both levels | release_v1_1, 06c222f |
-| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +28.6 ps, flat +6.6 ps | release_v1_1, 06c222f |
-| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.0 ps, flat +7.2 ps (all at FF) | release_v1_1, 06c222f |
-| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | release_v1_1, 06c222f |
-| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | release_v1_1, 06c222f |
-| SUM_LOOKUP latency, farthest slice, per-CPU map | at most 19 cycles | 15 on the RTL and on the routed netlist | release_v1_1, 06c222f |
-| SUM_LOOKUP latency, shared map | 13 cycles, as a LOOKUP | 13 on the RTL and on the routed netlist | release_v1_1, 06c222f |
-| throughput | at least 1.984 operations per cycle | 1.9943 | release_v1_1, 06c222f |
-| ECO: cells moved, added, removed; nets routed again | 0; the edit's 88 and 30; at most 300 | 0; 88; 30; 278 | release_v1_1, 06c222f |
-| SLVT share | at most 35% of cells | slice 0.0%, top 7.8%, engine 0.8% | release_v1_1, 06c222f |
-| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | release_v1_1, 06c222f |
-| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | release_v1_1, 06c222f |
-| cells, engine | | 130,347 synthesized, 182,770 routed | release_v1_1, 06c222f |
-| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | release_v1_1, 06c222f; bank count from banks_trial |
-| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | release_v1_1, 06c222f |
-| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | release_v1_1, 06c222f |
-| plain channels between slices | at most 12 um | 1.260 um | release_v1_1, 06c222f |
-| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40% VDD / 0.38% VSS, top 1.29% at most, summed 1.69% at most | release_v1_1, 06c222f |
-| DRC | no class of error beyond a stock block's | 0 violations at both levels, in the windows that sign-off draws (slice 36 of 98, top 198 of 990) | release_v1_1, 06c222f |
-| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | release_v1_1, 06c222f |
-| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | release_v1_1, 06c222f |
+| clock, functional / shift | 1.2 GHz (833 ps) or 1.3 GHz (769 ps) / 100 MHz, one clock `clk` | 833 ps; both modes at SS, TT and FF at both levels | 769 ps; both modes at SS, TT and FF at both levels |
+| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +28.6 ps, flat +6.6 ps | slice +17.2 ps, top +49.4 ps, flat +15.7 ps |
+| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.0 ps, flat +7.2 ps (all at FF) | slice +11.2 ps, top +9.7 ps, flat +8.4 ps (all at FF) |
+| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | 13.9 ps at SS, 25.2 ps at FF (flat) |
+| slice port budgets | every port inside its budget in flat timing | met | met, scan inputs' early figure at FF 42.0 ps against 40 |
+| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | 13 on the routed netlist at 769 ps |
+| SUM_LOOKUP latency, farthest slice, per-CPU map | at most 19 cycles | 15 | 15 |
+| SUM_LOOKUP latency, shared map | 13 cycles, as a LOOKUP | 13 | 13 |
+| throughput | at least 1.984 operations per cycle | 1.9943 | 1.9943 (2.6 G/s at 1.3 GHz) |
+| ECO: cells moved, added, removed; nets routed again | 0; the edit's 88 and 30; at most 300 | 0; 88; 30; 278 | not an ECO |
+| SLVT share | at most 35% of cells | slice 0.0%, top 7.8%, engine 0.8% | slice 21.2%, top 7.6%, engine 19.9% |
+| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | 14,544 synthesized, 20,274 routed |
+| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | 12,654 synthesized, 17,150 routed |
+| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | 64 |
+| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | the same, 56.5% placed |
+| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | the same |
+| plain channels between slices | at most 12 um | 1.260 um | 1.260 um |
+| slice global route | no overflow is the aim | 5 edges at the reserve, router clean | 8 edges at the reserve, router clean |
+| power, SRAMs at 1.2 or 1.3 mW each beyond Liberty | | slice 16.8 mW, engine 145.2 mW | slice 18.5 mW, engine 159.7 mW |
+| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40%, top 1.29%, summed 1.70% | slice 0.42%, top 1.43%, summed 1.85% |
+| DRC | no class of error beyond a stock block's | 0 violations in the windows that sign-off draws | 0 violations in the windows that sign-off draws |
+| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | the same |
+| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | 4 slice chains and 20 top chains, no mismatch |
 
 The SRAM count follows from the bank count. The specification estimated
 26,000 cells a slice, and trial synthesis at every allowed bank count fell
@@ -61,31 +72,34 @@ the 48 that six banks would give (Specification, Size).
 
 ## Closed and open
 
-Closed: release 1.1's change as an ECO (no 1.0 cell moved, equivalence of
-the routed netlist with the resynthesized 1.1 RTL, and the comparison with
-that RTL), both levels' sign-off, flat timing in both modes at SS and FF with
-every slice port inside its budget, all three latencies on the routed
-netlist, scan shift through every chain of both levels, the four-state
-reset run, the targets that sign-off does not measure, the patched
-issue-stage model, and the checked hand-off views of the slice and of the
-top after the ECO (`make handoff`).
+Closed: the grade's sign-off at both levels, flat timing of the grade in
+both modes at SS and FF with every slice port inside the budgets derived
+from its routed top, the three latencies on its routed netlist at 769 ps,
+scan shift through every chain of both levels, the four-state runs, the
+station wires, the targets that sign-off does not measure (SLVT share,
+channels, summed IR drop, utilization, outlines, pins, layers) and the
+checked hand-off views of the grade (`build/handoff_1300`). Release 1.1's
+closed items stand, rebuilt by the same `make signoff`.
 
 Open, as `signoff/pending` and the Release note list them:
 
-- The slice's global route leaves 5 gcell edges one track over the routing
-  reserve at the SRAM junctions. The detailed router ends with no
-  violation, and the flow lets exactly that many through (run
-  slice_grt_overflow_halo).
+- The grade's slice leaves 8 gcell edges at the routing reserve at global
+  route, and release 1.0's slice 5. The router ends with no violation at
+  both, and the flow lets the measured count through. Blockages at the
+  channel mouths brought the grade's count to 1 on earlier netlists, but it
+  moves with small changes of placement (runs grade_slice_a to
+  grade_slice_f, slice_grt_overflow_halo).
 - Timing through the SRAMs rests on the kit's typical-only SRAM view at
-  every corner, and their power on that view plus 1.2 mW each, so those
-  figures are estimates.
-- Sign-off's DRC covers the windows that it draws, 36 of the slice's 98
-  and 198 of the top's 990, not the whole die, and ASAP7 has no LVS device
-  deck: sign-off traced the GDS's metal and vias to the cells' pins without
-  extracting devices. These are not checked.
-- Hold is thin at FF: 7.2 ps flat, 9.0 ps at the top and 10.3 ps in the
-  slice. Setup after the ECO is thinner too: the changed index-unit paths
-  are now the top's worst, 6.6 ps flat and 28.6 ps at the top (ECO note).
+  every corner, and their power on that view plus 1.2 or 1.3 mW each, so
+  those figures are estimates.
+- Sign-off's DRC covers the windows that it draws, not the whole die, and
+  ASAP7 has no LVS device deck: sign-off traced the GDS's metal and vias to
+  the cells' pins without extracting devices. These are not checked.
+- Hold is thin at FF at both releases: 8.4 ps flat, 9.7 ps at the top and
+  11.2 ps in the slice of the grade, and 7.2, 9.0 and 10.3 ps in release
+  1.1. The grade's scan inputs' early figure at FF is 2.0 ps above its
+  budget. In release 1.1 the changed index-unit paths are the top's worst,
+  6.6 ps flat (ECO note).
 - Mutants that survive the bench at sign-off are listed in the
   Verification notes with what was done for each.
 
@@ -103,7 +117,9 @@ Open, as `signoff/pending` and the Release note list them:
 - `doc/verification.rst`: the benches, their checks and the mutants
 - `doc/design_review.rst`, `doc/model_checking.rst`
 - `doc/eco.rst`: the ECO of release 1.1
-- `doc/release.rst`: releases 1.0 and 1.1
+- `doc/grade_1300.rst`: the 1.3 GHz grade of release 1.2, what changed and
+  why, its paths, Vt mix, power and IR drop
+- `doc/release.rst`: releases 1.0, 1.1 and 1.2
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something
 
@@ -113,7 +129,7 @@ Everything is rebuilt from this checkout by make, into `build/`:
 
 | target | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants at both levels and on the 1.1 sources of the top after the ECO, both levels through placement with equivalence and early sign-off, and the floorplan checks |
+| `make ci` | the test command: lock, design and bench of every configuration, coverage and mutants of the slice and of the 1.1 sources that ship, both 1.2 GHz levels and the grade's slice through placement with equivalence and early sign-off, and the floorplan checks |
 | `make gds-slice views-slice` | the slice to GDS and its timing views |
 | `make gds-top` | the top to GDS, with the slices merged |
 | `make flat-timing`, `make station-wires`, `make check-targets` | flat timing across both levels with the slice budgets and spine segments, the spine's routed wires, and the targets that sign-off does not measure |
@@ -121,13 +137,21 @@ Everything is rebuilt from this checkout by make, into `build/`:
 | `make model` | the two Murphi models, the issue stage as patched for release 1.1 (needs the Debian package `rumur`; not run in CI) |
 | `make bench` | every testbench run in Verilator |
 | `make eco` | release 1.1: the patched sources, the check of the rebuilt release 1.0 against its checksums, the derived edit and its check, and the ECO on the routed top to GDS in `build/map_engine_eco` |
-| `make picture` | the layout pictures in `doc/images` |
-| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, then sign-off on the slice and on the top after the ECO, and the own checks |
+| `make grade` | the 1.3 GHz grade at both levels to GDS, in `build/map_slice_1300` and `build/map_engine_1300`; `make GRADE=1300 TARGET` runs any stage target on the grade |
+| `make grade-checks` | the own checks on the grade's routed levels |
+| `make picture`, `make picture-1300` | the layout pictures in `doc/images` |
+| `make doc-tables-1300` | copies the grade's flat timing and station wire tables from `build/own_checks_1300` into `doc/generated`, which the station plan and budget notes include (`DOC_TABLES_RUN` names the run) |
+| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, both levels of the grade, then sign-off on both slices and both tops, coverage and mutants of the 1.0 top, and the own checks of release 1.1 and of the grade |
 
 The test command is `make ci`. CI runs `.ci/run`, which installs its
-packages and calls it.
+packages and calls it. To keep CI near 20 minutes with the grade's slice
+flow added, the coverage and mutants of the 1.0 top's sources left CI:
+those sources no longer ship, since release 1.1's patched copy replaces
+them, and `make signoff` still runs both. The grade's sources are those of
+release 1.1, whose coverage and mutants CI keeps.
 
 The tools needed are the `signoff` command, which is the project's sign-off,
-the OpenROAD tools, Verilator, rumur for `make model`, and the synthesis,
+the OpenROAD tools, Verilator, rumur for `make model` and therefore for
+`make signoff` (Debian package `rumur`), and the synthesis,
 layout, simulation and equivalence tools that `tools/README.rst` lists with
 their versions and the steps that each runs.
