@@ -10,6 +10,7 @@ SHELL := /bin/bash
 # constraints and the scripts that it changes (tools/grade.mk). Without it,
 # every variable below keeps the value of release 1.0.
 include tools/grade.mk
+include tools/spare.mk
 
 # MACHINE
 # Tools get THREADS threads and are pinned to the CPUs in CPUS.
@@ -111,7 +112,7 @@ $(SLICE_BUILD)/1_synth.sha: FORCE
 
 $(SLICE_BUILD)/2_floorplan.sha: FORCE
 	$(call stamp,$(SLICE_BUILD)/1_synth.v flow/slice_floorplan.tcl flow/scan_swap.tcl flow/slice_pdn.tcl \
-	  $(SLICE_SDC) $(SLICE_LEFS),$(SLICE_UTILIZATION) $(SLICE_TOOL_VERSIONS))
+	  $(SLICE_SDC) $(SLICE_LEFS) $(SLICE_SPARES_TCL),$(SLICE_UTILIZATION) $(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/3_gpl.sha: FORCE
 	$(call stamp,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_PLACE_TCL) flow/slice_report.tcl flow/scan_stitch.tcl \
@@ -234,6 +235,8 @@ include tools/flow.mk
 -include tests/ci.mk
 -include tools/own_sim.mk
 -include tools/own.mk
+-include tools/spare_report.mk
+-include tools/metal_eco.mk
 
 ifneq ($(wildcard tools/top.mk),)
 clean: clean-top
