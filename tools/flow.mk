@@ -30,6 +30,7 @@ $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.sha
 	$(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/2_floorplan.log flow/slice_floorplan.tcl > /dev/null \
 	  || $(call slice_fail,$(SLICE_LOGS)/2_floorplan.log)
 	@$(call slice_sdc_matched,$(SLICE_LOGS)/2_floorplan.log)
+	$(if $(SLICE_SPARES_TCL),$(call spare_step,slice,$(SLICE_BUILD),$(SLICE_BUILD)/2_floorplan.odb,$(SLICE_LAYPNR_RUN),$(SLICE_LOGS)))
 	@cat $(SLICE_REPORTS)/2_floorplan.txt
 
 # GLOBAL PLACEMENT AND SCAN STITCHING

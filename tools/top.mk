@@ -118,11 +118,12 @@ $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.sha
 	$(call top_layout,flow/top_floorplan.tcl,2_1_floorplan,$(TOP_REPORTS)/2_1_floorplan.txt)
 
 # POWER GRID
-$(TOP_BUILD)/pdn.sha: FORCE flow/top_pdn.tcl $(TOP_BUILD)/2_1_floorplan.odb | $(TOP_LOGS)
+$(TOP_BUILD)/pdn.sha: FORCE flow/top_pdn.tcl $(TOP_SPARES_TCL) $(TOP_BUILD)/2_1_floorplan.odb | $(TOP_LOGS)
 	$(top_hash)
 
 $(TOP_BUILD)/2_2_pdn.odb: $(TOP_BUILD)/pdn.sha
 	$(call top_layout,flow/top_pdn.tcl,2_2_pdn,/dev/null)
+	$(if $(TOP_SPARES_TCL),$(call spare_step,top,$(TOP_BUILD),$(TOP_BUILD)/2_2_pdn.odb,$(TOP_ENV) $(PIN) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS),$(TOP_LOGS)))
 
 # PLACEMENT, SCAN STITCHING AND REPEATERS
 $(TOP_BUILD)/place.sha: FORCE $(TOP_PLACE_TCL) flow/top_settings.tcl $(TOP_MARGINS_TCL) flow/top_scan_stitch.tcl flow/top_report.tcl \
