@@ -84,8 +84,8 @@ Own checks
 The hand-off and its fault cases, the flat timing fault cases, the latency
 check's fault case, the station wires, the targets and all 12 bench runs
 passed. The four-state run of the patched bench failed on f7502fc: its last
-line was ``poppy: warning: 1 more like [row 505]``, a summary that the
-simulator prints after BENCH PASS once a fourth foreach names a fixed outer
+line was the simulator's count of one more warning like that of row 505,
+a summary that it prints after BENCH PASS once a fourth foreach names a fixed outer
 index with its loop variable. Commit 06c222f rewrote the new loop as a plain
 for loop, and the run then ended on BENCH PASS.
 
