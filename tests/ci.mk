@@ -5,11 +5,12 @@
 CI_SIGNOFF_ONLY ?= lock,design,bench,coverage,mutants
 CI_SIGNOFF_JOBS ?= 8
 
-# The sources that ship are those of release 1.1, which the grade shares, so
-# their coverage and mutants run on the ECO's configuration, and the grade's
-# configurations add lock, design and the bench at 769 ps. The top of 1.0
-# keeps lock, design and bench here; its coverage and mutants left CI for the
-# grade's slice flow and run in make signoff (CI_TOP_10_ONLY).
+# The sources that ship are those of release 1.1, which the grade and its
+# spare base share, so their coverage and mutants run on the ECO's
+# configuration, and the configurations of the grade and the base add lock,
+# design and the bench at 769 ps. The top of 1.0 keeps lock, design and
+# bench here; its coverage and mutants left CI for the grade's slice flow and
+# run in make signoff (CI_TOP_10_ONLY).
 CI_GRADE_ONLY ?= lock,design,bench
 CI_TOP_10_ONLY ?= lock,design,bench
 CI_TOP_10_SIGNOFF_ONLY ?= coverage,mutants
@@ -21,12 +22,24 @@ ci-function:
 	signoff run signoff/map_engine_eco.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_eco -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/map_slice_1300.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_slice_1300 -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/map_engine_1300.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_top_1300 -j $(CI_SIGNOFF_JOBS)
+	signoff run signoff/map_slice_1300_spare.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_slice_1300_spare \
+	  -j $(CI_SIGNOFF_JOBS)
+	signoff run signoff/map_engine_1300_spare.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_top_1300_spare \
+	  -j $(CI_SIGNOFF_JOBS)
 
 .PHONY: ci-function
 
 # The bench's own build adds the check of the SRAM read enables, which
 # sign-off's build leaves out.
 CI_TARGETS += bench ci-grade-slice
+
+# The spare base's slice through placement, with equivalence, early
+# sign-off and the floorplan check, as the grade's slice runs in CI.
+ci-spare-slice:
+	$(MAKE) --no-print-directory eco-sources
+	$(SPARE_MAKE) place-slice equiv-slice early-slice check-floorplan
+
+.PHONY: ci-spare-slice
 
 # ALL STEPS
 # Each step runs even when an earlier one failed, and the last line counts them.
@@ -73,17 +86,30 @@ picture-1300: build/map_engine_1300/6_final.def build/map_slice_1300/6_final.def
 	PICTURE_DEF=build/map_slice_1300/6_final.def PICTURE_HIDE="M5 V4" PICTURE_WIDTH=480 \
 	  PICTURE_PNG=doc/images/map_slice_1300.png $(PICTURE_RUN_1300)
 
-.PHONY: picture picture-1300
+# The spare base's routed top and slice, their wiring left out and the
+# spare cells in red.
+PICTURE_LEFS_SPARE = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(SPARE_SLICE_BUILD)/map_slice.lef
+PICTURE_RUN_SPARE = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_SPARE)" PICTURE_GATES="spare_*" \
+  openroad -gui -no_init -no_splash -exit flow/picture_spare.tcl
+
+picture-spare: $(SPARE_TOP_BUILD)/6_final.def $(SPARE_SLICE_BUILD)/6_final.def
+	PICTURE_DEF=$(SPARE_TOP_BUILD)/6_final.def PICTURE_PNG=doc/images/map_engine_1300_spare.png $(PICTURE_RUN_SPARE)
+	PICTURE_DEF=$(SPARE_SLICE_BUILD)/6_final.def PICTURE_WIDTH=480 PICTURE_PNG=doc/images/map_slice_1300_spare.png \
+	  $(PICTURE_RUN_SPARE)
+
+.PHONY: picture picture-1300 picture-spare
 
 # SIGN-OFF
 # Both levels of release 1.0 to GDS, their comparison with the release's
 # checksums, the ECO of release 1.1 on the routed top, both levels of the
-# 1.3 GHz grade (release 1.2) from synthesis, then the sign-off command on
-# the two slices and the two tops (each slice first, since its top's levels
-# check reads its run), and the project's own checks on the design after the
-# ECO and on the grade, the checked hand-off folders first. The top of 1.0
-# is not signed off again here: its GDS, DEF and netlists equal those of run
-# release_v1, which was.
+# 1.3 GHz grade (release 1.2) and of its spare base (release 1.3) from
+# synthesis, then the sign-off command on the three slices and the three
+# tops (each slice first, since its top's levels check reads its run), and
+# the project's own checks on the design after the ECO, on the grade and on
+# the base, the checked hand-off folders first. The top of 1.0 is not signed
+# off again here: its GDS, DEF and netlists equal those of run release_v1,
+# which was.
 SIGNOFF_JOBS ?= 6
 RELEASE_PRODUCTS := build/release_1_1
 RELEASE_CHECKS = CHECK_BUILD=$(RELEASE_PRODUCTS) NETLIST_DIR=$(RELEASE_PRODUCTS) \
@@ -105,6 +131,29 @@ GRADE_CHECKS = GRADE=1300 CHECK_BUILD=$(GRADE_PRODUCTS) NETLIST_DIR=$(GRADE_PROD
   BENCH_PERIOD=0.769 NETLIST_BENCH_PERIOD=0.769 LATENCY_LIMITS=signoff/map_engine_1300.limits.toml \
   LATENCY_FIGURES="fa_latency_cycles sr_latency_cycles shared_sum_latency_cycles"
 
+# The spare base's checks are the grade's, on the base's folders and
+# sign-off runs. SPARE=1 moves the slice and top builds, and with them the
+# slice that the hand-off and the top's views read, to the base.
+SPARE_PRODUCTS := build/release_1_3
+SPARE_CHECKS = GRADE=1300 SPARE=1 CHECK_BUILD=$(SPARE_PRODUCTS) NETLIST_DIR=$(SPARE_PRODUCTS) \
+  OWN_CHECKS=build/own_checks_1300_spare OWN_SIM_BUILD=build/own_sims_1300_spare SDC_GRADE=_1300 \
+  FLAT_SLICE_SIGNOFF=build/signoff/map_slice_1300_spare FLAT_RUN="flat timing of the spare base" \
+  TARGET_SLICE_SIGNOFF=build/signoff/map_slice_1300_spare/report.json \
+  TARGET_TOP_SIGNOFF=build/signoff/map_engine_1300_spare/report.json \
+  TOP_VIEW_PRODUCTS=$(SPARE_TOP_BUILD) TOP_VIEW_OUT=$(SPARE_TOP_BUILD) TOP_VIEWS_TCL=flow/top_views_1300.tcl \
+  TOP_VIEW_SDC=constraints/map_engine_1300_func.sdc TOP_SHIFT_SDC=constraints/map_engine_1300_shift.sdc \
+  HANDOFF=build/handoff_1300_spare HANDOFF_PERIOD=769 HANDOFF_VIEW_STEPS="views-slice views-top" \
+  BENCH_DESIGN=designs/map_engine_1300_spare.json BENCH_BUILD=build/tb_1300_spare \
+  FOUR_STATE_BUILD=build/tb_1300_spare/four_state BENCH_PERIOD=0.769 NETLIST_BENCH_PERIOD=0.769 \
+  LATENCY_LIMITS=signoff/map_engine_1300.limits.toml \
+  LATENCY_FIGURES="fa_latency_cycles sr_latency_cycles shared_sum_latency_cycles"
+
+# Checks that only the base has, run after the grade's: each entry is a
+# target, with its own variables joined to it by commas
+# (spare-report,SPARE_REPORT_LEVEL=slice). They get none of SPARE_CHECKS.
+SPARE_EXTRA_CHECKS ?= spare-report,SPARE_REPORT_LEVEL=slice spare-report,SPARE_REPORT_LEVEL=top \
+  spare-report-fault,SPARE_REPORT_LEVEL=slice spare-report-fault,SPARE_REPORT_LEVEL=top
+
 OWN_RELEASE_CHECKS := handoff handoff-fault flat-timing flat-timing-fault flat-budget-fault station-wires \
   station-wires-fault check-targets check-targets-fault scan-shift-slice scan-shift-top netlist-latency \
   netlist-latency-fault bench bench-four-state
@@ -122,6 +171,12 @@ $(GRADE_PRODUCTS):
 	ln -sfn ../map_engine_1300 $@/map_engine
 	ln -sfn ../signoff $@/signoff
 
+$(SPARE_PRODUCTS):
+	mkdir -p $@
+	ln -sfn ../map_slice_1300_spare $@/map_slice
+	ln -sfn ../map_engine_1300_spare $@/map_engine
+	ln -sfn ../signoff $@/signoff
+
 signoff:
 	$(MAKE) --no-print-directory gds-slice views-slice
 	$(MAKE) --no-print-directory gds-top
@@ -129,9 +184,12 @@ signoff:
 	$(MAKE) --no-print-directory eco-edit eco-gds
 	$(MAKE) --no-print-directory grade-slice
 	$(MAKE) --no-print-directory grade-top
-	$(MAKE) --no-print-directory $(RELEASE_PRODUCTS) $(GRADE_PRODUCTS)
+	$(MAKE) --no-print-directory spare-slice
+	$(MAKE) --no-print-directory spare-top
+	$(MAKE) --no-print-directory $(RELEASE_PRODUCTS) $(GRADE_PRODUCTS) $(SPARE_PRODUCTS)
 	@status=0; \
-	for config in map_slice map_engine_eco map_slice_1300 map_engine_1300; do \
+	for config in map_slice map_engine_eco map_slice_1300 map_engine_1300 \
+	    map_slice_1300_spare map_engine_1300_spare; do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	signoff run signoff/map_engine.toml --only $(CI_TOP_10_SIGNOFF_ONLY) --out build/signoff_top_10_function \
@@ -140,6 +198,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$check $(RELEASE_CHECKS) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	$(MAKE) --no-print-directory grade-checks || status=1; \
+	$(MAKE) --no-print-directory spare-checks || status=1; \
 	exit $$status
 
 # The grade's own checks alone, on its routed levels. The issue-stage model
@@ -152,7 +211,19 @@ grade-checks: $(GRADE_PRODUCTS)
 	done; \
 	exit $$status
 
-.PHONY: grade-checks
+# The base's own checks alone, on its routed levels, then the checks that
+# only the base has.
+spare-checks: $(SPARE_PRODUCTS)
+	@status=0; \
+	for check in $(OWN_RELEASE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(SPARE_CHECKS) || { echo "FAILED: $$check (spare base)"; status=1; }; \
+	done; \
+	for entry in $(SPARE_EXTRA_CHECKS); do \
+	  $(MAKE) --no-print-directory $${entry//,/ } || { echo "FAILED: $${entry%%,*} (spare base)"; status=1; }; \
+	done; \
+	exit $$status
+
+.PHONY: grade-checks spare-checks
 .PHONY: signoff
 
 # CI builds the slice only through placement, so the top's floorplan check
