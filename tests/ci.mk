@@ -12,6 +12,9 @@ CI_SIGNOFF_JOBS ?= 8
 # bench here; its coverage and mutants left CI for the grade's slice flow and
 # run in make signoff (CI_TOP_10_ONLY).
 CI_GRADE_ONLY ?= lock,design,bench
+# The base's RTL and bench are the grade's, whose configurations run the
+# bench above, so the base's run lock and design alone.
+CI_SPARE_ONLY ?= lock,design
 CI_TOP_10_ONLY ?= lock,design,bench
 CI_TOP_10_SIGNOFF_ONLY ?= coverage,mutants
 
@@ -22,9 +25,9 @@ ci-function:
 	signoff run signoff/map_engine_eco.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_eco -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/map_slice_1300.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_slice_1300 -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/map_engine_1300.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_top_1300 -j $(CI_SIGNOFF_JOBS)
-	signoff run signoff/map_slice_1300_spare.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_slice_1300_spare \
+	signoff run signoff/map_slice_1300_spare.toml --only $(CI_SPARE_ONLY) --out build/signoff_ci_slice_1300_spare \
 	  -j $(CI_SIGNOFF_JOBS)
-	signoff run signoff/map_engine_1300_spare.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_top_1300_spare \
+	signoff run signoff/map_engine_1300_spare.toml --only $(CI_SPARE_ONLY) --out build/signoff_ci_top_1300_spare \
 	  -j $(CI_SIGNOFF_JOBS)
 
 .PHONY: ci-function
@@ -34,10 +37,15 @@ ci-function:
 CI_TARGETS += bench ci-grade-slice
 
 # The spare base's slice through placement, with equivalence, early
-# sign-off and the floorplan check, as the grade's slice runs in CI.
+# sign-off, the floorplan check and the spare report on the placed
+# database, as the grade's slice runs in CI.
 ci-spare-slice:
 	$(MAKE) --no-print-directory eco-sources
 	$(SPARE_MAKE) place-slice equiv-slice early-slice check-floorplan
+	$(MAKE) --no-print-directory spare-report SPARE_REPORT_LEVEL=slice \
+	  SPARE_REPORT_DB=$(SPARE_SLICE_BUILD)/4_place.odb SPARE_REPORT_OUT=build/spare_report/slice_placed
+
+CI_TARGETS += ci-spare-slice
 
 .PHONY: ci-spare-slice
 
