@@ -24,6 +24,16 @@ scaled IR drop of about 0.43% in the slice and 1.40% at the top. The faults
 were in the figures that the 1.2 GHz flow carries, and each one got its
 run.
 
+DR-21 to DR-24 came from a review of the spare plan of release 1.3 against
+the floorplan, the scan and clock tree notes, the grade's stage scripts and
+configurations, the ECO edit of release 1.1 and the sign-off command's
+help, worked through the later metal-only ECO as the mode in which spares
+are used. It found that the structure check judges constant outputs and
+unread inputs only at ports, that equivalence fails only on a point that
+differs, that the frozen check's ``base_layers`` compares masters and places
+so that rewiring in metal passes it, and that the top's scan stitching puts
+every spare flip-flop on a chain.
+
 A row is closed when the test or run in its last column passes. The last
 column names the runs and their result. For DR-1 to DR-12 the bench runs are
 those of the testbench on the RTL at the commit of the README's figures. For
@@ -280,3 +290,57 @@ as the Verification notes, section Release 1.1, describe them.
        stays far under 35% of cells.
      - the slice's sign-off at 769 ps: worst setup +17.2 ps, on the SRAM
        read of bank 0 into its sum register (run grade_slice_f)
+   * - DR-21
+     - The one real change so far, release 1.1's, took 88 gates in the index
+       units, 31 of them AO32 and 41 in SLVT, on registers with +6.6 ps flat
+       at 833 ps, and ``op_banks`` is the grade's worst top path. About 8
+       plain LVT clusters would lie within reach of that area, a metal change
+       cannot change a threshold, and a dry run on a net with slack would
+       show nothing of this.
+     - serious
+     - Control clusters at half the spacing over the index units, the issue
+       unit, the descriptor table and the response merges, and in the spine
+       beside every station, with AO21, AO22, AO32, OA21 and SLVT copies of
+       the inverters, NAND2 and AO22. The top's dry run is made on the D net
+       of a stage-2 index-unit register and judged by timing at 769 ps. The
+       spare note gives each region's capacity and says that a change beyond
+       it needs a base-layer build.
+     - the spare report of the top: 36 clusters with the control kinds, worst
+       reach of a control kind 21.71 um (run spare_top_b); the top's dry run
+       on ``op_status[0]`` with two SLVT spare inverters (run metal_dry_top);
+       the capacity table of the spare note
+   * - DR-22
+     - One ECO stage routing on M1 to M7 would put slice nets on M6 and M7,
+       against the slice's top layer M5, the target check's layer rule and
+       the top's wires over the slices. A top-only dry run never builds a
+       changed slice's views or the top's timing against them.
+     - serious
+     - An ECO stage per level, the slice routed on M2 to M5 and the top on
+       M2 to M7, and a slice dry run on a bank register whose views then go
+       into the top's flat timing.
+     - the slice's dry run with ``base_layers`` frozen, equivalence, timing,
+       routing and DRC (run metal_dry_slice); flat timing of the top with
+       the changed slice (run metal_dry_top)
+   * - DR-23
+     - The SDFH has QN only, and on a chain its QN drives the next SI. A
+       check that every spare output is open fails on every spare flop, and
+       leaving QN open takes the flop off its chain.
+     - minor
+     - The spare flop's connections are stated exactly (CLK on ``clk``, SE
+       on ``scan_en``, SI and QN on the chain, D tied low), and the spare
+       report checks exactly these.
+     - the spare report of both levels, and its fault case with a spare flop
+       taken off its chain (runs spare_slice_c and spare_top_b)
+   * - DR-24
+     - The plan kept spares clear of channel 1's mouths only, but the
+       grade's placement puts partial blockages at both north corners of all
+       four channels, and the route gate stands at its measured count, which
+       moves with small changes of placement.
+     - minor
+     - Clusters stay clear of all eight blockage boxes and of the SRAM
+       halos; channel clusters stand at mid-height, and band clusters cover
+       the channel ends.
+     - the base slice's global route: 10 edges with the band clusters at
+       mid-band, 8 of them at channel 2's south mouth (run spare_slice_a),
+       and 2 with them by the die's edge (runs spare_slice_b and
+       spare_slice_c), against the grade's 8

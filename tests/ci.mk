@@ -160,7 +160,8 @@ SPARE_CHECKS = GRADE=1300 SPARE=1 CHECK_BUILD=$(SPARE_PRODUCTS) NETLIST_DIR=$(SP
 # target, with its own variables joined to it by commas
 # (spare-report,SPARE_REPORT_LEVEL=slice). They get none of SPARE_CHECKS.
 SPARE_EXTRA_CHECKS ?= spare-report,SPARE_REPORT_LEVEL=slice spare-report,SPARE_REPORT_LEVEL=top \
-  spare-report-fault,SPARE_REPORT_LEVEL=slice spare-report-fault,SPARE_REPORT_LEVEL=top
+  spare-report-fault,SPARE_REPORT_LEVEL=slice spare-report-fault,SPARE_REPORT_LEVEL=top \
+  metal-eco-slice metal-eco-top metal-eco-fault metal-dry-signoff metal-dry-flat
 
 OWN_RELEASE_CHECKS := handoff handoff-fault flat-timing flat-timing-fault flat-budget-fault station-wires \
   station-wires-fault check-targets check-targets-fault scan-shift-slice scan-shift-top netlist-latency \

@@ -1,0 +1,252 @@
+Spare cells
+===========
+
+Release 1.3 is the 1.3 GHz grade of release 1.2 built again at both levels
+with spare cells, so that a change of function found after the base layers
+are made can be done in metal alone. The function, period, outlines, pins,
+SRAM row, columns, pairs, channels and stations are the grade's, and so are
+the constraints, stage scripts and slice port budgets. The spares are planned
+from the floorplan, not for any one change.
+
+``make GRADE=1300 SPARE=1 TARGET`` runs any stage target of either level on
+the base, in ``build/map_slice_1300_spare`` and
+``build/map_engine_1300_spare``; ``make spare`` builds both. One step is
+added to the grade's flow: ``flow/spares.tcl`` runs after the slice's
+floorplan and after the top's power grid, before either level is placed,
+and writes the plan ``spares.plan`` beside the database. No grade script
+changes. Every figure below is from runs spare_slice_c and spare_top_b
+(``runs/spare_base.rst``) unless a run is named.
+
+.. figure:: images/map_engine_1300_spare.png
+
+   The base's routed top with its spare cells in red and the wiring left out
+   (``make picture-spare``).
+
+.. figure:: images/map_slice_1300_spare.png
+
+   The base's routed slice, drawn the same way.
+
+Clusters
+--------
+
+A cluster is a group of spare cells with its own tie-low and tie-high cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - plain cluster
+     - control cluster
+   * - INVx2, LVT
+     - 4
+     - 4
+   * - NAND2x1, NOR2x1, LVT
+     - 2 each
+     - 2 each
+   * - AOI22x1, OAI22x1, XNOR2x2, LVT
+     - 1 each
+     - 1 each
+   * - BUFx2 and BUFx4, LVT
+     - 1 each
+     - 1 each
+   * - SDFHx1, LVT
+     - 1
+     - 1
+   * - AO21x1, AO22x1, AO32x1, OA21x2, LVT
+     -
+     - 1 each
+   * - INVx2, SLVT
+     -
+     - 4
+   * - NAND2x1, SLVT
+     -
+     - 2
+   * - AO22x1, SLVT
+     -
+     - 1
+   * - TIELOx1 and TIEHIx1
+     - 1 each
+     - 1 each
+   * - cells in all
+     - 16
+     - 27
+
+The rules hold for every spare:
+
+- Names are ``spare_<region><index>_<kind>``, and the tie nets
+  ``spare_<region><index>_lo`` and ``_hi``, so one pattern selects them.
+- The NAND2 inputs are on the cluster's ``_hi`` net, every other logic input
+  on its ``_lo`` net. Every logic output is open.
+- The flip-flop has CLK on ``clk`` from the start, so the clock tree
+  balances it and a later use adds no clock sink. SE is on ``scan_en``, D on
+  ``_lo``, and the scan stitching puts SI and QN on the chain of its place,
+  so a flop used later is tested by scan without a change of chain
+  (Design review, DR-23).
+- Every spare is placed and held (LOCKED) before the design's placement.
+  Every spare but the flip-flops, and every tie net, is dont_touch, so
+  repair, the clock tree and routing leave them as they are. The flip-flops
+  stay free of dont_touch because the clock tree builder refuses a held
+  sink. The spare report checks that none was resized, moved or re-tied.
+- A cell keeps one site clear on each side, and stays off the supply
+  straps' via stacks, which the placement check refuses under an SDFH.
+
+Slice
+-----
+
+The slice's standard cells lie in the north and south bands, the west band
+and the four channels between the SRAMs of each pair. Nine clusters stand in
+each of the north and south bands, over every channel and every junction of
+two pairs and at both ends, 5 um from the die's edge. Two stand in the west
+band, at a quarter and three quarters of the SRAM row's height, and one in
+each channel at mid-height. Every cluster stays clear of the SRAM halos and
+of the eight partial blockages that the grade's placement puts at the
+channels' north corners (Design review, DR-24).
+
+At mid-band the band clusters took the rows beside the SRAM row where the
+lanes turn out of the channels, and 10 gcell edges went to the reserve, 8 of
+them at channel 2's south mouth (run spare_slice_a). By the die's edge the
+count was 2, both at channel 2's north mouth as in the grade, where it had
+8. With one west cluster, the port buffers along the west edge were up to
+20.7 um from a TIEHI (run spare_slice_b); the second west cluster brought
+every kind within 20 um.
+
+Top
+---
+
+The top's own logic lies in the north band above the slices and in the spine
+between the slice columns. Two rows of clusters run along the north band, 10
+and 30 um below its top. From x = 60 to 200 um, over the index units, the
+issue unit, the descriptor table and the response merges, they are control
+clusters at half the spacing (Design review, DR-21). Control clusters that
+fall on the sum tree's region move north of it. The spine has a cluster
+every 20 um in the repeater lane beside the station regions, and these are
+control clusters too, because the issue unit's lane registers and the
+response merges stand beside every station. With plain clusters in the spine
+and the control band from x = 75 um, 45 to 55 of the 1,324 control-unit
+cells lay beyond reach of the control kinds (run spare_top_a).
+
+Figures
+-------
+
+Reach is the Manhattan distance between cell centres from each placed design
+cell to the nearest spare of each kind, over every design cell for the plain
+kinds and over the control units' named cells for the control kinds. Cell
+counts take every standard cell of every threshold, ties and the clock tree
+included, fill, taps and decaps left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+   * - clusters by region
+     - north 9, south 9, west 2, channels 4
+     - north 10 plain, control 22 in the band and 14 in the spine
+   * - spare cells
+     - 384, all LVT
+     - 1,132, of them 252 SLVT
+   * - spare flip-flops on the scan chains
+     - 24
+     - 46
+   * - worst reach, plain kinds (limit)
+     - 19.84 um, TIEHI (20 um)
+     - 24.30 um, TIEHI (25 um)
+   * - worst reach, control kinds (limit)
+     - no control units
+     - 21.71 um, SLVT AO22 (25 um)
+   * - design cells, without and with spares
+     - 19,719 and 20,103
+     - 18,841 and 19,973
+   * - SLVT share, without and with spares
+     - 15.29% and 15.00%
+     - 8.42% and 9.21%
+   * - cell area, without and with spares
+     - 3,047.0 and 3,086.9 um2
+     - 2,857.0 and 2,968.7 um2
+   * - utilization of the core, without and with spares
+     - 60.50% and 60.95%
+     - as at right
+   * - utilization of the rows outside the slices and halos
+     - 53.94% and 54.64%
+     - 19.16% and 19.91%
+
+The SLVT shares here are those of the spare report's count. The target check,
+which counts as for the grade, gives the levels' shares in the README.
+
+Capacity
+--------
+
+A change can use the spares of the clusters within reach of the cells that
+it changes. The table gives each region's spares and the worst setup slack
+at SS of the registers within reach of its clusters, from the routed
+parasitics of the flow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, region
+     - clusters
+     - spares within the region
+     - registers
+     - worst setup slack
+   * - slice, north band
+     - 9
+     - 36 INV, 18 NAND2, 18 NOR2, 9 AOI22, 9 OAI22, 9 XNOR2, 18 BUF, 9 SDFH
+     - 1,557
+     - 26.8 ps
+   * - slice, south band
+     - 9
+     - as the north band
+     - 1,489
+     - 27.0 ps
+   * - slice, west band
+     - 2
+     - 8 INV, 4 NAND2, 4 NOR2, 2 AOI22, 2 OAI22, 2 XNOR2, 4 BUF, 2 SDFH
+     - 492
+     - 47.7 ps
+   * - slice, channels
+     - 4
+     - 16 INV, 8 NAND2, 8 NOR2, 4 AOI22, 4 OAI22, 4 XNOR2, 8 BUF, 4 SDFH
+     - 1,098
+     - 26.8 ps
+   * - top, north band
+     - 10
+     - 40 INV, 20 NAND2, 20 NOR2, 10 AOI22, 10 OAI22, 10 XNOR2, 20 BUF, 10 SDFH
+     - none
+     -
+   * - top, control band
+     - 22
+     - 88 INV and 88 SLVT INV, 44 NAND2 and 44 SLVT NAND2, 44 NOR2,
+       22 each of AOI22, OAI22, XNOR2, SDFH, AO21, AO22, SLVT AO22, AO32,
+       OA21, 44 BUF
+     - 2,625
+     - 57.0 ps
+   * - top, spine
+     - 14
+     - 56 INV and 56 SLVT INV, 28 NAND2 and 28 SLVT NAND2, 28 NOR2,
+       14 each of AOI22, OAI22, XNOR2, SDFH, AO21, AO22, SLVT AO22, AO32,
+       OA21, 28 BUF
+     - 1,588
+     - 70.2 ps
+
+A cluster holds one or two of each kind, so a change of a few gates in one
+place fits, and a wider one draws on the clusters around it at the cost of
+longer wires. Release 1.1's change took 88 gates in the index units, 31 of
+them AO32 and 41 in SLVT. The whole control band holds 22 AO32, fewer than
+that change alone used, so such a change needs a base-layer build. So does any change that needs a register
+with a reset, a clock gate, or a cell that no cluster holds, and any change
+inside a slice that the slice's clusters cannot reach.
+
+Spare report
+------------
+
+``make spare-report SPARE_REPORT_LEVEL=slice`` (or ``top``) reads a level's
+database, by default the final one, and its plan, and checks the clusters by
+region, the cells by kind and threshold, every spare's master, place,
+orientation and status against the plan, the ties, the open outputs, the
+flip-flops' clock, scan enable, D and chain, the reach of each kind and the
+capacity table. ``make spare-report-fault`` edits a copy of the database
+three times (a spare flop taken off its chain, a spare moved by a few sites,
+a NAND2 input moved to the tie-low net), and the report must fail on exactly
+that item each time.
