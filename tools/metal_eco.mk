@@ -138,13 +138,15 @@ metal-eco-fault: $(METAL_SLICE_BUILD)/6_final.odb
 	done
 
 # SIGN-OFF OF THE DRY RUNS
-# Each on its own folder, with the checks that judge a metal-only change,
-# and placement, which the goals on the cell figures need.
-METAL_SIGNOFF_CHECKS ?= frozen,equiv,slack,routing,drc,placement,goals
+# Each on its own folder, with the checks that judge a metal-only change.
+# The slice adds placement and goals, which judge its cell figures against
+# 0. The top's limits also hold goals on the bench's figures, which such a
+# run does not measure, so its cell figures are read from frozen.
+METAL_SIGNOFF_CHECKS ?= frozen,equiv,slack,routing,drc
 METAL_SIGNOFF_JOBS ?= $(THREADS)
 
 metal-dry-signoff-slice: $(METAL_SLICE_BUILD)/6_final.gds
-	$(PIN) $(SIGNOFF) run signoff/map_slice_1300_metal_dry.toml --only $(METAL_SIGNOFF_CHECKS) \
+	$(PIN) $(SIGNOFF) run signoff/map_slice_1300_metal_dry.toml --only $(METAL_SIGNOFF_CHECKS),placement,goals \
 	  --out build/signoff_metal_dry_slice -j $(METAL_SIGNOFF_JOBS)
 
 metal-dry-signoff-top: $(METAL_TOP_BUILD)/6_final.gds
