@@ -595,3 +595,28 @@ the bench's cycle counts are those of release 1.1.
   simulator's four-state run ends on BENCH PASS (run release_v1_2).
 - The scan shift runs through the grade's 4 slice chains and 20 top chains
   with no mismatch (run release_v1_2).
+
+Release 1.3
+-----------
+
+The spare base runs the grade's bench unchanged at 769 ps, since its RTL is
+the grade's. The spares add no logic that the bench can see: their outputs
+are open, and a spare flip-flop's QN reaches only the next scan input.
+
+- Sign-off of ``map_slice_1300_spare`` and ``map_engine_1300_spare`` runs
+  every bench run on the RTL and the gate-level runs on both netlists of
+  each level, with coverage and mutants. Equivalence of each level's final
+  netlist with its synthesized one passes with the spares in it (run
+  release_v1_3).
+- On the base's routed netlist the latency run gives 13, 15 and 13 cycles at
+  769 ps, all twelve runs pass, and the four-state run ends on BENCH PASS
+  (run release_v1_3).
+- The scan shift runs through the base's 4 slice chains and 20 top chains,
+  with the 24 spare flip-flops of each slice and the 46 of the top on them,
+  with no mismatch (run release_v1_3).
+- The spare report of each level checks every spare against its plan, and
+  its three fault cases fail on exactly their items. The metal-only stage's
+  five fault edits stop it with their own messages before any routing.
+- The dry runs' changes keep the function. Equivalence of each changed
+  netlist with the base's synthesized netlist passes, and the bench was not
+  run on them (runs metal_dry_slice and metal_dry_top).

@@ -60,3 +60,12 @@ release_v1_2a,2026-12-24,map_engine_1300,release,15.7,0,8.4,8,0,,make signoff on
 release_v1_2,2026-12-24,map_slice_1300,signoff,17.2,0,11.2,8,0,3085,release build of 8862b14 (release 1.2); SIGNOFF PASS 29 checks; SLVT 21.2%; IR 0.42%
 release_v1_2,2026-12-24,map_engine_1300,signoff,49.4,0,9.7,0,0,2691,release build of 8862b14 (release 1.2); SIGNOFF PASS 30 checks; SLVT 7.6% top 19.9% engine; IR 1.43% summed 1.85%
 release_v1_2,2026-12-24,map_engine_1300,flat,15.7,0,8.4,,,,release build of 8862b14 (release 1.2); all four sessions pass; every grade budget met; latencies 13/15/13 at 769 ps; make signoff exit 0 1:34:19 wall 9.3 GB; 1.0 checksums matched; SIGNOFF PASS map_slice 29 and map_engine_eco 32
+spare_slice_a,2026-12-24,map_slice_1300_spare,5_1_grt,12.2,0,15.1,10,,,band clusters at mid-band; placed -89.0 (bank 5 cone split over two channels); 8 of 10 edges at channel 2's south mouth; stopped by the gate of 8
+spare_slice_b,2026-12-24,map_slice_1300_spare,5_2_route,11.1,0,11.3,2,0,,band clusters 5 um from the die's edge; placed +14.3; spare report reach 20.71 um (TIEHI) at the west edge
+spare_slice_c,2026-12-24,map_slice_1300_spare,signoff,28.0,0,9.7,2,0,3087,two west clusters; 24 clusters 384 cells; placed +21.5; reach 19.84 um; SIGNOFF PASS map_slice_1300_spare 29 checks; IR 0.27%
+spare_top_a,2026-12-24,map_engine_1300_spare,5_2_route,5.7,0,1.8,0,0,,plain spine clusters; spare report: 45 to 55 control-unit cells beyond 25 um of the control kinds
+spare_top_b,2026-12-24,map_engine_1300_spare,signoff,46.5,0,6.4,0,0,2969,control clusters in the spine and from x 60 um; 46 clusters 1132 cells; reach 24.30 um plain 21.71 um control; SIGNOFF PASS map_engine_1300_spare 29 checks; IR 1.43%; flat setup 26.8 hold 5.9 spread 29.9 scan_in 569.8 of 570
+spare_top_c,2026-12-24,map_engine_1300_spare,flat,25.5,0,-0.5,0,,,trial: SLVT buffer ahead of each slice clock pin; scan_in 601.9 of 570; not kept
+spare_top_d,2026-12-24,map_engine_1300_spare,5_1_grt,11.5,0,-6.0,1,,,trial: scan input hold margin 30 ps; global route overflow 1; stopped; not kept
+metal_dry_slice,2026-12-24,map_slice_1300_spare,signoff,28.0,0,9.7,,0,3087,inverter pair into bank 5 data_operand[11] D; frozen 6 of 6; cells added removed moved resized 0; 4 nets routed again; equiv pass
+metal_dry_top,2026-12-24,map_engine_1300_spare,signoff,46.5,0,6.4,,0,2969,SLVT inverter pair into op_status[0] D and a spare flop on op_status[1]'s D net; frozen 10 of 10; 0 cells changed; 6 nets routed again; flat with the changed slice: scan_in 571.4 of 570

@@ -36,6 +36,10 @@ map_engine_1300,setup_slack_ns,0.04938
 map_engine_1300,synth_cells,12654
 map_engine_1300,timed_endpoints,19142
 map_engine_1300,wire_length_um,261580
+map_engine_1300_metal_dry,hold_slack_ns,0.006437
+map_engine_1300_metal_dry,period_ns,0.769
+map_engine_1300_metal_dry,setup_slack_ns,0.046526
+map_engine_1300_metal_dry,wire_length_um,271618
 map_engine_1300_spare,bench_fa_latency_cycles,13
 map_engine_1300_spare,bench_ops_per_cycle,1.9943
 map_engine_1300_spare,bench_shared_sum_latency_cycles,13
@@ -109,6 +113,13 @@ map_slice_1300,setup_slack_ns,0.017243
 map_slice_1300,synth_cells,14544
 map_slice_1300,timed_endpoints,17242
 map_slice_1300,wire_length_um,199057
+map_slice_1300_metal_dry,cell_area_um2,3086.89
+map_slice_1300_metal_dry,core_area_um2,8841.17
+map_slice_1300_metal_dry,die_area_um2,9276.82
+map_slice_1300_metal_dry,hold_slack_ns,0.009699
+map_slice_1300_metal_dry,period_ns,0.769
+map_slice_1300_metal_dry,setup_slack_ns,0.028025
+map_slice_1300_metal_dry,wire_length_um,197477
 map_slice_1300_spare,bench_fa_latency_cycles,13
 map_slice_1300_spare,bench_ops_per_cycle,1.9943
 map_slice_1300_spare,bench_shared_sum_latency_cycles,13
