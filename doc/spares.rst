@@ -250,3 +250,42 @@ capacity table. ``make spare-report-fault`` edits a copy of the database
 three times (a spare flop taken off its chain, a spare moved by a few sites,
 a NAND2 input moved to the tie-low net), and the report must fail on exactly
 that item each time.
+
+Metal-only ECO
+--------------
+
+A change on the released base is made on a copy of the routed and filled
+database of its level, with spares alone, and judged like any ECO.
+
+1. Find the spares for the change. The spare report's reach table and the
+   plan (``spares.plan``) give each spare's kind and place; take spares
+   within reach of the cells that the change touches, SLVT ones from a
+   control cluster where the path is tight.
+2. Write the edit as a file in ``eco/``. It knows four commands:
+   ``new_net NAME``, ``use SPARE`` (the spare's inputs leave their ties),
+   ``connect SPARE PIN NET`` and ``move_load INSTANCE PIN OLD_NET NEW_NET``.
+   ``eco/metal_dry_slice.tcl`` and ``eco/metal_dry_top.tcl`` are examples.
+   The stage refuses a cell that is no spare or is a tie, a spare used
+   already, any other command, a second driver on a net, a used spare with
+   an open pin, and a net left without a load. Each refusal has a fault
+   case (``make metal-eco-fault``).
+3. Run ``make metal-eco-slice`` or ``make metal-eco-top``, with
+   ``METAL_SLICE_EDIT`` or ``METAL_TOP_EDIT`` naming the edit and
+   ``METAL_SLICE_BUILD`` or ``METAL_TOP_BUILD`` a folder of its own. The
+   stage reads the base, applies the edit, destroys the wires of the touched
+   nets and routes them again in an incremental global route and a detailed
+   route, on M2 to M5 in the slice and M2 to M7 at the top, so that the
+   slice's layers and the top's supply mesh on M8 and M9 stay as they are
+   (Design review, DR-22). It then writes the database, DEF, netlist, SPEF
+   and GDS, and for the slice its abstract and a timing view per corner. It
+   fails if any cell's master, place or orientation differs from the base.
+4. Sign off with a configuration of its own, like
+   ``signoff/map_slice_1300_metal_dry.toml``: the level's locked limits, the
+   ECO's files, and a ``[frozen]`` table that starts from the base's DEF
+   and keeps ``base_layers``, ports, pins, pin order, outline and clock
+   tree, and at the top the layers V7 to M9. ``make metal-dry-signoff``
+   runs frozen, equivalence, timing, routing and DRC; for a change of
+   function, ``files.synth`` must be the netlist of the new RTL.
+5. A slice change goes to the top through its new views, and ``make
+   metal-dry-flat`` runs flat timing of the top with the changed slice in
+   every instance. The base's margins there are thin (``runs/metal_dry.rst``).
