@@ -1,3 +1,89 @@
+Release 1.3
+===========
+
+Release 1.3 of Battambang-MAP is built from commit e5fb157 by run
+release_v1_3. It is the 1.3 GHz grade of release 1.2 built again at both
+levels with spare clusters, as the base for metal-only ECOs, with the
+metal-only ECO stage of each level and a dry run of each that keeps the
+function (Spare note, ``doc/spares.rst``). The function, constraints, stage
+scripts and slice port budgets are the grade's. Releases 1.0 to 1.2 are
+built beside it unchanged.
+
+What was run
+------------
+
+A clean clone of the commit, with ``build/`` linked to an empty folder, ran
+``make signoff THREADS=4 CPUS=4-7 SIGNOFF_JOBS=10`` (run release_v1_3).
+That one command:
+
+- rebuilt release 1.0 at both levels and matched all nine checksums of
+  ``eco/release_1.0.sha256``, applied the ECO of release 1.1 after deriving
+  its edit again, and built both levels of the grade, as for release 1.2,
+- built both levels of the spare base from synthesis to GDS and views,
+- ran sign-off on the slice of 1.0, on the ECO's configuration, on both
+  levels of the grade and on both levels of the base, and coverage and
+  mutants on the 1.0 top's configuration,
+- ran every own check on the design after the ECO, on the grade and on the
+  base: the hand-off of both levels and its fault cases, flat timing in both
+  modes at SS and FF with the grade's budgets and its fault cases, the
+  spine's routed wires, the targets and their fault cases, scan shift
+  through every chain of both levels, the three latencies on the routed
+  netlist at 769 ps and the check's fault case, every run of the bench at
+  769 ps and the four-state run,
+- ran on the base the spare report of each level and its three fault cases,
+  the metal-only ECO stage of each level with its dry-run edit, the stage's
+  five fault cases, the dry runs' sign-off and flat timing of the changed
+  top with the changed slice.
+
+It ran for 2 h 46 min of wall time, 9.3 GB at most, and exited 2 on one
+failed step, the flat timing of the dry runs' changed top and slice. Every
+other sign-off and own check passed.
+
+.. code-block:: text
+
+  SIGNOFF PASS map_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_engine_eco: 32 passed; not applicable: antenna, rebuilt
+  SIGNOFF PASS map_slice_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_engine_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS map_slice_1300_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_engine_1300_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  over budget: scan_in late SS: budget 570, west 571.4, east 251.3 (func)
+  FAILED: metal-dry-flat (spare base)
+
+The base at sign-off: slice setup +28.0 ps and hold +9.7 ps, top +46.5 and
++6.4 ps. Flat timing of the base: setup +26.8 ps at SS, hold +5.9 ps at FF,
+clock spread 29.9 ps at SS and 15.7 at FF, every slice port inside its
+budget, the west slices' scan inputs with 0.2 ps to spare. SLVT share 15.0%
+in the slice, 9.2% in the top and 14.4% in the engine; summed IR drop 1.70%.
+The latencies on the routed netlist at 769 ps are 13, 15 and 13 cycles, and
+throughput 1.9943 operations a cycle. Both dry runs passed frozen,
+equivalence, timing, routing and DRC with no cell added, removed, moved or
+resized, and routed 4 nets again in the slice and 6 at the top.
+
+What is delivered
+-----------------
+
+The base's hand-off is ``build/handoff_1300_spare/``: GDS, LEF, Liberty at
+each corner, netlist, SPEF and constraints of both levels, with
+``SHA256SUMS``. The grade's and release 1.1's are as for release 1.2.
+
+What stays open
+---------------
+
+Everything that release 1.2 left open stands, with these for the base:
+
+- Flat timing of the changed top with the dry run's slice fails one budget
+  item, the west slices' scan inputs at 571.4 ps against 570 in ``func``
+  at SS (row ``metal_dry_flat_scan_in``). The base's own slice takes 569.8
+  ps. Two changes to the top's clock tree stage were tried and not kept
+  (``runs/metal_dry.rst``), and a third is still to be made.
+- The base's clock spread in flat timing is 29.9 ps at SS against 30, and
+  its hold 5.9 ps flat and 6.4 ps at the top at FF.
+- The base's slice leaves 2 gcell edges at the routing reserve (row
+  ``slice_1300_spare_route_overflow``); the router ends with no violation.
+- The capacity table's slack comes from the flow's parasitics, not from
+  sign-off.
+
 Release 1.2
 ===========
 

@@ -69,3 +69,4 @@ spare_top_c,2026-12-24,map_engine_1300_spare,flat,25.5,0,-0.5,0,,,trial: SLVT bu
 spare_top_d,2026-12-24,map_engine_1300_spare,5_1_grt,11.5,0,-6.0,1,,,trial: scan input hold margin 30 ps; global route overflow 1; stopped; not kept
 metal_dry_slice,2026-12-24,map_slice_1300_spare,signoff,28.0,0,9.7,,0,3087,inverter pair into bank 5 data_operand[11] D; frozen 6 of 6; cells added removed moved resized 0; 4 nets routed again; equiv pass
 metal_dry_top,2026-12-24,map_engine_1300_spare,signoff,46.5,0,6.4,,0,2969,SLVT inverter pair into op_status[0] D and a spare flop on op_status[1]'s D net; frozen 10 of 10; 0 cells changed; 6 nets routed again; flat with the changed slice: scan_in 571.4 of 570
+release_v1_3,2026-12-24,map_engine_1300_spare,release,26.8,0,5.9,2,0,,make signoff on e5fb157 exit 2 in 2:45:50 9.3 GB: SIGNOFF PASS on all six configurations; every own check passed but metal-dry-flat (scan_in 571.4 of 570); 1.0 checksums matched

@@ -9,13 +9,29 @@ forwarding, so back-to-back FETCH_ADDs to one counter run at full rate, and a
 summed read adds each slice's two replicas locally and the eight partial sums
 in a tree at the top. The engine is built in ASAP7 as two levels: the
 hardened slice `map_slice`, placed eight times, and the top `map_engine`, at
-1.2 GHz (releases 1.0 and 1.1) and as a 1.3 GHz grade (release 1.2).
+1.2 GHz (releases 1.0 and 1.1) and as a 1.3 GHz grade (release 1.2), which
+release 1.3 builds again with spare cells as the base for metal-only ECOs.
 
 ![Routed top of the 1.3 GHz grade without the supply mesh: eight slices around the spine, the north band with the ports](doc/images/map_engine_1300.png)
 
 ![One routed slice of the grade without its M5 straps: eight SRAMs in a row, the ports on the west edge](doc/images/map_slice_1300.png)
 
 ## Status
+
+Release 1.3 is built from commit e5fb157 by run release_v1_3. It is the
+1.3 GHz grade built again at both levels with spare clusters, the base for
+metal-only ECOs, and the metal-only ECO stage of each level with a dry run
+that keeps the function (Spare note, `doc/spares.rst`). One `make signoff`
+from a clean checkout of that commit rebuilt release 1.0 to its checksums,
+applied the 1.1 ECO, built the grade and the base, and gave SIGNOFF PASS on
+`map_slice`, `map_engine_eco`, `map_slice_1300`, `map_engine_1300`,
+`map_slice_1300_spare` and `map_engine_1300_spare`. Every own check passed
+on all three designs, and both dry runs passed their sign-off checks with no
+cell added, removed, moved or resized. One check failed: flat timing of the
+base's top with the dry run's changed slice puts the west slices' scan
+inputs 1.4 ps over their budget (row `metal_dry_flat_scan_in`), so release
+1.3 is not closed, and the make run exited with that failure. The base
+itself is signed off at both levels.
 
 Release 1.2 is commit 8862b14, built by run release_v1_2. It adds the 1.3
 GHz grade (769 ps) of the engine of release 1.1: the same function and
@@ -35,35 +51,37 @@ SUM_LOOKUP of a shared map is carried out as a LOOKUP of its word
 release_v1. Make rebuilds both from this checkout, and release 1.2's build
 gave the figures of run release_v1_1 for them.
 
-Every figure below is from run release_v1_2, the release build of 8862b14.
-The grade's figures stand beside those of release 1.1, whose slice is that
-of release 1.0.
+Every figure below is from run release_v1_3, the build of e5fb157, which
+gave release_v1_2's figures for releases 1.1 and 1.2. The grade's figures
+stand beside those of release 1.1, whose slice is that of release 1.0, and
+the base's beside the grade's.
 
-| target | specification | release 1.1, 1.2 GHz | release 1.2, 1.3 GHz grade |
-|---|---|---|---|
-| clock, functional / shift | 1.2 GHz (833 ps) or 1.3 GHz (769 ps) / 100 MHz, one clock `clk` | 833 ps; both modes at SS, TT and FF at both levels | 769 ps; both modes at SS, TT and FF at both levels |
-| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +28.6 ps, flat +6.6 ps | slice +17.2 ps, top +49.4 ps, flat +15.7 ps |
-| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.0 ps, flat +7.2 ps (all at FF) | slice +11.2 ps, top +9.7 ps, flat +8.4 ps (all at FF) |
-| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | 13.9 ps at SS, 25.2 ps at FF (flat) |
-| slice port budgets | every port inside its budget in flat timing | met | met, scan inputs' early figure at FF 42.0 ps against 40 |
-| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | 13 on the routed netlist at 769 ps |
-| SUM_LOOKUP latency, farthest slice, per-CPU map | at most 19 cycles | 15 | 15 |
-| SUM_LOOKUP latency, shared map | 13 cycles, as a LOOKUP | 13 | 13 |
-| throughput | at least 1.984 operations per cycle | 1.9943 | 1.9943 (2.6 G/s at 1.3 GHz) |
-| ECO: cells moved, added, removed; nets routed again | 0; the edit's 88 and 30; at most 300 | 0; 88; 30; 278 | not an ECO |
-| SLVT share | at most 35% of cells | slice 0.0%, top 7.8%, engine 0.8% | slice 21.2%, top 7.6%, engine 19.9% |
-| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | 14,544 synthesized, 20,274 routed |
-| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | 12,654 synthesized, 17,150 routed |
-| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | 64 |
-| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | the same, 56.5% placed |
-| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | the same |
-| plain channels between slices | at most 12 um | 1.260 um | 1.260 um |
-| slice global route | no overflow is the aim | 5 edges at the reserve, router clean | 8 edges at the reserve, router clean |
-| power, SRAMs at 1.2 or 1.3 mW each beyond Liberty | | slice 16.8 mW, engine 145.2 mW | slice 18.5 mW, engine 159.7 mW |
-| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40%, top 1.29%, summed 1.70% | slice 0.42%, top 1.43%, summed 1.85% |
-| DRC | no class of error beyond a stock block's | 0 violations in the windows that sign-off draws | 0 violations in the windows that sign-off draws |
-| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | the same |
-| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | 4 slice chains and 20 top chains, no mismatch |
+| target | specification | release 1.1, 1.2 GHz | release 1.2, 1.3 GHz grade | release 1.3, spare base of the grade |
+|---|---|---|---|---|
+| clock, functional / shift | 1.2 GHz (833 ps) or 1.3 GHz (769 ps) / 100 MHz, one clock `clk` | 833 ps; both modes at SS, TT and FF at both levels | 769 ps; both modes at SS, TT and FF at both levels | 769 ps; both modes at SS, TT and FF at both levels |
+| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +28.6 ps, flat +6.6 ps | slice +17.2 ps, top +49.4 ps, flat +15.7 ps | slice +28.0 ps, top +46.5 ps, flat +26.8 ps |
+| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.0 ps, flat +7.2 ps (all at FF) | slice +11.2 ps, top +9.7 ps, flat +8.4 ps (all at FF) | slice +9.7 ps, top +6.4 ps, flat +5.9 ps (all at FF) |
+| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | 13.9 ps at SS, 25.2 ps at FF (flat) | 29.9 ps at SS, 15.7 ps at FF (flat) |
+| slice port budgets | every port inside its budget in flat timing | met | met, scan inputs' early figure at FF 42.0 ps against 40 | met, scan inputs 569.8 ps of 570 at SS; with the dry run's slice 571.4 ps (open) |
+| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | 13 on the routed netlist at 769 ps | 13 on the routed netlist at 769 ps |
+| SUM_LOOKUP latency, farthest slice, per-CPU map | at most 19 cycles | 15 | 15 | 15 |
+| SUM_LOOKUP latency, shared map | 13 cycles, as a LOOKUP | 13 | 13 | 13 |
+| throughput | at least 1.984 operations per cycle | 1.9943 | 1.9943 (2.6 G/s at 1.3 GHz) | 1.9943 |
+| ECO: cells moved, added, removed; nets routed again | 0; the edit's 88 and 30; at most 300 | 0; 88; 30; 278 | not an ECO | dry runs in metal: 0 cells moved, added, removed or resized; 4 nets (slice) and 6 (top) |
+| SLVT share | at most 35% of cells | slice 0.0%, top 7.8%, engine 0.8% | slice 21.2%, top 7.6%, engine 19.9% | slice 15.0%, top 9.2%, engine 14.4% |
+| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | 14,544 synthesized, 20,274 routed | 14,544 synthesized, 20,103 routed, 384 of them spares |
+| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | 12,654 synthesized, 17,150 routed | 12,679 synthesized, 19,973 routed, 1,132 of them spares |
+| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | 64 | 64 |
+| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | the same, 56.5% placed | the same, 57.0% placed |
+| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | the same | the same |
+| plain channels between slices | at most 12 um | 1.260 um | 1.260 um | 1.260 um |
+| slice global route | no overflow is the aim | 5 edges at the reserve, router clean | 8 edges at the reserve, router clean | 2 edges at the reserve, router clean |
+| power, SRAMs at 1.2 or 1.3 mW each beyond Liberty | | slice 16.8 mW, engine 145.2 mW | slice 18.5 mW, engine 159.7 mW | slice 18.5 mW, engine 160.4 mW |
+| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40%, top 1.29%, summed 1.70% | slice 0.42%, top 1.43%, summed 1.85% | slice 0.27%, top 1.43%, summed 1.70% |
+| DRC | no class of error beyond a stock block's | 0 violations in the windows that sign-off draws | 0 violations in the windows that sign-off draws | 0 violations in the windows that sign-off draws |
+| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | the same | the same |
+| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | 4 slice chains and 20 top chains, no mismatch | 4 slice chains and 20 top chains with the 24 and 46 spare flops on them, no mismatch |
+| spare cells | every standard cell within 20 um (slice) or 25 um (top) of a spare of every kind | none | none | slice 24 clusters, worst reach 19.84 um; top 46 clusters, worst reach 24.30 um, 21.71 um for the control kinds |
 
 The SRAM count follows from the bank count. The specification estimated
 26,000 cells a slice, and trial synthesis at every allowed bank count fell
@@ -81,7 +99,26 @@ channels, summed IR drop, utilization, outlines, pins, layers) and the
 checked hand-off views of the grade (`build/handoff_1300`). Release 1.1's
 closed items stand, rebuilt by the same `make signoff`.
 
+Closed for release 1.3: sign-off of the spare base at both levels, every own
+check of the grade on the base (flat timing, scan shift with the spare
+flip-flops on the chains, the three latencies and throughput on the routed
+netlist, the four-state run, station wires, the targets and the hand-off
+views in `build/handoff_1300_spare`), the spare report of each level and its
+fault cases, and both metal-only dry runs with their frozen, equivalence,
+timing, routing and DRC checks.
+
 Open, as `signoff/pending` and the Release note list them:
+
+- Flat timing of the base's top with the slice of the slice's metal-only
+  dry run puts the west slices' scan inputs at 571.4 ps against their 570
+  ps budget in `func` at SS. The base's own slice takes 569.8 ps. The base's
+  top clocks its slices 20 to 25 ps earlier against its own registers than
+  the grade's, and its clock spread in flat timing is 29.9 ps at SS against
+  30. Two changes to the top's clock tree stage made it worse (runs
+  spare_top_c and spare_top_d, `runs/metal_dry.rst`). Flat hold is 5.9 ps
+  at FF, and 6.4 ps at the top alone.
+- The base's slice leaves 2 gcell edges at the routing reserve at global
+  route, under the grade's gate; the router ends with no violation.
 
 - The grade's slice leaves 8 gcell edges at the routing reserve at global
   route, and release 1.0's slice 5. The router ends with no violation at
@@ -119,7 +156,9 @@ Open, as `signoff/pending` and the Release note list them:
 - `doc/eco.rst`: the ECO of release 1.1
 - `doc/grade_1300.rst`: the 1.3 GHz grade of release 1.2, what changed and
   why, its paths, Vt mix, power and IR drop
-- `doc/release.rst`: releases 1.0, 1.1 and 1.2
+- `doc/spares.rst`: the spare clusters of release 1.3, their plan, figures
+  and capacity, and how to make a metal-only ECO
+- `doc/release.rst`: releases 1.0 to 1.3
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something
 
@@ -129,7 +168,7 @@ Everything is rebuilt from this checkout by make, into `build/`:
 
 | target | what it does |
 |---|---|
-| `make ci` | the test command: lock, design and bench of every configuration, coverage and mutants of the slice and of the 1.1 sources that ship, both 1.2 GHz levels and the grade's slice through placement with equivalence and early sign-off, and the floorplan checks |
+| `make ci` | the test command: lock and design of every configuration and the bench of all but the spare base's, whose bench is the grade's, coverage and mutants of the slice and of the 1.1 sources that ship, both 1.2 GHz levels and the slices of the grade and of the spare base through placement with equivalence and early sign-off, the base slice's spare report, and the floorplan checks |
 | `make gds-slice views-slice` | the slice to GDS and its timing views |
 | `make gds-top` | the top to GDS, with the slices merged |
 | `make flat-timing`, `make station-wires`, `make check-targets` | flat timing across both levels with the slice budgets and spine segments, the spine's routed wires, and the targets that sign-off does not measure |
@@ -139,16 +178,23 @@ Everything is rebuilt from this checkout by make, into `build/`:
 | `make eco` | release 1.1: the patched sources, the check of the rebuilt release 1.0 against its checksums, the derived edit and its check, and the ECO on the routed top to GDS in `build/map_engine_eco` |
 | `make grade` | the 1.3 GHz grade at both levels to GDS, in `build/map_slice_1300` and `build/map_engine_1300`; `make GRADE=1300 TARGET` runs any stage target on the grade |
 | `make grade-checks` | the own checks on the grade's routed levels |
-| `make picture`, `make picture-1300` | the layout pictures in `doc/images` |
+| `make spare` | the spare base of release 1.3 at both levels to GDS, in `build/map_slice_1300_spare` and `build/map_engine_1300_spare`; `make GRADE=1300 SPARE=1 TARGET` runs any stage target on the base |
+| `make spare-checks` | the own checks on the base's routed levels, the spare report of each level and its fault cases, and the metal-only dry runs with their sign-off and flat timing |
+| `make spare-report`, `make metal-eco-slice`, `make metal-eco-top` | the spare report of one level (`SPARE_REPORT_LEVEL`), and the metal-only ECO stage of each level with the edit in `METAL_SLICE_EDIT` or `METAL_TOP_EDIT` |
+| `make picture`, `make picture-1300`, `make picture-spare` | the layout pictures in `doc/images` |
 | `make doc-tables-1300` | copies the grade's flat timing and station wire tables from `build/own_checks_1300` into `doc/generated`, which the station plan and budget notes include (`DOC_TABLES_RUN` names the run) |
-| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, both levels of the grade, then sign-off on both slices and both tops, coverage and mutants of the 1.0 top, and the own checks of release 1.1 and of the grade |
+| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, both levels of the grade and of the spare base, then sign-off on the three slices and the three tops, coverage and mutants of the 1.0 top, and the own checks of release 1.1, of the grade and of the base with its dry runs |
 
 The test command is `make ci`. CI runs `.ci/run`, which installs its
 packages and calls it. To keep CI near 20 minutes with the grade's slice
 flow added, the coverage and mutants of the 1.0 top's sources left CI:
 those sources no longer ship, since release 1.1's patched copy replaces
 them, and `make signoff` still runs both. The grade's sources are those of
-release 1.1, whose coverage and mutants CI keeps.
+release 1.1, whose coverage and mutants CI keeps. The spare base's slice
+runs through placement with its spare report, and its configurations run
+lock and design only, since its RTL and bench are the grade's. With it,
+`.ci/run` passed all 8 steps in 17 min 0 s on a9566e9 with an empty HOME,
+beside a running `make signoff`.
 
 The tools needed are the `signoff` command, which is the project's sign-off,
 the OpenROAD tools, Verilator, rumur for `make model` and therefore for
