@@ -3,9 +3,10 @@
 # base for metal-only ECOs. `make GRADE=1300 SPARE=1 TARGET` runs any stage
 # target of the slice or the top on the base: it is the grade in every
 # respect (sources, constraints, scripts, route gate) but its build folders,
-# its configurations, and one more step after the floorplan of each level
-# that puts the spare clusters in (flow/spares.tcl). Without SPARE this file
-# sets nothing but the targets at its end.
+# its configurations, one more step after the floorplan of each level that
+# puts the spare clusters in (flow/spares.tcl), and at the top a trim stage
+# after detailed routing (flow/top_trim_1300_spare.tcl). Without SPARE this
+# file sets nothing but the targets at its end.
 
 SPARE_SLICE_BUILD ?= build/map_slice_1300_spare
 SPARE_TOP_BUILD ?= build/map_engine_1300_spare
@@ -22,6 +23,10 @@ override TOP_BUILD := $(SPARE_TOP_BUILD)
 override TOP_SLICE_DIR := $(SPARE_SLICE_BUILD)
 override TOP_EARLY_OUT := build/signoff_early_top_1300_spare
 override TOP_SPARES_TCL := flow/spares.tcl
+# The base's top trims one scan input chain after detailed routing
+# (flow/top_trim_1300_spare.tcl says why).
+override TOP_ROUTE_TRIM_TCL := flow/top_trim_1300_spare.tcl
+override TOP_ROUTE_TRIM_INPUTS = flow/top_scan_inputs_1300.tcl $(TOP_SDC)
 endif
 
 # Runs the spare step of a level after its floorplan: $(1) level, $(2) build

@@ -164,12 +164,29 @@ $(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/grt.sha
 $(TOP_BUILD)/5_1_grt.odb: export TOP_ROUTE_STEP = global
 
 # DETAILED ROUTE
+# A build may name a trim stage (TOP_ROUTE_TRIM_TCL) that runs on the routed
+# database, kept as 5_2_route_untrimmed.odb, and writes the route stage's
+# database again for the finish stage.
+TOP_ROUTE_TRIM_TCL ?=
+TOP_ROUTE_TRIM_INPUTS ?=
+
+define top_trim_step
+	mv $(TOP_BUILD)/5_2_route.odb $(TOP_BUILD)/5_2_route_untrimmed.odb
+	@echo "laypnr $(TOP_ROUTE_TRIM_TCL) > $(TOP_LOGS)/5_2_route_trim.log"
+	@$(TOP_ENV) TOP_TRIM_DB_IN=$(TOP_BUILD)/5_2_route_untrimmed.odb TOP_TRIM_DB_OUT=$(TOP_BUILD)/5_2_route.odb \
+	  $(PIN) $(LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(TOP_LOGS)/5_2_route_trim.log \
+	  $(TOP_ROUTE_TRIM_TCL) > /dev/null || (tail -20 $(TOP_LOGS)/5_2_route_trim.log; exit 1)
+	@! grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' $(TOP_LOGS)/5_2_route_trim.log
+	@cat $(TOP_REPORTS)/5_2_route_trim.txt
+endef
+
 $(TOP_BUILD)/route.sha: FORCE $(TOP_ROUTE_TCL) flow/top_settings.tcl $(TOP_MARGINS_TCL) flow/top_report.tcl $(TOP_BUILD)/5_1_grt.odb \
-  | $(TOP_LOGS)
+  $(TOP_ROUTE_TRIM_TCL) $(TOP_ROUTE_TRIM_INPUTS) | $(TOP_LOGS)
 	$(top_hash)
 
 $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/route.sha
 	$(call top_layout,$(TOP_ROUTE_TCL),5_2_route,$(TOP_REPORTS)/5_2_route_summary.txt $(TOP_REPORTS)/5_2_route_drc_count.txt)
+	$(if $(TOP_ROUTE_TRIM_TCL),$(top_trim_step))
 
 $(TOP_BUILD)/5_2_route.odb: export TOP_ROUTE_STEP = detail
 
