@@ -320,7 +320,9 @@ as the Verification notes, section Release 1.1, describe them.
        into the top's flat timing.
      - the slice's dry run with ``base_layers`` frozen, equivalence, timing,
        routing and DRC (run metal_dry_slice); flat timing of the top with
-       the changed slice (run metal_dry_top)
+       the changed slice (run metal_dry_top), which failed one scan input
+       budget by 1.4 ps and passed once the base's top was trimmed (run
+       spare_top_e)
    * - DR-23
      - The SDFH has QN only, and on a chain its QN drives the next SI. A
        check that every spare output is open fails on every spare flop, and

@@ -1,25 +1,27 @@
 Release 1.3
 ===========
 
-Release 1.3 of Battambang-MAP is built from commit e5fb157 by run
-release_v1_3. It is the 1.3 GHz grade of release 1.2 built again at both
+Release 1.3 of Battambang-MAP is commit ab72676, built by run
+release_v1_3c. It is the 1.3 GHz grade of release 1.2 built again at both
 levels with spare clusters, as the base for metal-only ECOs, with the
 metal-only ECO stage of each level and a dry run of each that keeps the
 function (Spare note, ``doc/spares.rst``). The function, constraints, stage
-scripts and slice port budgets are the grade's. Releases 1.0 to 1.2 are
-built beside it unchanged.
+scripts and slice port budgets are the grade's; the base adds two stages of
+its own, the spare step and the top's scan input trim. Releases 1.0 to 1.2
+are built beside it unchanged.
 
 What was run
 ------------
 
 A clean clone of the commit, with ``build/`` linked to an empty folder, ran
-``make signoff THREADS=4 CPUS=4-7 SIGNOFF_JOBS=10`` (run release_v1_3).
-That one command:
+``make signoff THREADS=4 CPUS=4-7 SIGNOFF_JOBS=10`` (run release_v1_3c,
+``runs/release_v1_3.rst``). That one command:
 
 - rebuilt release 1.0 at both levels and matched all nine checksums of
   ``eco/release_1.0.sha256``, applied the ECO of release 1.1 after deriving
   its edit again, and built both levels of the grade, as for release 1.2,
-- built both levels of the spare base from synthesis to GDS and views,
+- built both levels of the spare base from synthesis to GDS and views, the
+  top's scan input trim included,
 - ran sign-off on the slice of 1.0, on the ECO's configuration, on both
   levels of the grade and on both levels of the base, and coverage and
   mutants on the 1.0 top's configuration,
@@ -35,9 +37,8 @@ That one command:
   five fault cases, the dry runs' sign-off and flat timing of the changed
   top with the changed slice.
 
-It ran for 2 h 46 min of wall time, 9.3 GB at most, and exited 2 on one
-failed step, the flat timing of the dry runs' changed top and slice. Every
-other sign-off and own check passed.
+It ran for 2 h 59 min 4 s of wall time and exited 0. Resident memory was not
+measured in this run.
 
 .. code-block:: text
 
@@ -47,18 +48,26 @@ other sign-off and own check passed.
   SIGNOFF PASS map_engine_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
   SIGNOFF PASS map_slice_1300_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS map_engine_1300_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
-  over budget: scan_in late SS: budget 570, west 571.4, east 251.3 (func)
-  FAILED: metal-dry-flat (spare base)
 
 The base at sign-off: slice setup +28.0 ps and hold +9.7 ps, top +46.5 and
 +6.4 ps. Flat timing of the base: setup +26.8 ps at SS, hold +5.9 ps at FF,
 clock spread 29.9 ps at SS and 15.7 at FF, every slice port inside its
-budget, the west slices' scan inputs with 0.2 ps to spare. SLVT share 15.0%
-in the slice, 9.2% in the top and 14.4% in the engine; summed IR drop 1.70%.
-The latencies on the routed netlist at 769 ps are 13, 15 and 13 cycles, and
-throughput 1.9943 operations a cycle. Both dry runs passed frozen,
-equivalence, timing, routing and DRC with no cell added, removed, moved or
-resized, and routed 4 nets again in the slice and 6 at the top.
+budget, the west slices' scan inputs at 558.2 ps of 570 at SS and their
+early figure 56.1 ps against 40 at FF. SLVT share 15.0% in the slice, 9.2%
+in the top and 14.4% in the engine; summed IR drop 1.70%. The latencies on
+the routed netlist at 769 ps are 13, 15 and 13 cycles, and throughput
+1.9943 operations a cycle. Both dry runs passed frozen, equivalence,
+timing, routing and DRC with no cell added, removed, moved or resized, and
+routed 4 nets again in the slice and 6 at the top; flat timing of the
+changed top with the changed slice passed, the west scan inputs at 559.7
+ps of 570.
+
+Two earlier runs did not release. Run release_v1_3, on e5fb157, passed
+every sign-off and own check but the dry runs' flat timing, which put the
+west slices' scan inputs at 571.4 ps of 570; the trim stage of ab72676
+answers it (``runs/metal_dry.rst``). Run release_v1_3b, on ab72676, was
+stopped when the disk filled under it and six of the eight fault cases of
+``map_engine_eco`` could not compile their benches.
 
 What is delivered
 -----------------
@@ -72,13 +81,14 @@ What stays open
 
 Everything that release 1.2 left open stands, with these for the base:
 
-- Flat timing of the changed top with the dry run's slice fails one budget
-  item, the west slices' scan inputs at 571.4 ps against 570 in ``func``
-  at SS (row ``metal_dry_flat_scan_in``). The base's own slice takes 569.8
-  ps. Two changes to the top's clock tree stage were tried and not kept
-  (``runs/metal_dry.rst``), and a third is still to be made.
 - The base's clock spread in flat timing is 29.9 ps at SS against 30, and
-  its hold 5.9 ps flat and 6.4 ps at the top at FF.
+  its hold 5.9 ps flat and 6.4 ps at the top at FF. The base's top clocks
+  its slices 20 to 25 ps earlier against its own registers than the grade's
+  top, and two changes to the top's clock tree stage did not improve it
+  (runs spare_top_c and spare_top_d).
+- The west slices' scan inputs keep 11.8 ps of their late budget at SS
+  (10.3 ps with the dry run's slice); a later change of the slice or the top
+  that moves the slices' clock arrivals can use it up.
 - The base's slice leaves 2 gcell edges at the routing reserve (row
   ``slice_1300_spare_route_overflow``); the router ends with no violation.
 - The capacity table's slack comes from the flow's parasitics, not from

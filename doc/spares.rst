@@ -10,12 +10,26 @@ from the floorplan, not for any one change.
 
 ``make GRADE=1300 SPARE=1 TARGET`` runs any stage target of either level on
 the base, in ``build/map_slice_1300_spare`` and
-``build/map_engine_1300_spare``; ``make spare`` builds both. One step is
-added to the grade's flow: ``flow/spares.tcl`` runs after the slice's
-floorplan and after the top's power grid, before either level is placed,
-and writes the plan ``spares.plan`` beside the database. No grade script
-changes. Every figure below is from runs spare_slice_c and spare_top_b
-(``runs/spare_base.rst``) unless a run is named.
+``build/map_engine_1300_spare``; ``make spare`` builds both. Two stages
+are added to the grade's flow, each with a script of the base's own, and no
+grade script changes:
+
+- ``flow/spares.tcl`` runs after the slice's floorplan and after the top's
+  power grid, before either level is placed, and writes the plan
+  ``spares.plan`` beside the database. It puts the clusters in.
+- ``flow/top_trim_1300_spare.tcl`` runs at the top after detailed routing,
+  before the grade's finish stage. It takes out one hold buffer of the scan
+  input chain 13, which the clock tree stage had given one more than the
+  other chains into the same slice, so that the west slices' scan inputs,
+  at 569.8 ps of their 570 ps budget, keep room for a metal-only change of
+  the slice (runs spare_top_chains and spare_top_e, ``runs/metal_dry.rst``).
+  The grade's clock tree stage stays as it is: two changes to it failed
+  (runs spare_top_c and spare_top_d).
+
+Every figure below is from runs spare_slice_c and spare_top_b
+(``runs/spare_base.rst``) unless a run is named. The trim (run spare_top_e)
+took one buffer of the top's 18,841 design cells out and left the reach,
+utilization, SLVT shares and capacity below as they were.
 
 .. figure:: images/map_engine_1300_spare.png
 
@@ -157,13 +171,13 @@ included, fill, taps and decaps left out.
      - 21.71 um, SLVT AO22 (25 um)
    * - design cells, without and with spares
      - 19,719 and 20,103
-     - 18,841 and 19,973
+     - 18,840 and 19,972 (run spare_top_e)
    * - SLVT share, without and with spares
      - 15.29% and 15.00%
      - 8.42% and 9.21%
    * - cell area, without and with spares
      - 3,047.0 and 3,086.9 um2
-     - 2,857.0 and 2,968.7 um2
+     - 2,857.0 and 2,968.6 um2 (run spare_top_e)
    * - utilization of the core, without and with spares
      - 60.50% and 60.95%
      - as at right

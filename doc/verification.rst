@@ -607,16 +607,21 @@ are open, and a spare flip-flop's QN reaches only the next scan input.
   every bench run on the RTL and the gate-level runs on both netlists of
   each level, with coverage and mutants. Equivalence of each level's final
   netlist with its synthesized one passes with the spares in it (run
-  release_v1_3).
+  release_v1_3c).
 - On the base's routed netlist the latency run gives 13, 15 and 13 cycles at
   769 ps, all twelve runs pass, and the four-state run ends on BENCH PASS
-  (run release_v1_3).
+  (run release_v1_3c).
 - The scan shift runs through the base's 4 slice chains and 20 top chains,
   with the 24 spare flip-flops of each slice and the 46 of the top on them,
-  with no mismatch (run release_v1_3).
+  with no mismatch (run release_v1_3c).
 - The spare report of each level checks every spare against its plan, and
   its three fault cases fail on exactly their items. The metal-only stage's
   five fault edits stop it with their own messages before any routing.
 - The dry runs' changes keep the function. Equivalence of each changed
   netlist with the base's synthesized netlist passes, and the bench was not
   run on them (runs metal_dry_slice and metal_dry_top).
+- The base's scan input trim removes one hold buffer from chain 13. Scan
+  shift through every top chain, the equivalence of the base's final
+  netlist and the latency runs on the routed netlist ran on the trimmed
+  top (run release_v1_3c); flat timing judged the trim against the slices'
+  scan input budgets at SS and FF (run spare_top_e).

@@ -75,7 +75,8 @@ budget. The paths are no slower. The constraints put the input delay at the
 register whose clock arrival is the mean, and re-extraction of the changed
 slice moved about 1% of capacitance on a few clock leaves, so that register
 became ``u_sum_tree.arrival_value[135]`` at 444.6 ps in place of a slice
-register at 443.0 ps. The figure stands as row ``metal_dry_flat_scan_in``.
+register at 443.0 ps. The figure stood as row ``metal_dry_flat_scan_in``
+until the third attempt below.
 
 The margin was already thin in the base because its top clocks the slices
 20 to 25 ps earlier against its own registers than the grade's top: the
@@ -96,3 +97,57 @@ copy of the base and not kept.
    * - spare_top_d
      - 30 ps of hold margin on the scan input chains in place of 40
      - global route with 1 overflowing edge, hold -6.0 ps at FF; stopped
+
+Third attempt: the scan input trim (spare_top_chains, spare_top_e)
+------------------------------------------------------------------
+
+Run spare_top_chains read the routed base in flat timing chain by chain, at
+SS for the late figure and at FF for the early one, each from the mean clock
+arrival of the slice's registers, with the dry run's slice in place (a
+probe session, not a project check):
+
+::
+
+  chain  slice pin          hold buffers             late SS  early FF
+   0-3   pair 0 west [0-3]  5 (BUFx2, one BUFx4)     551-560  56-60
+   4-7   pair 1 west [0-3]  3 (BUFx2 and BUFx4)      531-547  58-63
+   8-11  pair 2 west [0-3]  2 (BUFx2 or BUFx4)       530-544  62-68
+   12    pair 3 west [0]    1 BUFx4                  539.2    70.4
+   13    pair 3 west [1]    2 (BUFx4, BUFx2)         571.4    81.7
+   14-15 pair 3 west [2-3]  1 BUFx4                  531-532  65-66
+
+Chain 13 alone holds one hold buffer more than the other chains into the
+same slice, and it alone sits at the budget. The buffer came from the clock
+tree stage's scan input pass, which judges hold on the slice views with
+40 ps of margin on the slices' clock pins; flat timing shows that the
+chain's early figure at FF has 41.7 ps beyond the budget of 40 where the
+others have 16 to 30.
+
+Run spare_top_e gave the base a stage of its own after detailed routing,
+``flow/top_trim_1300_spare.tcl``: it takes out the hold buffer of chain 13
+nearest the chain's first repeater, moves its load to its input net and
+routes that net again, and stops if the chain holds other than two hold
+buffers. The grade's finish stage then reads the trimmed database.
+
+::
+
+  removed chain 13: hold5956 (BUFx2_ASAP7_75t_R) between net5319 and net5327, 1 loads moved
+  nets routed again 1: net5319
+  router violations 0
+  cell changes besides the trim 0
+  chain 13 at slow: setup 114.9, hold 112.3
+  chain 13 at fast: setup 241.8, hold 58.7
+
+Flat timing of the trimmed base passed in all four sessions with the same
+setup, hold and clock spread as before (+26.8 ps at SS, +5.9 ps at FF, 29.9
+ps). The west scan inputs take 558.2 ps of 570 at SS (chain 1, pair 0),
+and 559.7 ps with the dry run's slice in every slice instance, where
+``make metal-dry-flat`` now passes; their early figure at FF stays 56.1 ps
+against 40 (chain 0, which the trim does not touch). The dry run of the top
+on the trimmed base gave the same connections, 6 nets routed again and no
+cell change.
+
+::
+
+  scan_in   west late       570    559.7     10.3  PASS   u_slice_l0/scan_in[1]
+  scan_in   west early       40     98.2     58.2  PASS   u_slice_l1/scan_in[3]

@@ -67,6 +67,10 @@ spare_top_a,2026-12-24,map_engine_1300_spare,5_2_route,5.7,0,1.8,0,0,,plain spin
 spare_top_b,2026-12-24,map_engine_1300_spare,signoff,46.5,0,6.4,0,0,2969,control clusters in the spine and from x 60 um; 46 clusters 1132 cells; reach 24.30 um plain 21.71 um control; SIGNOFF PASS map_engine_1300_spare 29 checks; IR 1.43%; flat setup 26.8 hold 5.9 spread 29.9 scan_in 569.8 of 570
 spare_top_c,2026-12-24,map_engine_1300_spare,flat,25.5,0,-0.5,0,,,trial: SLVT buffer ahead of each slice clock pin; scan_in 601.9 of 570; not kept
 spare_top_d,2026-12-24,map_engine_1300_spare,5_1_grt,11.5,0,-6.0,1,,,trial: scan input hold margin 30 ps; global route overflow 1; stopped; not kept
+spare_top_chains,2026-12-24,map_engine_1300_spare,flat,26.8,0,5.9,,,,probe: west scan input chains one by one; chain 13 alone holds a hold buffer more than its siblings and takes 571.4 of 570 at SS with the dry run's slice (81.7 early at FF against 40)
+spare_top_e,2026-12-24,map_engine_1300_spare,flat,26.8,0,5.9,0,0,,scan input trim stage after detailed routing: hold5956 out of chain 13; 1 net routed again; flat west scan inputs 558.2 of 570 (559.7 with the dry run's slice); early at FF 56.1 of 40; kept
 metal_dry_slice,2026-12-24,map_slice_1300_spare,signoff,28.0,0,9.7,,0,3087,inverter pair into bank 5 data_operand[11] D; frozen 6 of 6; cells added removed moved resized 0; 4 nets routed again; equiv pass
 metal_dry_top,2026-12-24,map_engine_1300_spare,signoff,46.5,0,6.4,,0,2969,SLVT inverter pair into op_status[0] D and a spare flop on op_status[1]'s D net; frozen 10 of 10; 0 cells changed; 6 nets routed again; flat with the changed slice: scan_in 571.4 of 570
 release_v1_3,2026-12-24,map_engine_1300_spare,release,26.8,0,5.9,2,0,,make signoff on e5fb157 exit 2 in 2:45:50 9.3 GB: SIGNOFF PASS on all six configurations; every own check passed but metal-dry-flat (scan_in 571.4 of 570); 1.0 checksums matched
+release_v1_3b,2026-12-24,map_engine_eco,release,,,,,,,make signoff on ab72676 stopped: the disk filled during map_engine_eco's sign-off and 6 of 8 fault cases could not compile; SIGNOFF PASS map_slice before it
+release_v1_3c,2026-12-24,map_engine_1300_spare,release,26.8,0,5.9,2,0,,make signoff on ab72676 exit 0 in 2:59:04: SIGNOFF PASS on all six configurations; every own check passed; west scan inputs 558.2 of 570 (559.7 with the dry run's slice); 1.0 checksums matched

@@ -38,15 +38,15 @@ map_engine_1300,timed_endpoints,19142
 map_engine_1300,wire_length_um,261580
 map_engine_1300_metal_dry,hold_slack_ns,0.006437
 map_engine_1300_metal_dry,period_ns,0.769
-map_engine_1300_metal_dry,setup_slack_ns,0.046526
-map_engine_1300_metal_dry,wire_length_um,271618
+map_engine_1300_metal_dry,setup_slack_ns,0.046524
+map_engine_1300_metal_dry,wire_length_um,271617
 map_engine_1300_spare,bench_fa_latency_cycles,13
 map_engine_1300_spare,bench_ops_per_cycle,1.9943
 map_engine_1300_spare,bench_shared_sum_latency_cycles,13
 map_engine_1300_spare,bench_sr_latency_cycles,15
 map_engine_1300_spare,bench_steady_end_ns,3295.2
 map_engine_1300_spare,bench_steady_start_ns,219.2
-map_engine_1300_spare,cell_area_um2,2968.66
+map_engine_1300_spare,cell_area_um2,2968.59
 map_engine_1300_spare,core_area_um2,93011.5
 map_engine_1300_spare,die_area_um2,93168.6
 map_engine_1300_spare,excepted_endpoints,4
@@ -55,10 +55,10 @@ map_engine_1300_spare,hold_slack_ns,0.006437
 map_engine_1300_spare,max_delays_ns,0.769
 map_engine_1300_spare,period_ns,0.769
 map_engine_1300_spare,power_mw,160.381
-map_engine_1300_spare,setup_slack_ns,0.046526
+map_engine_1300_spare,setup_slack_ns,0.046525
 map_engine_1300_spare,synth_cells,12679
 map_engine_1300_spare,timed_endpoints,19234
-map_engine_1300_spare,wire_length_um,271601
+map_engine_1300_spare,wire_length_um,271599
 map_engine_eco,bench_fa_latency_cycles,13
 map_engine_eco,bench_ops_per_cycle,1.9943
 map_engine_eco,bench_shared_sum_latency_cycles,13

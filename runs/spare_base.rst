@@ -127,6 +127,7 @@ Flat timing of both routed levels passed in all four sessions: setup +26.8
 ps at SS and hold +5.9 ps at FF, the clock spread between a pair's station
 and its slices' port registers 29.9 ps at SS against the target of 30 (the
 grade had 13.9 ps), and the west slices' scan inputs take 569.8 ps of their
-570 ps budget in ``func`` at SS (548.5 in the grade). In pairs 0 and 1 the
+570 ps budget in ``func`` at SS (548.5 in the grade); the base's trim
+stage later brought that to 558.2 ps (run spare_top_e, ``runs/metal_dry.rst``). In pairs 0 and 1 the
 stations' registers are clocked up to 24 ps after the slices' port
 registers.

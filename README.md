@@ -18,7 +18,7 @@ release 1.3 builds again with spare cells as the base for metal-only ECOs.
 
 ## Status
 
-Release 1.3 is built from commit e5fb157 by run release_v1_3. It is the
+Release 1.3 is commit ab72676, built by run release_v1_3c. It is the
 1.3 GHz grade built again at both levels with spare clusters, the base for
 metal-only ECOs, and the metal-only ECO stage of each level with a dry run
 that keeps the function (Spare note, `doc/spares.rst`). One `make signoff`
@@ -26,12 +26,10 @@ from a clean checkout of that commit rebuilt release 1.0 to its checksums,
 applied the 1.1 ECO, built the grade and the base, and gave SIGNOFF PASS on
 `map_slice`, `map_engine_eco`, `map_slice_1300`, `map_engine_1300`,
 `map_slice_1300_spare` and `map_engine_1300_spare`. Every own check passed
-on all three designs, and both dry runs passed their sign-off checks with no
-cell added, removed, moved or resized. One check failed: flat timing of the
-base's top with the dry run's changed slice puts the west slices' scan
-inputs 1.4 ps over their budget (row `metal_dry_flat_scan_in`), so release
-1.3 is not closed, and the make run exited with that failure. The base
-itself is signed off at both levels.
+on all three designs, both dry runs passed their sign-off checks with no
+cell added, removed, moved or resized, and flat timing of the base's top
+with the dry run's changed slice passed. The Release note
+(`doc/release.rst`) lists what was run and what stays open.
 
 Release 1.2 is commit 8862b14, built by run release_v1_2. It adds the 1.3
 GHz grade (769 ps) of the engine of release 1.1: the same function and
@@ -51,7 +49,7 @@ SUM_LOOKUP of a shared map is carried out as a LOOKUP of its word
 release_v1. Make rebuilds both from this checkout, and release 1.2's build
 gave the figures of run release_v1_1 for them.
 
-Every figure below is from run release_v1_3, the build of e5fb157, which
+Every figure below is from run release_v1_3c, the build of ab72676, which
 gave release_v1_2's figures for releases 1.1 and 1.2. The grade's figures
 stand beside those of release 1.1, whose slice is that of release 1.0, and
 the base's beside the grade's.
@@ -62,7 +60,7 @@ the base's beside the grade's.
 | setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +28.6 ps, flat +6.6 ps | slice +17.2 ps, top +49.4 ps, flat +15.7 ps | slice +28.0 ps, top +46.5 ps, flat +26.8 ps |
 | hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.0 ps, flat +7.2 ps (all at FF) | slice +11.2 ps, top +9.7 ps, flat +8.4 ps (all at FF) | slice +9.7 ps, top +6.4 ps, flat +5.9 ps (all at FF) |
 | clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | 13.9 ps at SS, 25.2 ps at FF (flat) | 29.9 ps at SS, 15.7 ps at FF (flat) |
-| slice port budgets | every port inside its budget in flat timing | met | met, scan inputs' early figure at FF 42.0 ps against 40 | met, scan inputs 569.8 ps of 570 at SS; with the dry run's slice 571.4 ps (open) |
+| slice port budgets | every port inside its budget in flat timing | met | met, scan inputs' early figure at FF 42.0 ps against 40 | met, scan inputs 558.2 ps of 570 at SS (559.7 with the dry run's slice), their early figure at FF 56.1 ps against 40 |
 | FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | 13 on the routed netlist at 769 ps | 13 on the routed netlist at 769 ps |
 | SUM_LOOKUP latency, farthest slice, per-CPU map | at most 19 cycles | 15 | 15 | 15 |
 | SUM_LOOKUP latency, shared map | 13 cycles, as a LOOKUP | 13 | 13 | 13 |
@@ -70,7 +68,7 @@ the base's beside the grade's.
 | ECO: cells moved, added, removed; nets routed again | 0; the edit's 88 and 30; at most 300 | 0; 88; 30; 278 | not an ECO | dry runs in metal: 0 cells moved, added, removed or resized; 4 nets (slice) and 6 (top) |
 | SLVT share | at most 35% of cells | slice 0.0%, top 7.8%, engine 0.8% | slice 21.2%, top 7.6%, engine 19.9% | slice 15.0%, top 9.2%, engine 14.4% |
 | cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | 14,544 synthesized, 20,274 routed | 14,544 synthesized, 20,103 routed, 384 of them spares |
-| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | 12,654 synthesized, 17,150 routed | 12,679 synthesized, 19,973 routed, 1,132 of them spares |
+| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | 12,654 synthesized, 17,150 routed | 12,679 synthesized, 19,972 routed, 1,132 of them spares |
 | SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | 64 | 64 |
 | slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | the same, 56.5% placed | the same, 57.0% placed |
 | top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | the same | the same |
@@ -104,19 +102,21 @@ check of the grade on the base (flat timing, scan shift with the spare
 flip-flops on the chains, the three latencies and throughput on the routed
 netlist, the four-state run, station wires, the targets and the hand-off
 views in `build/handoff_1300_spare`), the spare report of each level and its
-fault cases, and both metal-only dry runs with their frozen, equivalence,
-timing, routing and DRC checks.
+fault cases, both metal-only dry runs with their frozen, equivalence,
+timing, routing and DRC checks, and flat timing of the base's top with the
+dry run's changed slice.
 
 Open, as `signoff/pending` and the Release note list them:
 
-- Flat timing of the base's top with the slice of the slice's metal-only
-  dry run puts the west slices' scan inputs at 571.4 ps against their 570
-  ps budget in `func` at SS. The base's own slice takes 569.8 ps. The base's
-  top clocks its slices 20 to 25 ps earlier against its own registers than
-  the grade's, and its clock spread in flat timing is 29.9 ps at SS against
-  30. Two changes to the top's clock tree stage made it worse (runs
-  spare_top_c and spare_top_d, `runs/metal_dry.rst`). Flat hold is 5.9 ps
-  at FF, and 6.4 ps at the top alone.
+- The base's top clocks its slices 20 to 25 ps earlier against its own
+  registers than the grade's, and its clock spread in flat timing is 29.9
+  ps at SS against 30. Two changes to the top's clock tree stage made the
+  scan inputs or hold worse (runs spare_top_c and spare_top_d,
+  `runs/metal_dry.rst`). Flat hold is 5.9 ps at FF, and 6.4 ps at the top
+  alone. The west slices' scan inputs were 0.2 ps inside their budget, and
+  1.4 ps over it with the dry run's slice (run release_v1_3), until the
+  base's trim stage took one hold buffer out of chain 13 (run spare_top_e):
+  they now keep 11.8 ps, 10.3 with the dry run's slice.
 - The base's slice leaves 2 gcell edges at the routing reserve at global
   route, under the grade's gate; the router ends with no violation.
 
