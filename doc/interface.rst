@@ -182,12 +182,14 @@ Status codes
      - opcode 5, 6 or 7
    * - 5
      - CONFIG_REJECTED
-     - a CONFIG whose descriptor does not fit its region (see below)
+     - a CONFIG from a core other than 0, or a CONFIG whose descriptor does
+       not fit its region (see below)
 
 Codes 3, 6 and 7 are never returned. Where several codes apply, the first in
 this order wins: BAD_OPCODE, then NO_MAP, then RANGE. Release 1.0 checked
 NOT_PERCPU between NO_MAP and RANGE. CONFIG never looks at the old
-descriptor, so it answers only OK or CONFIG_REJECTED. Every response with a
+descriptor, so it answers only OK or CONFIG_REJECTED; a CONFIG from a core
+other than 0 answers CONFIG_REJECTED whatever its operand. Every response with a
 status other than OK has a value of 0 and changes no word.
 
 Descriptor table
@@ -196,6 +198,15 @@ Descriptor table
 The table has sixteen descriptors, one for each value of ``map``. Reset makes
 every descriptor invalid. A CONFIG request writes descriptor ``map`` from its
 operand, and its index field is ignored.
+
+Only core 0, the control core, may write the table. A CONFIG whose ``core``
+field is 1 to 15 answers CONFIG_REJECTED with a value of 0 and leaves the
+table unchanged, whatever its operand, valid = 0 included, so the next
+operations on its map see the old descriptor. A CONFIG from core 0 is judged
+as below. Release 1.3 and every earlier release took a CONFIG from any core.
+The table is the engine's control state and the packet cores run loaded eBPF
+programs, so from release 1.4 a packet core can no longer move, resize or
+remove a map.
 
 .. list-table::
    :header-rows: 1
@@ -219,9 +230,10 @@ operand, and its index field is ignored.
      - unused
      - ignored
 
-A CONFIG with valid = 1 is rejected, and leaves the descriptor unchanged, when
-length is 0 or base + length exceeds the capacity of the region that per_cpu
-selects. A CONFIG with valid = 0 makes the descriptor invalid and answers OK.
+A CONFIG from core 0 with valid = 1 is rejected, and leaves the descriptor
+unchanged, when length is 0 or base + length exceeds the capacity of the
+region that per_cpu selects. A CONFIG from core 0 with valid = 0 makes the
+descriptor invalid and answers OK.
 
 Storage
 -------
@@ -341,6 +353,19 @@ cycle less 12 (summed read) or less 10 (all others). Release 1.0 subtracted
    * - CONFIG with the other port busy or idle
      - it issues once its port holds priority, or at once when the other port
        presents nothing at the issue stage, so a CONFIG always issues
+   * - a CONFIG from a core other than 0, or one rejected for its
+       descriptor, against operations on either port
+     - it issues alone like any CONFIG, so it costs both ports their cycles,
+       but it writes nothing and starts no re-read: operations issued before
+       and after it use the same descriptor. Release 1.3 wrote the table
+       from any core
+   * - CONFIGs on both ports in one cycle
+     - they issue one at a time, each alone; each is judged by its own core
+       field, so one from core 0 writes and one from another core is
+       rejected, in either order
+   * - a CONFIG right behind another request on its port
+     - it is judged by its own core field, never by that of the request
+       ahead of it
    * - requests to one bank of one slice
      - both run at full rate through the bank's forwarding, or one waits a
        cycle at the issue stage; results follow issue order either way
