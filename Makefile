@@ -226,6 +226,7 @@ clean: clean-slice
 include tools/flow.mk
 -include tools/top.mk
 -include eco/sources.mk
+-include eco/config_core0/sources.mk
 -include tools/eco.mk
 -include tools/handoff_top.mk
 -include tools/handoff.mk
@@ -237,6 +238,7 @@ include tools/flow.mk
 -include tools/own.mk
 -include tools/spare_report.mk
 -include tools/metal_eco.mk
+-include tools/release_1_4.mk
 
 ifneq ($(wildcard tools/top.mk),)
 clean: clean-top
