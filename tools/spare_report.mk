@@ -23,8 +23,13 @@ SPARE_REPORT_OUT ?= build/spare_report/$(SPARE_REPORT_LEVEL)
 # leave timing out, or name the parasitics of another stage.
 SPARE_REPORT_SPEF ?= $(if $(filter %/6_final.odb,$(SPARE_REPORT_DB)),$(dir $(SPARE_REPORT_DB))6_final.spef)
 
+# A metal-only ECO's database names its edit, whose used spares the report
+# lists with their new connections.
+SPARE_REPORT_USED ?=
+
 # Runs the report on database $(1) into folder $(2).
 spare_report = SPARE_REPORT_LEVEL=$(SPARE_REPORT_LEVEL) SPARE_REPORT_DB=$(1) SPARE_REPORT_PLAN=$(SPARE_REPORT_PLAN) \
+  SPARE_REPORT_USED=$(SPARE_REPORT_USED) \
   SPARE_REPORT_OUT=$(2) SPARE_REPORT_SPEF="$(SPARE_REPORT_SPEF)" SPARE_REPORT_LIBS="$(SPARE_REPORT_LIBS)" \
   SPARE_REPORT_SDC=$(SPARE_REPORT_SDC) \
   $(PIN) $(SPARE_REPORT_LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(2)/spare_report.log \
@@ -42,7 +47,8 @@ spare-report:
 # on the copy must fail on the case's item and on no item that passes on the
 # database itself, and the item must pass there, or the case shows nothing.
 SPARE_FAULTS = $(SPARE_REPORT_OUT)/faults
-SPARE_FAULT_CASES := spare_off_chain:flop:chain spare_moved:place:location spare_retied:connections:ties
+SPARE_FAULT_CASES := spare_off_chain:flop:chain spare_moved:place:location spare_retied:connections:ties \
+  $(if $(SPARE_REPORT_USED),spare_used_tied:connections:used)
 
 spare_failures = sed -n 's/^FAIL \([a-z_]*:[A-Za-z0-9_]*\):.*/\1/p' $(1) | sort -u
 
@@ -57,7 +63,7 @@ spare-report-fault:
 	  mkdir -p $(SPARE_FAULTS)/$$name; \
 	  if grep -qx "$$group:$$item" $(SPARE_FAULTS)/base/failures.txt; then \
 	    echo "$$name: $$group:$$item fails on $(SPARE_REPORT_DB) already"; exit 1; fi; \
-	  SPARE_CASE_DB=$(SPARE_REPORT_DB) SPARE_CASE_OUT=$(SPARE_FAULTS)/$$name/$$name.odb \
+	  SPARE_CASE_DB=$(SPARE_REPORT_DB) SPARE_CASE_OUT=$(SPARE_FAULTS)/$$name/$$name.odb SPARE_CASE_USED=$(SPARE_REPORT_USED) \
 	    $(PIN) $(SPARE_REPORT_LAYPNR) -exit -no_init -no_splash -log $(SPARE_FAULTS)/$$name/edit.log \
 	    tests/cases/$$name.tcl > /dev/null || { tail -5 $(SPARE_FAULTS)/$$name/edit.log; exit 1; }; \
 	  grep -h '^case:' $(SPARE_FAULTS)/$$name/edit.log; \
