@@ -1,6 +1,6 @@
 # ECO PICTURE
 # Draws the window PICTURE_AREA (um) of a routed DEF with the standard cells
-# named by the pattern PICTURE_GATES in red, the wires of the nets listed in
+# named by the patterns in PICTURE_GATES in red, the wires of the nets listed in
 # the file PICTURE_NETS in cyan, and every other standard cell as a grey
 # outline. The display controls need a window, so run it with openroad -gui
 # and QT_QPA_PLATFORM=offscreen.
@@ -34,9 +34,11 @@ foreach name $net_names {
 # Highlights are drawn at a fixed partial opacity, too faint for a cell two
 # pixels tall. The gates are also selected, which outlines them opaque, and
 # highlighted in two groups (magenta, then red) to deepen the red.
-select -type Inst -name $::env(PICTURE_GATES)
-select -type Inst -name $::env(PICTURE_GATES) -highlight 3
-select -type Inst -name $::env(PICTURE_GATES) -highlight 4
+foreach pattern $::env(PICTURE_GATES) {
+  select -type Inst -name $pattern
+  select -type Inst -name $pattern -highlight 3
+  select -type Inst -name $pattern -highlight 4
+}
 
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
 save_image -area $::env(PICTURE_AREA) -width $width $::env(PICTURE_PNG)

@@ -464,11 +464,64 @@ proc net_name {net} {
   expr {$net eq "NULL" ? "no net" : [plain_name [$net getName]]}
 }
 
+# A metal-only ECO names the spares that it used in its edit (use NAME).
+# Each must have every input on a functional net, never on a tie, and drive
+# a load; every other spare stays as planned.
+set used_spares {}
+set used_file [env_or_empty SPARE_REPORT_USED]
+if {$used_file ne ""} {
+  set file [open $used_file]
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "use"} {
+      lappend used_spares [lindex $line 1]
+    }
+  }
+  close $file
+  if {![llength $used_spares]} {
+    error "spare report: $used_file names no used spare"
+  }
+}
+
 set tie_errors {}
 set output_errors {}
+set used_errors {}
+set used_rows {}
 set logic_count 0
+foreach name $used_spares {
+  if {![dict exists $plan_cells $name] || ![dict exists $spares $name]} {
+    lappend used_errors "$name is no spare of the plan"
+    continue
+  }
+  set inst [dict get $spares $name]
+  set connections {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$iterm getNet]
+    set net_text [net_name $net]
+    lappend connections "[[$iterm getMTerm] getName]=$net_text"
+    if {$net eq "NULL"} {
+      lappend used_errors "[pin_name $iterm] is open"
+    } elseif {[$iterm isInputSignal] && [regexp {^spare_[a-z]+[0-9]+_(lo|hi)$} $net_text]} {
+      lappend used_errors "[pin_name $iterm] is on the tie net $net_text"
+    } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2 && ![llength [$net getBTerms]]} {
+      lappend used_errors "[pin_name $iterm] drives $net_text, which has no load"
+    }
+  }
+  lappend used_rows [list $name [dict get $plan_cells $name kind] [dict get $plan_cells $name cluster] \
+    [join $connections {, }]]
+}
+if {[llength $used_spares]} {
+  puts $report "\nUsed spares\n"
+  table {spare kind cluster connections} $used_rows
+  result connections:used [expr {![llength $used_errors]}] \
+    "[llength $used_spares] spares used by the edit, [llength $used_errors] faults (open pin, input on a tie, output without a load)" \
+    $used_errors
+}
+
 dict for {name cell} $plan_cells {
-  if {![dict exists $spares $name]} {
+  if {![dict exists $spares $name] || $name in $used_spares} {
     continue
   }
   set kind [dict get $cell kind]
@@ -792,11 +845,17 @@ result flop:chain [expr {$flops > 0 && ![llength $flop_errors]}] \
 # REACH
 # Distances run between cell centres. A cell is left as soon as one spare
 # lies within both the worst reach so far and the limit, since it can then
-# neither set the worst reach nor exceed the limit.
+# neither set the worst reach nor exceed the limit. The plan is judged over
+# every spare; after an ECO the reach of the spares left free is listed too.
 set points {}
+set free_points {}
 dict for {name inst} $spares {
   lassign [centre $inst] x y
-  dict lappend points [kind_of [[$inst getMaster] getName]] $x $y $name
+  set kind [kind_of [[$inst getMaster] getName]]
+  dict lappend points $kind $x $y $name
+  if {$name ni $used_spares} {
+    dict lappend free_points $kind $x $y $name
+  }
 }
 set targets {}
 set control_targets {}
@@ -883,6 +942,22 @@ foreach item $reach_kinds {
   lappend reach_rows [list $kind $scope $count [fixed $worst 2] $cell [llength $beyond] $limit]
 }
 table {kind {measured over} cells {worst um} {set by} beyond {limit um}} $reach_rows
+
+# Left for a later change: the reach of the spares that the edit did not use.
+if {[llength $used_spares]} {
+  note "Reach of the spares left free by the edit, for the capacity that remains (not judged)."
+  set free_rows {}
+  foreach item $reach_kinds {
+    lassign $item kind cells limit scope
+    if {![dict exists $free_points $kind] || ![llength $cells]} {
+      lappend free_rows [list $kind $scope - - - $limit]
+      continue
+    }
+    lassign [worst_reach $cells [dict get $free_points $kind] $limit] worst worst_cell beyond
+    lappend free_rows [list $kind $scope [fixed $worst 2] [lindex $worst_cell 0] [llength $beyond] $limit]
+  }
+  table {kind {measured over} {worst um} {set by} beyond {limit um}} $free_rows
+}
 if {$level eq "slice"} {
   skip reach:control "the slice has no control units, so the control kinds ([join $control_kinds {, }]) are measured at the top only"
 }
