@@ -16,6 +16,10 @@ CI_GRADE_ONLY ?= lock,design,bench
 # bench above, so the base's run lock and design alone.
 CI_SPARE_ONLY ?= lock,design
 CI_TOP_10_ONLY ?= lock,design,bench
+# Release 1.4's patched RTL, model and bench run lock, design and the bench
+# here. Its coverage, mutants and fault cases, equivalence and every layout
+# check need the rebuilt base and run in make signoff.
+CI_CORE0_ONLY ?= lock,design,bench
 CI_TOP_10_SIGNOFF_ONLY ?= coverage,mutants
 
 ci-function:
@@ -28,6 +32,9 @@ ci-function:
 	signoff run signoff/map_slice_1300_spare.toml --only $(CI_SPARE_ONLY) --out build/signoff_ci_slice_1300_spare \
 	  -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/map_engine_1300_spare.toml --only $(CI_SPARE_ONLY) --out build/signoff_ci_top_1300_spare \
+	  -j $(CI_SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory core0-sources
+	signoff run signoff/map_engine_1300_metal_eco.toml --only $(CI_CORE0_ONLY) --out build/signoff_ci_top_1300_metal_eco \
 	  -j $(CI_SIGNOFF_JOBS)
 
 .PHONY: ci-function
@@ -106,7 +113,17 @@ picture-spare: $(SPARE_TOP_BUILD)/6_final.def $(SPARE_SLICE_BUILD)/6_final.def
 	PICTURE_DEF=$(SPARE_SLICE_BUILD)/6_final.def PICTURE_WIDTH=480 PICTURE_PNG=doc/images/map_slice_1300_spare.png \
 	  $(PICTURE_RUN_SPARE)
 
-.PHONY: picture picture-1300 picture-spare
+# Release 1.4's window over both index units, with the spares that its edit
+# used in red and the nets that it routed again.
+CORE0_PICTURE_AREA := 84 298 182 320
+
+picture-core0: build/map_engine_1300_metal_eco/6_final.def build/map_engine_1300_metal_eco/rerouted_nets.txt
+	PICTURE_DEF=$(CORE0_BUILD)/6_final.def PICTURE_NETS=$(CORE0_BUILD)/rerouted_nets.txt \
+	  PICTURE_GATES="$$(sed -n 's/^use //p' $(CORE0_EDIT))" PICTURE_AREA="$(CORE0_PICTURE_AREA)" PICTURE_WIDTH=900 \
+	  PICTURE_PNG=doc/images/core0_region.png QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_SPARE)" \
+	  openroad -gui -no_init -no_splash -exit flow/picture_eco.tcl
+
+.PHONY: picture picture-1300 picture-spare picture-core0
 
 # SIGN-OFF
 # Both levels of release 1.0 to GDS, their comparison with the release's
@@ -156,6 +173,23 @@ SPARE_CHECKS = GRADE=1300 SPARE=1 CHECK_BUILD=$(SPARE_PRODUCTS) NETLIST_DIR=$(SP
   LATENCY_LIMITS=signoff/map_engine_1300.limits.toml \
   LATENCY_FIGURES="fa_latency_cycles sr_latency_cycles shared_sum_latency_cycles"
 
+# Release 1.4's checks are the base's, on the ECO's top and its own sign-off
+# run, with the patched bench. Only the top's views are written again: the
+# slice is the base's.
+CORE0_PRODUCTS := build/release_1_4
+CORE0_CHECKS = GRADE=1300 SPARE=1 CHECK_BUILD=$(CORE0_PRODUCTS) NETLIST_DIR=$(CORE0_PRODUCTS) \
+  OWN_CHECKS=build/own_checks_1300_metal_eco OWN_SIM_BUILD=build/own_sims_1300_metal_eco SDC_GRADE=_1300 \
+  FLAT_SLICE_SIGNOFF=build/signoff/map_slice_1300_spare FLAT_RUN="flat timing of release 1.4" \
+  TARGET_SLICE_SIGNOFF=build/signoff/map_slice_1300_spare/report.json \
+  TARGET_TOP_SIGNOFF=build/signoff/map_engine_1300_metal_eco/report.json \
+  TOP_VIEW_PRODUCTS=$(CORE0_BUILD) TOP_VIEW_OUT=$(CORE0_BUILD) TOP_VIEWS_TCL=flow/top_views_1300.tcl \
+  TOP_VIEW_SDC=constraints/map_engine_1300_func.sdc TOP_SHIFT_SDC=constraints/map_engine_1300_shift.sdc \
+  HANDOFF=build/handoff_1300_metal_eco HANDOFF_PERIOD=769 HANDOFF_VIEW_STEPS=views-top \
+  BENCH_DESIGN=designs/map_engine_1300_metal_eco.json BENCH_BUILD=build/tb_1300_metal_eco \
+  FOUR_STATE_BUILD=build/tb_1300_metal_eco/four_state BENCH_PERIOD=0.769 NETLIST_BENCH_PERIOD=0.769 \
+  LATENCY_LIMITS=signoff/map_engine_1300.limits.toml \
+  LATENCY_FIGURES="fa_latency_cycles sr_latency_cycles shared_sum_latency_cycles"
+
 # Checks that only the base has, run after the grade's: each entry is a
 # target, with its own variables joined to it by commas
 # (spare-report,SPARE_REPORT_LEVEL=slice). They get none of SPARE_CHECKS.
@@ -186,6 +220,18 @@ $(SPARE_PRODUCTS):
 	ln -sfn ../map_engine_1300_spare $@/map_engine
 	ln -sfn ../signoff $@/signoff
 
+$(CORE0_PRODUCTS):
+	mkdir -p $@
+	ln -sfn ../map_slice_1300_spare $@/map_slice
+	ln -sfn ../map_engine_1300_metal_eco $@/map_engine
+	ln -sfn ../signoff $@/signoff
+
+# The layouts are built one after another. Sign-off and the own checks
+# then run in three lines side by side, one for release 1.1, one for the
+# grade and one for the spare base and release 1.4, each a slice before its
+# top. The base's own checks write the base slice's views again, so the 1.4
+# sign-off and checks, which read them, wait for them; the base's dry runs
+# read nothing of 1.4 and run beside it.
 signoff:
 	$(MAKE) --no-print-directory gds-slice views-slice
 	$(MAKE) --no-print-directory gds-top
@@ -195,10 +241,15 @@ signoff:
 	$(MAKE) --no-print-directory grade-top
 	$(MAKE) --no-print-directory spare-slice
 	$(MAKE) --no-print-directory spare-top
-	$(MAKE) --no-print-directory $(RELEASE_PRODUCTS) $(GRADE_PRODUCTS) $(SPARE_PRODUCTS)
+	$(MAKE) --no-print-directory core0-check-base
+	$(MAKE) --no-print-directory core0-synth
+	$(MAKE) --no-print-directory core0-eco
+	$(MAKE) --no-print-directory $(RELEASE_PRODUCTS) $(GRADE_PRODUCTS) $(SPARE_PRODUCTS) $(CORE0_PRODUCTS)
+	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-line-1-1 signoff-line-grade signoff-line-spare
+
+signoff-line-1-1:
 	@status=0; \
-	for config in map_slice map_engine_eco map_slice_1300 map_engine_1300 \
-	    map_slice_1300_spare map_engine_1300_spare; do \
+	for config in map_slice map_engine_eco; do \
 	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	signoff run signoff/map_engine.toml --only $(CI_TOP_10_SIGNOFF_ONLY) --out build/signoff_top_10_function \
@@ -206,9 +257,32 @@ signoff:
 	for check in $(OWN_RELEASE_CHECKS) model; do \
 	  $(MAKE) --no-print-directory $$check $(RELEASE_CHECKS) || { echo "FAILED: $$check"; status=1; }; \
 	done; \
-	$(MAKE) --no-print-directory grade-checks || status=1; \
-	$(MAKE) --no-print-directory spare-checks || status=1; \
 	exit $$status
+
+signoff-line-grade:
+	@status=0; \
+	for config in map_slice_1300 map_engine_1300; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory grade-checks || status=1; \
+	exit $$status
+
+signoff-line-spare:
+	@status=0; \
+	for config in map_slice_1300_spare map_engine_1300_spare; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	$(MAKE) --no-print-directory -j 2 --output-sync=target spare-extra-checks signoff-line-core0 || status=1; \
+	exit $$status
+
+signoff-line-core0:
+	@status=0; \
+	signoff run signoff/map_engine_1300_metal_eco.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory core0-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-line-1-1 signoff-line-grade signoff-line-spare signoff-line-core0
 
 # The grade's own checks alone, on its routed levels. The issue-stage model
 # is left out: the grade's sources are those of release 1.1, which the
@@ -222,17 +296,46 @@ grade-checks: $(GRADE_PRODUCTS)
 
 # The base's own checks alone, on its routed levels, then the checks that
 # only the base has.
-spare-checks: $(SPARE_PRODUCTS)
+spare-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory spare-own-checks || status=1; \
+	$(MAKE) --no-print-directory spare-extra-checks || status=1; \
+	exit $$status
+
+spare-own-checks: $(SPARE_PRODUCTS)
 	@status=0; \
 	for check in $(OWN_RELEASE_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check $(SPARE_CHECKS) || { echo "FAILED: $$check (spare base)"; status=1; }; \
 	done; \
+	exit $$status
+
+spare-extra-checks:
+	@status=0; \
 	for entry in $(SPARE_EXTRA_CHECKS); do \
 	  $(MAKE) --no-print-directory $${entry//,/ } || { echo "FAILED: $${entry%%,*} (spare base)"; status=1; }; \
 	done; \
 	exit $$status
 
-.PHONY: grade-checks spare-checks
+# Release 1.4's own checks, on the ECO's top with the base's slices: the
+# grade's checks, then the changed paths and the spare report with its
+# fault cases.
+CORE0_EXTRA_CHECKS ?= core0-paths core0-spare-report core0-spare-report-fault
+
+core0-checks: $(CORE0_PRODUCTS)
+	@status=0; \
+	for check in $(OWN_RELEASE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(CORE0_CHECKS) || { echo "FAILED: $$check (release 1.4)"; status=1; }; \
+	done; \
+	for check in $(CORE0_EXTRA_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check (release 1.4)"; status=1; }; \
+	done; \
+	exit $$status
+
+# One of release 1.4's own checks alone: make core0-check CHECK=flat-timing
+core0-check: $(CORE0_PRODUCTS)
+	$(MAKE) --no-print-directory $(CHECK) $(CORE0_CHECKS)
+
+.PHONY: grade-checks spare-checks spare-own-checks spare-extra-checks core0-checks core0-check
 .PHONY: signoff
 
 # CI builds the slice only through placement, so the top's floorplan check
