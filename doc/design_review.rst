@@ -34,6 +34,17 @@ differs, that the frozen check's ``base_layers`` compares masters and places
 so that rewiring in metal passes it, and that the top's scan stitching puts
 every spare flip-flop on a chain.
 
+DR-25 to DR-28 came from a review of release 1.4's plan, in which only core
+0 may write the descriptor table, made in metal alone on the spare base. It
+read the plan against the Interface, the spare note, the index and issue
+units' RTL, release 1.1's sources recipe, the metal-only ECO stage, the
+top's dry-run edit and its configuration, and worked CONFIGs from core 0 and
+from other cores through ordinary traffic and through the flow of the work,
+without builds. It found sound a rejected CONFIG beside a LOOKUP on the
+other port, a rejected CONFIG held through a re-read of the other port,
+forcing status bits 0 and 2 alone (a CONFIG's status is only 000 or 101),
+and that release 1.1's patch wildcard does not reach a folder.
+
 A row is closed when the test or run in its last column passes. The last
 column names the runs and their result. For DR-1 to DR-12 the bench runs are
 those of the testbench on the RTL at the commit of the README's figures. For
@@ -346,3 +357,47 @@ as the Verification notes, section Release 1.1, describe them.
        mid-band, 8 of them at channel 2's south mouth (run spare_slice_a),
        and 2 with them by the die's edge (runs spare_slice_b and
        spare_slice_c), against the grade's 8
+   * - DR-25
+     - An AO22 standing in for an AO21 with one input pair tied high gives
+       Y = 1 for every request: both status bits of the unit would be 1, a
+       CONFIG from core 0 would never write, and every later operation would
+       answer NO_MAP. A single input joined to the cluster's ``_hi`` net
+       also fails in the stage, which keeps tie nets dont_touch.
+     - serious
+     - An AO22 serves as an AO21 with both B inputs on the status bit's old
+       net (Y = A1 A2 + S), and no spare input is joined to a tie net. The
+       spare report fails a used spare with an input on a tie net.
+     - equivalence of the edited top against the netlist synthesized from
+       the patched RTL, the patched bench on the routed netlist, and the
+       spare report's ``connections:used`` with its fault case (runs
+       core0_eco_a and release_v1_4)
+   * - DR-26
+     - Checksums over the base's SPEF would fail on every clean build if the
+       extractor writes the time of writing into its header, and make would
+       stop before the edit.
+     - serious
+     - The base's checksums cover the synthesized and final netlists, DEF
+       and GDS of each level, as release 1.0's do.
+     - the checksum step of ``make signoff`` on a clean build (run
+       release_v1_4)
+   * - DR-27
+     - An edit that takes the core bits and the CONFIG decode from the
+       outputs of the held request and of ``op_config`` uses the previous
+       request: a CONFIG from core 0 behind a FETCH_ADD from core 5 is
+       rejected, and a CONFIG from core 7 behind a LOOKUP from core 0 writes
+       the table. A re-read hides it, since D and Q are then equal.
+     - minor
+     - The generator takes the nets at the D pins of the held request's core
+       bits and of ``op_config``.
+     - equivalence, the bench's back-to-back CONFIG cases on one port, and
+       the fault cases that read the core field and the CONFIG decode of the
+       held request (runs core0_eco_a and release_v1_4)
+   * - DR-28
+     - The top's metal-only stage takes the slice dry run's folder by
+       default, so a 1.4 top built that way would merge the dry run's slice
+       GDS into all eight instances and be timed against its views.
+     - minor
+     - The 1.4 stage and its sign-off macro name the base slice's folder.
+     - the frozen check and flat timing of the 1.4 top with the base's
+       slices, and the hand-off GDS check against the base slice's GDS (run
+       release_v1_4)

@@ -15,6 +15,16 @@ and ``build/map_engine_1300``, and ``signoff/map_slice_1300.toml`` and
 ``signoff/map_engine_1300.toml`` sign them off with the locked limits of the
 grade. Every figure below is from run release_v1_2 unless a run is named.
 
+.. figure:: images/map_engine_1300.png
+
+   The grade's routed top without the supply mesh: eight slices around the
+   spine, and the north band with the ports (``make picture-1300``).
+
+.. figure:: images/map_slice_1300.png
+
+   One routed slice of the grade without its M5 straps: eight SRAMs in a
+   row, and the ports on the west edge.
+
 What changed
 ------------
 

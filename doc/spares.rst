@@ -303,3 +303,108 @@ database of its level, with spares alone, and judged like any ECO.
 5. A slice change goes to the top through its new views, and ``make
    metal-dry-flat`` runs flat timing of the top with the changed slice in
    every instance. The base's margins there are thin (``runs/metal_dry.rst``).
+
+Release 1.4: CONFIG from core 0 only
+------------------------------------
+
+Release 1.4 is the first change of function made in metal alone on the
+base: a CONFIG from a core other than 0 answers CONFIG_REJECTED and writes
+nothing (Interface, Descriptor table). In each index unit, two NOR2 and a
+NAND2 give the OR of the four core bits of the request that stage 2 loads,
+and two AO-type gates force that term, ANDed with the CONFIG decode, into
+bits 0 and 2 of the stage-2 status register (code 5 is 101). The old status
+nets feed the gates' B inputs, so every other request keeps its status.
+
+``eco/config_core0/derive_edit.py`` writes the edit
+(``eco/config_core0/edit.tcl``) from the base's netlist, DEF and plan. It
+finds the nets at the D pins of ``held_request[85]`` to ``[88]``, of
+``op_config`` and of ``op_status[0]`` and ``[2]``, never at their outputs,
+which hold the request before (Design review, DR-27). Each gate is the
+nearest free spare of its kind in a control cluster, and the generator
+stops if one lies more than 25 um from the registers that it serves. The
+status gates are SLVT AO22s with both B inputs on the status bit's old net,
+since the status path is the one that the edit lengthens, and no spare input
+is left on a tie (DR-25). ``make core0-edit`` derives the edit again from
+the rebuilt base, whose checksums (``eco/release_1.3.sha256``) are checked
+first, and fails if it differs from the committed one.
+
+``make core0-eco`` runs the metal-only stage on a copy of the base's routed
+and filled top, with the base's slice folder for the slice views and GDS
+(DR-28). The figures below are from run core0_eco_a (``runs/release_v1_4.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - index unit
+     - cluster
+     - spares used
+     - function
+   * - 0
+     - spare_ctrl13
+     - nor0, nor1, nand0 (LVT), ao22_sl
+     - core bits OR, status bit 2
+   * - 0
+     - spare_ctrl14
+     - ao22_sl
+     - status bit 0
+   * - 1
+     - spare_ctrl19
+     - nor0, nor1, nand1 (LVT)
+     - core bits OR
+   * - 1
+     - spare_ctrl15
+     - ao22_sl
+     - status bit 0
+   * - 1
+     - spare_ctrl18
+     - ao22_sl
+     - status bit 2
+
+Index unit 1's status registers stand 46 um apart (``op_status[0]`` at
+x = 113.8 um, ``op_status[2]`` at 159.9 um, the core bits at 165 to 178 um),
+so its status gates come from two clusters and its NAND2 output runs 55 um
+to the far one. The stage touched 31 nets, 10 of them new, with 106 um of
+new wire, and routed exactly those 31 again on M2 to M7; no cell was added,
+removed, moved or resized and the router ended with no violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register input, at the routed flow's parasitics
+     - setup at SS, base
+     - setup at SS, 1.4
+     - hold at FF, base
+     - hold at FF, 1.4
+   * - index unit 0, ``op_status[0]``
+     - 106.5 ps
+     - 64.2 ps
+     - 52.0 ps
+     - 63.9 ps
+   * - index unit 0, ``op_status[2]``
+     - 110.6 ps
+     - 70.5 ps
+     - 51.7 ps
+     - 63.0 ps
+   * - index unit 1, ``op_status[0]``
+     - 97.8 ps
+     - 54.5 ps
+     - 55.6 ps
+     - 66.9 ps
+   * - index unit 1, ``op_status[2]``
+     - 124.1 ps
+     - 89.6 ps
+     - 69.8 ps
+     - 76.7 ps
+
+The AO22 and its wire cost 35 to 43 ps of setup at SS, and the changed
+registers stay well clear of the top's worst path. ``make core0-paths``
+writes the table from the base and the ECO, one session a corner.
+
+The spare report on the ECO's database (``make core0-spare-report``) lists
+the used spares with their new connections and holds every other spare to
+the plan. The edit takes 4 of the control band's 22 SLVT AO22s, 4 of its 44
+NOR2s and 2 of its 44 LVT NAND2s. With those four AO22s gone, 61 of the
+1,324 control-unit cells, in the descriptor table and the index units, lie
+beyond 25 um of a free SLVT AO22 (worst 32.18 um); every other kind keeps
+its reach. A later change there would take an LVT AO22 or AO21, or SLVT
+AO22s from clusters farther off.

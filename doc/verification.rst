@@ -625,3 +625,53 @@ are open, and a spare flip-flop's QN reaches only the next scan input.
   netlist and the latency runs on the routed netlist ran on the trimmed
   top (run release_v1_3c); flat timing judged the trim against the slices'
   scan input budgets at SS and FF (run spare_top_e).
+
+Release 1.4
+-----------
+
+In release 1.4 only core 0 may write the descriptor table (Interface,
+Descriptor table). The RTL, the reference model and the bench of release 1.1
+are patched by the patches in ``eco/config_core0``, which make applies to a
+copy of release 1.1's patched sources in ``build/eco_config_core0``.
+
+- The model answers a CONFIG from cores 1 to 15 with CONFIG_REJECTED and a
+  value of 0, and writes nothing, whatever the operand.
+- The bench's set-up CONFIGs come from core 0, so every earlier run keeps
+  its intent, and the throughput run configures from core 0. The random
+  traffic of ``mixed`` sends half its CONFIGs from core 0 and the rest from
+  any core, with the model deciding each outcome.
+- A request can carry its own expected status and value, which the bench
+  checks beside the model, and a mark that records the edge at which it was
+  accepted, so a case can prove that two requests were back to back or in
+  one cycle.
+- The test ``config_cores`` loads known words into map 6 and follows every
+  CONFIG with operations on that map, so a CONFIG that writes when it must
+  not shows in the next answers. It covers a CONFIG from each of cores 1 to
+  15 on each port with six kinds of operand, valid = 0 included, 17
+  back-to-back pairs on one port in each of four passes (core 0 behind
+  another core and the reverse, every opcode ahead), CONFIGs from core 0
+  and core 7 on both ports in one cycle in both orders, a rejected CONFIG
+  among operations on the same map on the other port, and a rejected
+  CONFIG as the first request after reset and after a minimum-length reset.
+- Sign-off allows twelve runs. ``config_cores`` takes the place of the
+  ``mixed`` run of seed 8, whose traffic then follows in the same run after
+  a reset of its own (``+then=mixed``), so the twelve runs of release 1.1
+  keep their traffic.
+
+Sign-off of ``map_engine_1300_metal_eco`` runs the bench, coverage, mutants
+and ten fault cases. Nine are mutants of the new logic (each core bit left
+out, the CONFIG decode dropped, the core field or the CONFIG decode taken
+from the request ahead, status bit 0 or bit 2 not set) and one plants a
+gap in a back-to-back pair of the bench's own cases, which its acceptance
+marks must fail. Sign-off's own mutant draw did not land on the new lines;
+its two survivors are those of release 1.1 above.
+
+Weaknesses that stay:
+
+- That a rejected CONFIG starts no re-read is judged by results alone: the
+  operations behind it see the old descriptor. No check counts its cycles,
+  since the Interface gives a CONFIG's cost only as about two cycles, apart
+  from the exact latency of 13 of a rejected CONFIG on an idle engine.
+- The two mutants that read the request ahead already fail at the first
+  request after reset. Whether the back-to-back pairs alone would kill them
+  was not measured.

@@ -74,3 +74,6 @@ metal_dry_top,2026-12-24,map_engine_1300_spare,signoff,46.5,0,6.4,,0,2969,SLVT i
 release_v1_3,2026-12-24,map_engine_1300_spare,release,26.8,0,5.9,2,0,,make signoff on e5fb157 exit 2 in 2:45:50 9.3 GB: SIGNOFF PASS on all six configurations; every own check passed but metal-dry-flat (scan_in 571.4 of 570); 1.0 checksums matched
 release_v1_3b,2026-12-24,map_engine_eco,release,,,,,,,make signoff on ab72676 stopped: the disk filled during map_engine_eco's sign-off and 6 of 8 fault cases could not compile; SIGNOFF PASS map_slice before it
 release_v1_3c,2026-12-24,map_engine_1300_spare,release,26.8,0,5.9,2,0,,make signoff on ab72676 exit 0 in 2:59:04: SIGNOFF PASS on all six configurations; every own check passed; west scan inputs 558.2 of 570 (559.7 with the dry run's slice); 1.0 checksums matched
+core0_eco_a,2026-12-24,map_engine_1300_metal_eco,metal_eco,54.5,0,7.4,,,2969,release 1.4 edit on the base's copy: 10 spares (4 NOR2 2 NAND2 4 SLVT AO22); 31 nets routed again; 0 cell changes; router clean; moved inputs setup 97.8 to 54.5 ps at SS (flow parasitics); spare report 37 of 37
+core0_signoff_a,2026-12-24,map_engine_1300_metal_eco,signoff,46.6,0,6.4,,0,2969,every check but bench coverage mutants gatesim faults: frozen 10 of 10 equiv 6 of 6 drc 0; design failed on 14 bench runs (at most 12)
+core0_bench_b,2026-12-24,map_engine_1300_metal_eco,bench,,,,,,,12 runs pass at 769 ps with config_cores ahead of mixed seed 8; 1.9943 ops per cycle; latencies 13 15 13; own checks on the 1.4 top all pass (flat +26.8 SS +7.4 FF spread 29.9)

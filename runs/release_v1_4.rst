@@ -1,0 +1,88 @@
+Release 1.4: CONFIG from core 0 only
+====================================
+
+Release 1.4 makes a CONFIG from cores 1 to 15 answer CONFIG_REJECTED, in
+metal alone on the routed and filled top of the spare base (Spare note,
+section Release 1.4). The runs below were made in the build of release
+1.3's run release_v1_3c, whose files matched ``eco/release_1.3.sha256``,
+and the release run from a clean clone.
+
+Run core0_eco_a (edit and stage)
+--------------------------------
+
+``make core0-check-base core0-edit core0-eco core0-paths`` on the base's
+copy. The generator chose 10 spares, all within 11 um of the registers
+that they serve; the stage routed the touched nets again with no router
+violation and no cell change:
+
+::
+
+  spares used 10: spare_ctrl13_nor1 spare_ctrl13_nor0 spare_ctrl13_nand0 spare_ctrl14_ao22_sl
+    spare_ctrl13_ao22_sl spare_ctrl19_nor0 spare_ctrl19_nor1 spare_ctrl19_nand1 spare_ctrl15_ao22_sl
+    spare_ctrl18_ao22_sl
+  spare pins connected 38
+  loads moved 4
+  new nets 10
+  routing layers M2 to M7
+  router violations 0
+  cell changes 0
+  nets routed again: 31 with wires, 0 removed, 31 in all
+
+The four moved register inputs at the flow's parasitics, before and after
+(``make core0-paths``):
+
+::
+
+  base: worst at SS over 4 moved register inputs: setup 97.8 ps, hold 109.6 ps
+  base: worst at FF over 4 moved register inputs: setup 386.8 ps, hold 51.7 ps
+  eco: worst at SS over 4 moved register inputs: setup 54.5 ps, hold 130.7 ps
+  eco: worst at FF over 4 moved register inputs: setup 363.3 ps, hold 63.0 ps
+
+The spare report on the ECO's database passed 37 of 37 items, with
+``connections:used`` listing the 10 spares; its fault case that moves the
+first used spare's input back onto its tie net failed exactly that item.
+With four SLVT AO22s used, 61 control-unit cells lie beyond 25 um of a free
+one (worst 32.18 um), which the report lists as capacity, not as a fault.
+
+Run core0_signoff_a (sign-off without the bench)
+------------------------------------------------
+
+Every check but bench, coverage, mutants, gate-level simulation and faults,
+on CPUs of their own while the bench was written. Frozen passed 10 of 10,
+equivalence against the netlist synthesized from the patched RTL 6 of 6,
+slack 36 of 36 (top setup +46.6 ps, hold +6.4 ps, as on the base) and DRC
+on 198 windows with no violation. It failed ``design``, since the bench
+then listed 14 runs against sign-off's twelve, and ``goals``, which had no
+bench figures:
+
+::
+
+  fail bench/runs: 14 runs (at most 12)
+
+Run core0_bench_b (twelve runs)
+-------------------------------
+
+The CONFIG cases moved into the run of ``mixed`` seed 8, whose traffic
+follows them after a reset of its own (``+test=config_cores +seed=8
++then=mixed``). All twelve runs passed on the RTL at 769 ps, throughput
+1.9943 and latencies 13, 15 and 13:
+
+::
+
+  config cores: 96 CONFIGs from cores 1 to 15, 644 answers checked by the bench, 100 CONFIG_REJECTED in all
+  then test mixed
+  4654 requests accepted, 4654 answered, 0 dropped by reset, 4540 edges, longest wait at the issue stage 3 cycles
+  BENCH PASS
+
+Own checks on the ECO's top in the same build (``make core0-check``) all
+passed: flat timing in both modes at SS and FF (setup +26.8 ps at SS, hold
++7.4 ps at FF, clock spread 29.9 ps at SS and 15.7 at FF, west scan inputs
+559.2 ps of 570), scan shift through the 20 top chains and the 4 slice
+chains, the latencies on the routed netlist (13, 15, 13), the four-state
+run, the station wires and the hand-off with every fault case.
+
+Flat timing reads the parasitics that the ECO stage extracts again over the
+whole top, while the base's come from its finish stage, so figures away
+from the edit moved a little against the base's run: hold at FF 7.4 ps
+(5.9 on the base), the west scan inputs 559.2 ps (558.2). The clock spread
+stayed at 29.9 ps.
