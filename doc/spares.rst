@@ -332,6 +332,12 @@ first, and fails if it differs from the committed one.
 and filled top, with the base's slice folder for the slice views and GDS
 (DR-28). The figures below are from run core0_eco_a (``runs/release_v1_4.rst``).
 
+.. figure:: images/core0_region.png
+
+   Both index units' region (x = 84 to 182 um, y = 298 to 320 um) after the
+   edit: the used spares in red and the 31 nets routed again in cyan
+   (``make picture-core0``).
+
 .. list-table::
    :header-rows: 1
 
