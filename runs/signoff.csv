@@ -40,6 +40,25 @@ map_engine_1300_metal_dry,hold_slack_ns,0.006437
 map_engine_1300_metal_dry,period_ns,0.769
 map_engine_1300_metal_dry,setup_slack_ns,0.046524
 map_engine_1300_metal_dry,wire_length_um,271617
+map_engine_1300_metal_eco,bench_fa_latency_cycles,13
+map_engine_1300_metal_eco,bench_ops_per_cycle,1.9943
+map_engine_1300_metal_eco,bench_shared_sum_latency_cycles,13
+map_engine_1300_metal_eco,bench_sr_latency_cycles,15
+map_engine_1300_metal_eco,bench_steady_end_ns,3295.2
+map_engine_1300_metal_eco,bench_steady_start_ns,219.2
+map_engine_1300_metal_eco,cell_area_um2,2968.59
+map_engine_1300_metal_eco,core_area_um2,93011.5
+map_engine_1300_metal_eco,die_area_um2,93168.6
+map_engine_1300_metal_eco,excepted_endpoints,4
+map_engine_1300_metal_eco,exceptions,6
+map_engine_1300_metal_eco,hold_slack_ns,0.006437
+map_engine_1300_metal_eco,max_delays_ns,0.769
+map_engine_1300_metal_eco,period_ns,0.769
+map_engine_1300_metal_eco,power_mw,160.39
+map_engine_1300_metal_eco,setup_slack_ns,0.046555
+map_engine_1300_metal_eco,synth_cells,12645
+map_engine_1300_metal_eco,timed_endpoints,19234
+map_engine_1300_metal_eco,wire_length_um,271781
 map_engine_1300_spare,bench_fa_latency_cycles,13
 map_engine_1300_spare,bench_ops_per_cycle,1.9943
 map_engine_1300_spare,bench_shared_sum_latency_cycles,13
