@@ -86,3 +86,29 @@ whole top, while the base's come from its finish stage, so figures away
 from the edit moved a little against the base's run: hold at FF 7.4 ps
 (5.9 on the base), the west scan inputs 559.2 ps (558.2). The clock spread
 stayed at 29.9 ps.
+
+Run core0_signoff_b (whole sign-off, recorded)
+----------------------------------------------
+
+Every check of ``signoff/map_engine_1300_metal_eco.toml`` with ``--record``,
+in the base's build after run core0_bench_b:
+
+::
+
+  PASS  frozen       10 of 10 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  bench        15 of 15 items passed
+  PASS  mutants      2 of 2 items passed
+  PASS  drc          3 of 3 items passed
+  PASS  goals        10 of 10 items passed
+  PASS  faults       10 of 10 items passed, 831 s
+  N/A   record       19 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS map_engine_1300_metal_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+Top setup +46.6 ps at SS and hold +6.4 ps at FF, as on the base; cells
+added, removed, moved and resized 0; 31 nets routed again, against at most
+60; IR drop 1.43% at the top; power 160.4 mW. The mutant draw left the two
+survivors of release 1.1 (16 and 18, Verification notes) and drew none on
+the new lines; all ten fault cases failed the bench. The target check on
+the 1.4 top then passed with this run's report (SLVT 15.0%, 9.2% and 14.4%,
+summed IR drop 1.70%), and its fault cases failed as they must.

@@ -77,3 +77,4 @@ release_v1_3c,2026-12-24,map_engine_1300_spare,release,26.8,0,5.9,2,0,,make sign
 core0_eco_a,2026-12-24,map_engine_1300_metal_eco,metal_eco,54.5,0,7.4,,,2969,release 1.4 edit on the base's copy: 10 spares (4 NOR2 2 NAND2 4 SLVT AO22); 31 nets routed again; 0 cell changes; router clean; moved inputs setup 97.8 to 54.5 ps at SS (flow parasitics); spare report 37 of 37
 core0_signoff_a,2026-12-24,map_engine_1300_metal_eco,signoff,46.6,0,6.4,,0,2969,every check but bench coverage mutants gatesim faults: frozen 10 of 10 equiv 6 of 6 drc 0; design failed on 14 bench runs (at most 12)
 core0_bench_b,2026-12-24,map_engine_1300_metal_eco,bench,,,,,,,12 runs pass at 769 ps with config_cores ahead of mixed seed 8; 1.9943 ops per cycle; latencies 13 15 13; own checks on the 1.4 top all pass (flat +26.8 SS +7.4 FF spread 29.9)
+core0_signoff_b,2026-12-24,map_engine_1300_metal_eco,signoff,46.6,0,6.4,,0,2969,whole sign-off with --record: SIGNOFF PASS 31 checks; frozen 10 of 10; 0 cells changed; 31 nets routed again; faults 10 of 10; targets pass
