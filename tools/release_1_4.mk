@@ -14,7 +14,6 @@ CORE0_SDC := constraints/map_engine_1300_func.sdc
 .PHONY: core0-check-base core0-synth core0-edit core0-eco core0-paths core0
 
 core0-check-base: $(CORE0_BUILD)/base.pass
-core0-synth: $(CORE0_BUILD)/synth/1_synth.v
 core0-edit: $(CORE0_BUILD)/edit.pass
 
 # BASE
@@ -32,8 +31,9 @@ $(CORE0_BASE)/6_final.odb $(CORE0_BASE)/6_final.def: $(CORE0_BUILD)/base.pass
 
 # SYNTHESIS OF THE NEW RTL
 # The grade's synthesis of the base's top on the patched sources, in a
-# folder of its own. It is equivalence's reference.
-$(CORE0_BUILD)/synth/1_synth.v: FORCE
+# folder of its own. It is equivalence's reference. The target is phony,
+# since the sub-make's own rule writes the netlist.
+core0-synth:
 	$(MAKE) --no-print-directory core0-sources
 	$(MAKE) --no-print-directory GRADE=1300 SPARE=1 SPARE_TOP_BUILD=$(CORE0_BUILD)/synth \
 	  GRADE_SOURCES=$(CORE0_SOURCES)/rtl synth-top
