@@ -1,3 +1,92 @@
+Release 1.4
+===========
+
+Release 1.4 of Battambang-MAP is commit 1430989, built by run release_v1_4.
+Only core 0, the control core, may write the descriptor table: a CONFIG
+whose core field is 1 to 15 answers CONFIG_REJECTED with a value of 0 and
+writes nothing, whatever its operand (Interface, Descriptor table). The
+change is made in metal alone on the routed and filled top of release 1.3,
+with ten spare gates of its control clusters, and the slices are the base's
+(Spare note, section Release 1.4). Releases 1.0 to 1.3 are built beside it
+unchanged.
+
+What was run
+------------
+
+A clean clone of the commit, with ``build/`` linked to an empty folder, ran
+``make signoff THREADS=4 CPUS=4-7 SIGNOFF_JOBS=4`` (run release_v1_4,
+``runs/release_v1_4.rst``). That one command:
+
+- rebuilt releases 1.0 to 1.3 as for release 1.3, and matched the nine
+  checksums of release 1.0 and the eight of release 1.3
+  (``eco/release_1.3.sha256``: synthesized and final netlists, DEF and GDS
+  of the base's slice and top),
+- copied the base's routed top, synthesized the patched RTL, derived the
+  edit again from the copy and compared it with the committed one, and ran
+  the metal-only stage with the base's slice,
+- ran sign-off on the three slices and four tops in three lines side by
+  side, and coverage and mutants on the 1.0 top's configuration,
+- ran every own check on the design after the 1.1 ECO, on the grade, on the
+  base with its dry runs, and on the 1.4 top with the base's slices, with
+  the changed paths before and after, the spare report with the used
+  spares and its four fault cases, and the hand-off in
+  ``build/handoff_1300_metal_eco``.
+
+It ran for 2 h 45 min 11 s of wall time and exited 0 (resident memory
+8.9 GB at most).
+
+.. code-block:: text
+
+  SIGNOFF PASS map_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_slice_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_slice_1300_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_engine_1300_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS map_engine_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS map_engine_eco: 32 passed; not applicable: antenna, rebuilt
+  SIGNOFF PASS map_engine_1300_metal_eco: 32 passed; not applicable: antenna, rebuilt
+
+Release 1.4 at sign-off: cells added, removed, moved and resized 0, 31 nets
+routed again (at most 60), frozen 10 of 10, equivalence with the patched
+RTL's netlist, the bench, coverage, mutants and all ten fault cases
+passed, and the recorded figures matched. Top setup +46.6 ps at SS and hold
++6.4 ps at FF, as on the base; IR drop 1.43% at the top, 1.70% summed.
+Flat timing of the 1.4 top with the base's slices: setup +26.8 ps at SS,
+hold +7.4 ps at FF, clock spread 29.9 ps at SS and 15.7 ps at FF, every
+slice port inside its budget, the west scan inputs at 559.2 ps of 570. The
+moved status register inputs went from 97.8 to 54.5 ps of setup at SS
+(worst of four, flow parasitics). The latencies on the routed netlist at
+769 ps are 13, 15 and 13 cycles, and throughput 1.9943 operations a cycle.
+The figures of releases 1.1 to 1.3 equal those of run release_v1_3c.
+
+A first attempt on 1a2852c was stopped 12 minutes in, after every checksum
+had matched, because make called itself on the synthesis target of 1.4;
+1430989 makes that target phony.
+
+What is delivered
+-----------------
+
+Release 1.4's hand-off is ``build/handoff_1300_metal_eco/``: GDS, LEF,
+Liberty at each corner, netlist, SPEF and constraints of the top, with the
+base's slice, and ``SHA256SUMS``. The earlier releases' are as for release
+1.3.
+
+What stays open
+---------------
+
+Everything that release 1.3 left open stands, with these for release 1.4:
+
+- The edit took four of the control band's 22 SLVT AO22s. 61 control-unit
+  cells in the descriptor table and the index units now lie beyond 25 um of
+  a free one (worst 32.18 um); a later change there takes an LVT AO22 or
+  AO21, or an SLVT AO22 from farther off.
+- Flat timing of the 1.4 top keeps the base's clock spread of 29.9 ps at SS
+  against 30, and reads parasitics that the ECO stage extracted again over
+  the whole top, so its hold at FF (7.4 ps) and west scan inputs (559.2 ps
+  of 570) differ slightly from the base's run.
+- That a rejected CONFIG starts no re-read is judged by results alone, and
+  sign-off's mutant draw did not land on the new lines; the nine fault
+  cases of the new logic stand in for it (Verification notes).
+
 Release 1.3
 ===========
 

@@ -112,3 +112,45 @@ survivors of release 1.1 (16 and 18, Verification notes) and drew none on
 the new lines; all ten fault cases failed the bench. The target check on
 the 1.4 top then passed with this run's report (SLVT 15.0%, 9.2% and 14.4%,
 summed IR drop 1.70%), and its fault cases failed as they must.
+
+Run release_v1_4 (1430989, released)
+------------------------------------
+
+A clean clone of 1430989 beside the locked files, with ``build/`` linked
+to an empty folder:
+
+::
+
+  taskset -c 3-14 make signoff THREADS=4 CPUS=4-7 SIGNOFF_JOBS=4
+
+It exited 0 after 2 h 45 min 11 s of wall time, at 8.9 GB of resident
+memory at most. The checksums of release 1.0 (9 of 9) and of release 1.3
+(8 of 8) matched, the edit derived again from the base's copy equalled the
+committed one, and the stage gave the figures of run core0_eco_a. Every
+sign-off run passed, the recorded figures of each configuration matched,
+and no own check failed:
+
+::
+
+  SIGNOFF PASS map_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_slice_1300: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_slice_1300_spare: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_engine_1300_spare: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS map_engine_1300: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS map_engine_eco: 32 passed; not applicable: antenna, rebuilt
+  SIGNOFF PASS map_engine_1300_metal_eco: 32 passed; not applicable: antenna, rebuilt
+
+Release 1.4's own checks gave the figures of run core0_bench_b: flat setup
++26.8 ps at SS, hold +7.4 ps at FF, clock spread 29.9 and 15.7 ps, west scan
+inputs 559.2 ps of 570; the moved inputs 97.8 to 54.5 ps of setup at SS;
+the spare report 37 of 37. Sign-off and the own checks ran in three lines
+side by side, which took the run from 2 h 59 min (release_v1_3c, one line)
+to 2 h 45 min with a fourth top added.
+
+Run release_v1_4a (1a2852c, stopped)
+------------------------------------
+
+The same command on 1a2852c matched every checksum of releases 1.0 and 1.3
+and was stopped 12 minutes in, because the sub-make of 1.4's synthesis had
+a rule of the same name as its caller's, and make called itself over and
+over. 1430989 makes ``core0-synth`` phony.

@@ -78,3 +78,5 @@ core0_eco_a,2026-12-24,map_engine_1300_metal_eco,metal_eco,54.5,0,7.4,,,2969,rel
 core0_signoff_a,2026-12-24,map_engine_1300_metal_eco,signoff,46.6,0,6.4,,0,2969,every check but bench coverage mutants gatesim faults: frozen 10 of 10 equiv 6 of 6 drc 0; design failed on 14 bench runs (at most 12)
 core0_bench_b,2026-12-24,map_engine_1300_metal_eco,bench,,,,,,,12 runs pass at 769 ps with config_cores ahead of mixed seed 8; 1.9943 ops per cycle; latencies 13 15 13; own checks on the 1.4 top all pass (flat +26.8 SS +7.4 FF spread 29.9)
 core0_signoff_b,2026-12-24,map_engine_1300_metal_eco,signoff,46.6,0,6.4,,0,2969,whole sign-off with --record: SIGNOFF PASS 31 checks; frozen 10 of 10; 0 cells changed; 31 nets routed again; faults 10 of 10; targets pass
+release_v1_4a,2026-12-24,map_engine_1300_metal_eco,release,,,,,,,make signoff on 1a2852c stopped after 12 min: both checksum lists matched; make recursed on the 1.4 synthesis target
+release_v1_4,2026-12-25,map_engine_1300_metal_eco,release,26.8,0,7.4,,0,,make signoff on 1430989 exit 0 in 2:45:11 8.9 GB: SIGNOFF PASS on all seven configurations; every own check passed; 1.0 and 1.3 checksums matched; 31 nets routed again; 0 cells changed

@@ -11,12 +11,26 @@ in a tree at the top. The engine is built in ASAP7 as two levels: the
 hardened slice `map_slice`, placed eight times, and the top `map_engine`, at
 1.2 GHz (releases 1.0 and 1.1) and as a 1.3 GHz grade (release 1.2), which
 release 1.3 builds again with spare cells as the base for metal-only ECOs.
+Release 1.4 changes the function in metal alone on that base: only core 0
+may write the descriptor table.
 
 ![Routed top of the 1.3 GHz grade without the supply mesh: eight slices around the spine, the north band with the ports](doc/images/map_engine_1300.png)
 
-![One routed slice of the grade without its M5 straps: eight SRAMs in a row, the ports on the west edge](doc/images/map_slice_1300.png)
-
 ## Status
+
+Release 1.4 is commit 1430989, built by run release_v1_4. Only core 0 may
+write the descriptor table: a CONFIG from cores 1 to 15 answers
+CONFIG_REJECTED and writes nothing (Interface, Descriptor table). The change
+is made in metal alone on the routed top of release 1.3, with ten spare
+gates in the index units and 31 nets routed again, and the slices are the
+base's (Spare note, section Release 1.4). One `make signoff` from a clean
+checkout of that commit rebuilt releases 1.0 to 1.3, matched the checksums
+of releases 1.0 and 1.3, applied the 1.4 edit to a copy of the base's top,
+and gave SIGNOFF PASS on `map_slice`, `map_engine_eco`, `map_slice_1300`,
+`map_engine_1300`, `map_slice_1300_spare`, `map_engine_1300_spare` and
+`map_engine_1300_metal_eco`. Every own check passed on the 1.4 top with the
+base's slices, and both dry runs of release 1.3 passed again. The Release
+note (`doc/release.rst`) lists what was run and what stays open.
 
 Release 1.3 is commit ab72676, built by run release_v1_3c. It is the
 1.3 GHz grade built again at both levels with spare clusters, the base for
@@ -49,37 +63,37 @@ SUM_LOOKUP of a shared map is carried out as a LOOKUP of its word
 release_v1. Make rebuilds both from this checkout, and release 1.2's build
 gave the figures of run release_v1_1 for them.
 
-Every figure below is from run release_v1_3c, the build of ab72676, which
-gave release_v1_2's figures for releases 1.1 and 1.2. The grade's figures
-stand beside those of release 1.1, whose slice is that of release 1.0, and
-the base's beside the grade's.
+Every figure below is from run release_v1_4, the build of 1430989, which gave
+release_v1_3c's figures for releases 1.1 to 1.3. The grade's figures stand
+beside those of release 1.1, whose slice is that of release 1.0, the base's
+beside the grade's, and release 1.4's beside the base's.
 
-| target | specification | release 1.1, 1.2 GHz | release 1.2, 1.3 GHz grade | release 1.3, spare base of the grade |
-|---|---|---|---|---|
-| clock, functional / shift | 1.2 GHz (833 ps) or 1.3 GHz (769 ps) / 100 MHz, one clock `clk` | 833 ps; both modes at SS, TT and FF at both levels | 769 ps; both modes at SS, TT and FF at both levels | 769 ps; both modes at SS, TT and FF at both levels |
-| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +28.6 ps, flat +6.6 ps | slice +17.2 ps, top +49.4 ps, flat +15.7 ps | slice +28.0 ps, top +46.5 ps, flat +26.8 ps |
-| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.0 ps, flat +7.2 ps (all at FF) | slice +11.2 ps, top +9.7 ps, flat +8.4 ps (all at FF) | slice +9.7 ps, top +6.4 ps, flat +5.9 ps (all at FF) |
-| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | 13.9 ps at SS, 25.2 ps at FF (flat) | 29.9 ps at SS, 15.7 ps at FF (flat) |
-| slice port budgets | every port inside its budget in flat timing | met | met, scan inputs' early figure at FF 42.0 ps against 40 | met, scan inputs 558.2 ps of 570 at SS (559.7 with the dry run's slice), their early figure at FF 56.1 ps against 40 |
-| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | 13 on the routed netlist at 769 ps | 13 on the routed netlist at 769 ps |
-| SUM_LOOKUP latency, farthest slice, per-CPU map | at most 19 cycles | 15 | 15 | 15 |
-| SUM_LOOKUP latency, shared map | 13 cycles, as a LOOKUP | 13 | 13 | 13 |
-| throughput | at least 1.984 operations per cycle | 1.9943 | 1.9943 (2.6 G/s at 1.3 GHz) | 1.9943 |
-| ECO: cells moved, added, removed; nets routed again | 0; the edit's 88 and 30; at most 300 | 0; 88; 30; 278 | not an ECO | dry runs in metal: 0 cells moved, added, removed or resized; 4 nets (slice) and 6 (top) |
-| SLVT share | at most 35% of cells | slice 0.0%, top 7.8%, engine 0.8% | slice 21.2%, top 7.6%, engine 19.9% | slice 15.0%, top 9.2%, engine 14.4% |
-| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | 14,544 synthesized, 20,274 routed | 14,544 synthesized, 20,103 routed, 384 of them spares |
-| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | 12,654 synthesized, 17,150 routed | 12,679 synthesized, 19,972 routed, 1,132 of them spares |
-| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | 64 | 64 |
-| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | the same, 56.5% placed | the same, 57.0% placed |
-| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | the same | the same |
-| plain channels between slices | at most 12 um | 1.260 um | 1.260 um | 1.260 um |
-| slice global route | no overflow is the aim | 5 edges at the reserve, router clean | 8 edges at the reserve, router clean | 2 edges at the reserve, router clean |
-| power, SRAMs at 1.2 or 1.3 mW each beyond Liberty | | slice 16.8 mW, engine 145.2 mW | slice 18.5 mW, engine 159.7 mW | slice 18.5 mW, engine 160.4 mW |
-| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40%, top 1.29%, summed 1.70% | slice 0.42%, top 1.43%, summed 1.85% | slice 0.27%, top 1.43%, summed 1.70% |
-| DRC | no class of error beyond a stock block's | 0 violations in the windows that sign-off draws | 0 violations in the windows that sign-off draws | 0 violations in the windows that sign-off draws |
-| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | the same | the same |
-| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | 4 slice chains and 20 top chains, no mismatch | 4 slice chains and 20 top chains with the 24 and 46 spare flops on them, no mismatch |
-| spare cells | every standard cell within 20 um (slice) or 25 um (top) of a spare of every kind | none | none | slice 24 clusters, worst reach 19.84 um; top 46 clusters, worst reach 24.30 um, 21.71 um for the control kinds |
+| target | specification | release 1.1, 1.2 GHz | release 1.2, 1.3 GHz grade | release 1.3, spare base of the grade | release 1.4, CONFIG from core 0 in metal |
+|---|---|---|---|---|---|
+| clock, functional / shift | 1.2 GHz (833 ps) or 1.3 GHz (769 ps) / 100 MHz, one clock `clk` | 833 ps; both modes at SS, TT and FF at both levels | 769 ps; both modes at SS, TT and FF at both levels | 769 ps; both modes at SS, TT and FF at both levels | 769 ps; both modes at SS, TT and FF at the top |
+| setup at SS, 5% OCV, 25 ps uncertainty | slack >= 0 | slice +12.3 ps, top +28.6 ps, flat +6.6 ps | slice +17.2 ps, top +49.4 ps, flat +15.7 ps | slice +28.0 ps, top +46.5 ps, flat +26.8 ps | slice +28.0 ps (the base's), top +46.6 ps, flat +26.8 ps |
+| hold at SS, TT and FF, 10 ps uncertainty | slack >= 0 | slice +10.3 ps, top +9.0 ps, flat +7.2 ps (all at FF) | slice +11.2 ps, top +9.7 ps, flat +8.4 ps (all at FF) | slice +9.7 ps, top +6.4 ps, flat +5.9 ps (all at FF) | slice +9.7 ps, top +6.4 ps, flat +7.4 ps (all at FF) |
+| clock spread, stations to slice port registers | within 30 ps | 17.8 ps at SS, 24.8 ps at FF (flat) | 13.9 ps at SS, 25.2 ps at FF (flat) | 29.9 ps at SS, 15.7 ps at FF (flat) | 29.9 ps at SS, 15.7 ps at FF (flat) |
+| slice port budgets | every port inside its budget in flat timing | met | met, scan inputs' early figure at FF 42.0 ps against 40 | met, scan inputs 558.2 ps of 570 at SS (559.7 with the dry run's slice), their early figure at FF 56.1 ps against 40 | met, scan inputs 559.2 ps of 570 at SS, their early figure at FF 56.7 ps against 40 |
+| FETCH_ADD latency, farthest slice | at most 16 cycles | 13 on the RTL and on the routed netlist | 13 on the routed netlist at 769 ps | 13 on the routed netlist at 769 ps | 13 on the routed netlist at 769 ps |
+| SUM_LOOKUP latency, farthest slice, per-CPU map | at most 19 cycles | 15 | 15 | 15 | 15 |
+| SUM_LOOKUP latency, shared map | 13 cycles, as a LOOKUP | 13 | 13 | 13 | 13 |
+| throughput | at least 1.984 operations per cycle | 1.9943 | 1.9943 (2.6 G/s at 1.3 GHz) | 1.9943 | 1.9943 |
+| ECO: cells moved, added, removed; nets routed again | 0; the edit's 88 and 30; at most 300 | 0; 88; 30; 278 | not an ECO | dry runs in metal: 0 cells moved, added, removed or resized; 4 nets (slice) and 6 (top) | metal only: 0 cells moved, added, removed or resized; 31 nets routed again (at most 60) |
+| SLVT share | at most 35% of cells | slice 0.0%, top 7.8%, engine 0.8% | slice 21.2%, top 7.6%, engine 19.9% | slice 15.0%, top 9.2%, engine 14.4% | as the base |
+| cells, slice | planned 30,000 | 14,731 synthesized, 20,485 routed | 14,544 synthesized, 20,274 routed | 14,544 synthesized, 20,103 routed, 384 of them spares | the base's slice |
+| cells, top's own logic | planned 32,000 | 12,499 synthesized (1.1 RTL), 18,890 routed | 12,654 synthesized, 17,150 routed | 12,679 synthesized, 19,972 routed, 1,132 of them spares | 12,645 synthesized (1.4 RTL), 19,972 routed, 10 of the 1,132 spares used |
+| SRAMs | 48 in the first estimate, at six banks | 64 (`BANKS` = 8, eight a slice) | 64 | 64 | 64 |
+| slice outline | about 2:1 at 56%, frozen at RTL freeze | 135.270 x 68.580 um, 9,276.8 um2, 57.4% placed | the same, 56.5% placed | the same, 57.0% placed | the base's |
+| top outline | about 1.1:1, taller than wide, frozen at RTL freeze | 290.952 x 320.220 um, 93,168.6 um2, 1.101 | the same | the same | the same |
+| plain channels between slices | at most 12 um | 1.260 um | 1.260 um | 1.260 um | 1.260 um |
+| slice global route | no overflow is the aim | 5 edges at the reserve, router clean | 8 edges at the reserve, router clean | 2 edges at the reserve, router clean | the base's slice |
+| power, SRAMs at 1.2 or 1.3 mW each beyond Liberty | | slice 16.8 mW, engine 145.2 mW | slice 18.5 mW, engine 159.7 mW | slice 18.5 mW, engine 160.4 mW | engine 160.4 mW |
+| static IR drop | 2% per rail in all, 0.5% slice and 1.5% top | slice 0.40%, top 1.29%, summed 1.70% | slice 0.42%, top 1.43%, summed 1.85% | slice 0.27%, top 1.43%, summed 1.70% | slice 0.27%, top 1.43%, summed 1.70% |
+| DRC | no class of error beyond a stock block's | 0 violations in the windows that sign-off draws | 0 violations in the windows that sign-off draws | 0 violations in the windows that sign-off draws | 0 violations in the windows that sign-off draws |
+| LVS | clean | metal and vias traced to the cells' pins; ASAP7 has no device deck | the same | the same | the same |
+| scan | shift through every chain | 4 slice chains (965 flops at most) and 20 top chains (1,930), no mismatch | 4 slice chains and 20 top chains, no mismatch | 4 slice chains and 20 top chains with the 24 and 46 spare flops on them, no mismatch | 4 slice chains and 20 top chains, no mismatch |
+| spare cells | every standard cell within 20 um (slice) or 25 um (top) of a spare of every kind | none | none | slice 24 clusters, worst reach 19.84 um; top 46 clusters, worst reach 24.30 um, 21.71 um for the control kinds | 10 used (4 NOR2, 2 NAND2, 4 SLVT AO22), every other spare as planned; 61 control-unit cells beyond 25 um of a free SLVT AO22 |
 
 The SRAM count follows from the bank count. The specification estimated
 26,000 cells a slice, and trial synthesis at every allowed bank count fell
@@ -106,7 +120,19 @@ fault cases, both metal-only dry runs with their frozen, equivalence,
 timing, routing and DRC checks, and flat timing of the base's top with the
 dry run's changed slice.
 
+Closed for release 1.4: the base's checksums, the derived edit and its
+check, sign-off of `map_engine_1300_metal_eco` with frozen, equivalence
+against the netlist of the patched RTL, the bench, coverage, mutants and the
+ten fault cases, and every own check on the 1.4 top with the base's slices
+(flat timing, scan shift, the three latencies on the routed netlist,
+throughput, the four-state run, station wires, the targets, the spare report
+with the used spares and the hand-off in `build/handoff_1300_metal_eco`).
+
 Open, as `signoff/pending` and the Release note list them:
+
+- Release 1.4 took four of the control band's SLVT AO22s, and 61
+  control-unit cells now lie beyond 25 um of a free one (worst 32.18 um).
+  Flat timing of 1.4 keeps the base's clock spread of 29.9 ps at SS.
 
 - The base's top clocks its slices 20 to 25 ps earlier against its own
   registers than the grade's, and its clock spread in flat timing is 29.9
@@ -157,8 +183,8 @@ Open, as `signoff/pending` and the Release note list them:
 - `doc/grade_1300.rst`: the 1.3 GHz grade of release 1.2, what changed and
   why, its paths, Vt mix, power and IR drop
 - `doc/spares.rst`: the spare clusters of release 1.3, their plan, figures
-  and capacity, and how to make a metal-only ECO
-- `doc/release.rst`: releases 1.0 to 1.3
+  and capacity, how to make a metal-only ECO, and release 1.4's change
+- `doc/release.rst`: releases 1.0 to 1.4
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something
 
@@ -181,9 +207,11 @@ Everything is rebuilt from this checkout by make, into `build/`:
 | `make spare` | the spare base of release 1.3 at both levels to GDS, in `build/map_slice_1300_spare` and `build/map_engine_1300_spare`; `make GRADE=1300 SPARE=1 TARGET` runs any stage target on the base |
 | `make spare-checks` | the own checks on the base's routed levels, the spare report of each level and its fault cases, and the metal-only dry runs with their sign-off and flat timing |
 | `make spare-report`, `make metal-eco-slice`, `make metal-eco-top` | the spare report of one level (`SPARE_REPORT_LEVEL`), and the metal-only ECO stage of each level with the edit in `METAL_SLICE_EDIT` or `METAL_TOP_EDIT` |
-| `make picture`, `make picture-1300`, `make picture-spare` | the layout pictures in `doc/images` |
+| `make core0` | release 1.4: the patched sources, the check of the rebuilt base against release 1.3's checksums, the patched RTL's synthesis, the derived edit and its check, the metal-only stage on a copy of the base's top in `build/map_engine_1300_metal_eco`, and the changed paths before and after |
+| `make core0-checks`, `make core0-check CHECK=TARGET` | release 1.4's own checks on its top with the base's slices, or one of them |
+| `make picture`, `make picture-1300`, `make picture-spare`, `make picture-core0` | the layout pictures in `doc/images` |
 | `make doc-tables-1300` | copies the grade's flat timing and station wire tables from `build/own_checks_1300` into `doc/generated`, which the station plan and budget notes include (`DOC_TABLES_RUN` names the run) |
-| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, both levels of the grade and of the spare base, then sign-off on the three slices and the three tops, coverage and mutants of the 1.0 top, and the own checks of release 1.1, of the grade and of the base with its dry runs |
+| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, both levels of the grade and of the spare base, release 1.4's ECO, then in three lines side by side sign-off on the three slices and the four tops, coverage and mutants of the 1.0 top, and the own checks of release 1.1, of the grade, of the base with its dry runs and of release 1.4 |
 
 The test command is `make ci`. CI runs `.ci/run`, which installs its
 packages and calls it. To keep CI near 20 minutes with the grade's slice
@@ -193,8 +221,12 @@ them, and `make signoff` still runs both. The grade's sources are those of
 release 1.1, whose coverage and mutants CI keeps. The spare base's slice
 runs through placement with its spare report, and its configurations run
 lock and design only, since its RTL and bench are the grade's. With it,
-`.ci/run` passed all 8 steps in 17 min 0 s on a9566e9 with an empty HOME,
-beside a running `make signoff`.
+Release 1.4's configuration runs lock, design and the patched bench on the
+1.4 sources; its coverage, mutants, fault cases, equivalence and layout
+checks need the rebuilt base and are left to `make signoff`. `.ci/run` passed all 8 steps in 24 min 38 s on 1a2852c with an empty HOME,
+pinned to three CPUs beside the release run; the bench of 1.4 took about
+3 minutes of it. The later commits change only the sign-off target and
+documents.
 
 The tools needed are the `signoff` command, which is the project's sign-off,
 the OpenROAD tools, Verilator, rumur for `make model` and therefore for
