@@ -8,6 +8,9 @@ SLICE_EQCHECK ?= eqcheck
 SLICE_TOOL_VERSIONS := $(shell $(SLICE_GATESYN) --version 2>/dev/null; $(SLICE_LAYPNR) --version 2>/dev/null; \
   $(SLICE_EQCHECK) --version 2>/dev/null)
 
+# A design may name its own floorplan script.
+SLICE_FLOORPLAN_TCL ?= flow/slice_floorplan.tcl
+
 SLICE_LAYPNR_RUN = $(PIN) $(SLICE_LAYPNR) -exit -no_init -no_splash -threads $(THREADS)
 
 # Shows the end of a log and fails.
@@ -27,7 +30,7 @@ $(SLICE_BUILD)/1_synth.v: $(SLICE_BUILD)/1_synth.sha
 
 # FLOORPLAN, SCAN SWAP AND POWER GRID
 $(SLICE_BUILD)/2_floorplan.odb: $(SLICE_BUILD)/2_floorplan.sha
-	$(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/2_floorplan.log flow/slice_floorplan.tcl > /dev/null \
+	$(SLICE_LAYPNR_RUN) -log $(SLICE_LOGS)/2_floorplan.log $(SLICE_FLOORPLAN_TCL) > /dev/null \
 	  || $(call slice_fail,$(SLICE_LOGS)/2_floorplan.log)
 	@$(call slice_sdc_matched,$(SLICE_LOGS)/2_floorplan.log)
 	$(if $(SLICE_SPARES_TCL),$(call spare_step,slice,$(SLICE_BUILD),$(SLICE_BUILD)/2_floorplan.odb,$(SLICE_LAYPNR_RUN),$(SLICE_LOGS)))

@@ -18,13 +18,15 @@ FLAT_LIBS_SS = $(TOP_CELL_LIBS_SS) $(SLICE_MACRO_LIBS)
 FLAT_LIBS_FF = $(TOP_CELL_LIBS_FF) $(SLICE_MACRO_LIBS)
 FLAT_SLICE_SIGNOFF ?= $(CHECK_BUILD)/signoff/map_slice
 FLAT_RUN ?= flat timing of $(CHECK_BUILD)
-# The grade's constraints are named with its suffix (_1300).
+# The grade's constraints are named with its suffix (_1300). The
+# derivative's slice has its own (_b6) under release 1.0's top constraints.
 SDC_GRADE ?=
+SDC_SLICE_GRADE ?= $(SDC_GRADE)
 
 # Runs mode $(1) at corner $(2) into folder $(3) with fault case $(4), and
 # fails on a constraint that matches nothing, which laypnr only warns of.
 flat_session = FLAT_PRODUCTS=$(CHECK_BUILD) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" \
-  FLAT_SDC=constraints/map_engine$(SDC_GRADE)_$(1).sdc FLAT_SLICE_SDC=constraints/map_slice$(SDC_GRADE)_$(1).sdc FLAT_REPORTS=$(3) FLAT_CASE=$(4) \
+  FLAT_SDC=constraints/map_engine$(SDC_GRADE)_$(1).sdc FLAT_SLICE_SDC=constraints/map_slice$(SDC_SLICE_GRADE)_$(1).sdc FLAT_REPORTS=$(3) FLAT_CASE=$(4) \
   $(PIN) $(OWN_LAYPNR) -exit -no_init -no_splash -threads $(THREADS) -log $(3)/$(1)_$(2).log \
   tests/flat_timing.tcl > /dev/null \
   && ! grep -E 'WARNING STA-[0-9]+\].*(not found|does nothing)' $(3)/$(1)_$(2).log

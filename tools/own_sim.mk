@@ -137,9 +137,11 @@ NETLIST_BENCH_PERIOD ?= 0.833
 NETLIST_LATENCY_RUN := +test=latency +seed=2
 NETLIST_BENCH_RUNS := "+test=latency +seed=2" "+test=errors_config +seed=5" "+test=workload +seed=1"
 
-NETLIST_BENCH_FILES = rtl/map_pkg.sv $(OWN_SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) $(BENCH_FILES)
+# The package gives the bench its sizes: the derivative's has six banks.
+OWN_SIM_PKG ?= rtl/map_pkg.sv
+NETLIST_BENCH_FILES = $(OWN_SIM_PKG) $(OWN_SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) $(BENCH_FILES)
 
-$(NETLIST_BENCH)/obj/sim: $(OWN_SIM_MODELS) rtl/map_pkg.sv $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) \
+$(NETLIST_BENCH)/obj/sim: $(OWN_SIM_MODELS) $(OWN_SIM_PKG) $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) \
   $(BENCH_DESIGN) $(wildcard tb/*.sv)
 	$(call own_sim_build,map_engine_tb,$(NETLIST_BENCH),$(NETLIST_BENCH_FILES))
 
@@ -210,7 +212,7 @@ netlist-bench: $(NETLIST_BENCH)/obj/sim
 XPROP_BUILD := $(OWN_SIM_BUILD)/xprop
 XPROP_SEED ?= 3
 
-XPROP_FILES = rtl/map_pkg.sv $(OWN_SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) tests/xprop_tb.sv
+XPROP_FILES = $(OWN_SIM_PKG) $(OWN_SIM_MODELS) $(SIM_SLICE_NETLIST) $(SIM_TOP_NETLIST) tests/xprop_tb.sv
 
 # Runs the four-state bench with plusargs $(1) into $(XPROP_BUILD)/$(2); passes
 # on exit 0 with XPROP PASS as the last line.

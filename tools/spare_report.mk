@@ -5,6 +5,19 @@
 # on can be read; the final one is the one that counts.
 SPARE_REPORT_LEVEL ?= slice
 SPARE_REPORT_LAYPNR ?= laypnr
+# B6=1 reads the six-bank derivative's levels (release 1.5).
+ifeq ($(B6),1)
+ifeq ($(SPARE_REPORT_LEVEL),top)
+SPARE_REPORT_BUILD ?= $(B6_TOP_BUILD)
+SPARE_REPORT_SDC ?= constraints/map_engine_func.sdc
+SPARE_REPORT_LIBS ?= $(call b6_cell_libs,SS) $(B6_SLICE_BUILD)/map_slice_slow.lib
+else
+SPARE_REPORT_BUILD ?= $(B6_SLICE_BUILD)
+SPARE_REPORT_SDC ?= constraints/map_slice_b6_func.sdc
+SPARE_REPORT_LIBS ?= $(call b6_cell_libs,SS) $(SLICE_MACRO_LIBS)
+endif
+SPARE_REPORT_OUT ?= build/spare_report_b6/$(SPARE_REPORT_LEVEL)
+endif
 ifeq ($(SPARE_REPORT_LEVEL),top)
 SPARE_REPORT_BUILD ?= $(SPARE_TOP_BUILD)
 SPARE_REPORT_SDC ?= constraints/map_engine_1300_func.sdc

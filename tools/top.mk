@@ -39,6 +39,7 @@ TOP_CTS_TCL := flow/top_cts.tcl
 TOP_ROUTE_TCL := flow/top_route.tcl
 TOP_FINISH_TCL := flow/top_finish.tcl
 TOP_MARGINS_TCL := flow/top_margins.tcl
+TOP_FLOORPLAN_TCL := flow/top_floorplan.tcl
 
 # SOURCES
 TOP_RTL := rtl/map_pkg.sv rtl/wrap_clock_gate.sv rtl/wrap_sync.sv $(sort $(wildcard rtl/top_*.sv)) rtl/map_engine.sv
@@ -110,12 +111,12 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.sha
 	@grep "FLOW-040" $(TOP_LOGS)/1_synth.log
 
 # FLOORPLAN AND SCAN SWAP
-$(TOP_BUILD)/floorplan.sha: FORCE flow/top_floorplan.tcl flow/top_settings.tcl flow/scan_swap.tcl \
+$(TOP_BUILD)/floorplan.sha: FORCE $(TOP_FLOORPLAN_TCL) flow/top_settings.tcl flow/scan_swap.tcl \
   $(TOP_BUILD)/1_synth.v $(TOP_SDC) $(SLICE_LEF) $(SLICE_LIB_SS) | $(TOP_LOGS)
 	$(top_hash)
 
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_BUILD)/floorplan.sha
-	$(call top_layout,flow/top_floorplan.tcl,2_1_floorplan,$(TOP_REPORTS)/2_1_floorplan.txt)
+	$(call top_layout,$(TOP_FLOORPLAN_TCL),2_1_floorplan,$(TOP_REPORTS)/2_1_floorplan.txt)
 
 # POWER GRID
 $(TOP_BUILD)/pdn.sha: FORCE flow/top_pdn.tcl $(TOP_SPARES_TCL) $(TOP_BUILD)/2_1_floorplan.odb | $(TOP_LOGS)
@@ -261,10 +262,14 @@ check-top-floorplan-fault: $(TOP_BUILD)/3_place.def
 	CHECK_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(SLICE_LEF)" CHECK_DEF=$(TOP_BUILD)/3_place.def \
 	  CHECK_OUT=$(TOP_FAULTS)/top_slice_r0.def $(PIN) openroad -exit -no_init -no_splash \
 	  tests/cases/top_slice_r0.tcl > $(TOP_FAULTS)/top_slice_r0_edit.log
+	CHECK_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(SLICE_LEF)" CHECK_DEF=$(TOP_BUILD)/3_place.def \
+	  CHECK_OUT=$(TOP_FAULTS)/top_port_order.def $(PIN) openroad -exit -no_init -no_splash \
+	  tests/cases/top_port_order.tcl > $(TOP_FAULTS)/top_port_order_edit.log
 	sed -f tests/cases/top_tap_filler.sed $(TOP_BUILD)/3_place.def > $(TOP_FAULTS)/top_tap_filler.def
 	@for case in "top_slice_r0|slices:orientation:1|$(TOP_FAULTS)/top_slice_r0.def|$(TOP_BUILD)/floorplan.settings" \
 	    "top_signal_m8|settings:routing|$(TOP_BUILD)/3_place.def|tests/cases/top_signal_m8.settings" \
-	    "top_tap_filler|taps:master|$(TOP_FAULTS)/top_tap_filler.def|$(TOP_BUILD)/floorplan.settings"; do \
+	    "top_tap_filler|taps:master|$(TOP_FAULTS)/top_tap_filler.def|$(TOP_BUILD)/floorplan.settings" \
+	    "top_port_order|ports:order|$(TOP_FAULTS)/top_port_order.def|$(TOP_BUILD)/floorplan.settings"; do \
 	  IFS='|' read name item def settings <<< "$$case"; \
 	  CHECK_DEF=$$def CHECK_SETTINGS=$$settings $(TOP_CHECK) > $(TOP_FAULTS)/$$name.log 2>&1; \
 	  if ! grep "^FAIL $$item:" $(TOP_FAULTS)/$$name.log; then \
