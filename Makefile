@@ -11,6 +11,7 @@ SHELL := /bin/bash
 # every variable below keeps the value of release 1.0.
 include tools/grade.mk
 include tools/spare.mk
+include tools/b6.mk
 
 # MACHINE
 # Tools get THREADS threads and are pinned to the CPUs in CPUS.
@@ -111,8 +112,8 @@ $(SLICE_BUILD)/1_synth.sha: FORCE
 	$(call stamp,$(SLICE_SYNTH_SCRIPT) $(SLICE_SDC) $(SLICE_RTL) $(SLICE_CELL_LIBS) $(SLICE_MACRO_LIBS),$(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/2_floorplan.sha: FORCE
-	$(call stamp,$(SLICE_BUILD)/1_synth.v flow/slice_floorplan.tcl flow/scan_swap.tcl flow/slice_pdn.tcl \
-	  $(SLICE_SDC) $(SLICE_LEFS) $(SLICE_SPARES_TCL),$(SLICE_UTILIZATION) $(SLICE_TOOL_VERSIONS))
+	$(call stamp,$(SLICE_BUILD)/1_synth.v $(SLICE_FLOORPLAN_TCL) flow/scan_swap.tcl flow/slice_pdn.tcl \
+	  $(SLICE_SDC) $(SLICE_LEFS) $(SLICE_SPARES_TCL),$(SLICE_UTILIZATION) $(SLICE_DIE) $(SLICE_TOOL_VERSIONS))
 
 $(SLICE_BUILD)/3_gpl.sha: FORCE
 	$(call stamp,$(SLICE_BUILD)/2_floorplan.odb $(SLICE_PLACE_TCL) flow/slice_report.tcl flow/scan_stitch.tcl \
@@ -227,6 +228,8 @@ include tools/flow.mk
 -include tools/top.mk
 -include eco/sources.mk
 -include eco/config_core0/sources.mk
+-include b6/sources.mk
+-include b6/function.mk
 -include tools/eco.mk
 -include tools/handoff_top.mk
 -include tools/handoff.mk

@@ -200,6 +200,49 @@ foreach bterm [$block getBTerms] {
 result ports:edge [expr {$misplaced == 0}] "$misplaced ports off the north edge or above $max_signal_layer"
 result ports:halves [expr {$wrong_half == 0}] "$wrong_half port 0 pins east or port 1 pins west of the center"
 
+# PORT GROUPS
+# West to east: request 0, response 0, response 1, request 1, each group
+# apart from the next, and each data bus with its highest bit westmost.
+set spans {}
+set out_of_order 0
+foreach group {req0 rsp0 rsp1 req1} {
+  set xs {}
+  set bits {}
+  foreach bterm [$block getBTerms] {
+    if {![string match ${group}_* [$bterm getName]] || ![llength [$bterm getBPins]]} {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    lappend xs [$box xMin]
+    if {[regexp {_data\[([0-9]+)\]$} [$bterm getName] -> bit]} {
+      lappend bits [list $bit [$box xMin]]
+    }
+  }
+  if {![llength $xs]} {
+    incr out_of_order
+    puts "  group $group has no pins"
+    continue
+  }
+  lappend spans [list $group [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+  set previous {}
+  foreach bit [lsort -integer -decreasing -index 0 $bits] {
+    if {$previous ne {} && [lindex $bit 1] <= $previous} {
+      incr out_of_order
+      puts "  ${group}_data\[[lindex $bit 0]\] is not east of the bit above it"
+    }
+    set previous [lindex $bit 1]
+  }
+}
+for {set i 1} {$i < [llength $spans]} {incr i} {
+  lassign [lindex $spans [expr {$i - 1}]] west_group west_min west_max
+  lassign [lindex $spans $i] east_group east_min east_max
+  if {$west_max >= $east_min} {
+    incr out_of_order
+    puts "  $west_group reaches x [um $west_max], past the start of $east_group at [um $east_min]"
+  }
+}
+result ports:order [expr {$out_of_order == 0}] "$out_of_order pins or groups out of the order request 0, response 0, response 1, request 1"
+
 # ROUTING LAYERS
 # Signal wires stay on M7 and below, and cross a slice only on M6 and M7.
 # Supply shapes stay on M9 and below.

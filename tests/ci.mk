@@ -190,6 +190,27 @@ CORE0_CHECKS = GRADE=1300 SPARE=1 CHECK_BUILD=$(CORE0_PRODUCTS) NETLIST_DIR=$(CO
   LATENCY_LIMITS=signoff/map_engine_1300.limits.toml \
   LATENCY_FIGURES="fa_latency_cycles sr_latency_cycles shared_sum_latency_cycles"
 
+# The six-bank derivative's checks (release 1.5) read its own folders, its
+# slice's constraints, the derivative's package and bench, at 833 ps.
+B6_PRODUCTS := build/release_1_5
+B6_CHECKS = B6=1 CHECK_BUILD=$(B6_PRODUCTS) NETLIST_DIR=$(B6_PRODUCTS) \
+  OWN_CHECKS=build/own_checks_b6 OWN_SIM_BUILD=build/own_sims_b6 SDC_SLICE_GRADE=_b6 OWN_SIM_PKG=build/b6/rtl/map_pkg.sv \
+  FLAT_SLICE_SIGNOFF=build/signoff/map_slice_b6 FLAT_RUN="flat timing of the six-bank derivative" \
+  TARGET_SLICE_SIGNOFF=build/signoff/map_slice_b6/report.json TARGET_TOP_SIGNOFF=build/signoff/map_engine_b6/report.json \
+  TOP_VIEW_PRODUCTS=$(B6_TOP_BUILD) TOP_VIEW_OUT=$(B6_TOP_BUILD) \
+  HANDOFF=build/handoff_b6 HANDOFF_PERIOD=833 HANDOFF_VIEW_STEPS="views-slice views-top" \
+  BENCH_DESIGN=designs/map_engine_b6.json BENCH_BUILD=build/tb_b6 FOUR_STATE_BUILD=build/tb_b6/four_state \
+  BENCH_PERIOD=0.833 NETLIST_BENCH_PERIOD=0.833 LATENCY_LIMITS=signoff/map_engine_b6.limits.toml \
+  LATENCY_FIGURES="fa_latency_cycles sr_latency_cycles shared_sum_latency_cycles"
+
+# Checks that only the derivative adds to release 1.0's: the spare reports
+# of both levels with their fault cases, and the floorplan checks of both
+# levels with theirs. Entries as in SPARE_EXTRA_CHECKS below.
+B6_EXTRA_CHECKS ?= spare-report,SPARE_REPORT_LEVEL=slice spare-report,SPARE_REPORT_LEVEL=top \
+  spare-report-fault,SPARE_REPORT_LEVEL=slice spare-report-fault,SPARE_REPORT_LEVEL=top \
+  check-floorplan check-floorplan-fault check-top-floorplan,TOP_CHECK_DEF=$(B6_TOP_BUILD)/6_final.def \
+  check-top-floorplan-fault
+
 # Checks that only the base has, run after the grade's: each entry is a
 # target, with its own variables joined to it by commas
 # (spare-report,SPARE_REPORT_LEVEL=slice). They get none of SPARE_CHECKS.
@@ -218,6 +239,12 @@ $(SPARE_PRODUCTS):
 	mkdir -p $@
 	ln -sfn ../map_slice_1300_spare $@/map_slice
 	ln -sfn ../map_engine_1300_spare $@/map_engine
+	ln -sfn ../signoff $@/signoff
+
+$(B6_PRODUCTS):
+	mkdir -p $@
+	ln -sfn ../map_slice_b6 $@/map_slice
+	ln -sfn ../map_engine_b6 $@/map_engine
 	ln -sfn ../signoff $@/signoff
 
 $(CORE0_PRODUCTS):
@@ -330,6 +357,23 @@ core0-checks: $(CORE0_PRODUCTS)
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check (release 1.4)"; status=1; }; \
 	done; \
 	exit $$status
+
+# The derivative's own checks, on its routed levels, then its extra checks.
+b6-checks: $(B6_PRODUCTS)
+	@status=0; \
+	for check in $(OWN_RELEASE_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check $(B6_CHECKS) || { echo "FAILED: $$check (six banks)"; status=1; }; \
+	done; \
+	for entry in $(B6_EXTRA_CHECKS); do \
+	  $(MAKE) --no-print-directory B6=1 $${entry//,/ } || { echo "FAILED: $${entry%%,*} (six banks)"; status=1; }; \
+	done; \
+	exit $$status
+
+# One of the derivative's own checks alone: make b6-check CHECK=flat-timing
+b6-check: $(B6_PRODUCTS)
+	$(MAKE) --no-print-directory $(CHECK) $(B6_CHECKS)
+
+.PHONY: b6-checks b6-check
 
 # One of release 1.4's own checks alone: make core0-check CHECK=flat-timing
 core0-check: $(CORE0_PRODUCTS)
