@@ -28,18 +28,21 @@ B6_TOP_RTL := $(B6_SRC)/map_pkg.sv $(B6_SRC)/wrap_clock_gate.sv $(B6_SRC)/wrap_s
 B6_SLICE_BUILD ?= build/map_slice_b6
 B6_TOP_BUILD ?= build/map_engine_b6
 
-# The slice's outline: "sized" from the netlist until the first full pass
-# fixes it, then "WIDTH HEIGHT" in um.
-B6_SLICE_DIE ?= sized
+# The slice's outline in um, fixed by the first full pass (run
+# b6_slice_f), where the sizing from the netlist gave it. B6_SLICE_DIE=sized
+# sizes it again from the netlist, for a trial only.
+B6_SLICE_DIE ?= 119.610 61.020
 
 # The slice's global route gate: the count of gcell edges at the routing
-# reserve that may pass to detailed routing. No overflow is the aim; the
-# floorplan with pairs 0 and 2 upside down leaves 1 edge in the south band,
-# and the router ends with no violation (run b6_slice_e).
-B6_SLICE_GRT_OVERFLOW ?= 1
+# reserve that may pass to detailed routing. No overflow is the aim, but the
+# count beside channel 0's north mouth moves from 1 to 19 with small changes
+# of the netlist and the blockages there (runs b6_slice_e to b6_slice_i),
+# and the router has ended with no violation on each one routed.
+B6_SLICE_GRT_OVERFLOW ?= 3
 
-B6_SLICE_PLACE_TCL ?= flow/slice_place_1300.tcl
+B6_SLICE_PLACE_TCL ?= flow/slice_place_b6.tcl
 B6_SLICE_FLOORPLAN_TCL ?= flow/slice_floorplan_b6.tcl
+B6_TOP_CTS_TCL ?= flow/top_cts_b6.tcl
 
 ifeq ($(B6),1)
 ifneq ($(GRADE)$(SPARE),)
@@ -65,7 +68,7 @@ override SLICE_LEFS := $(B6_ASAP7)/lef/asap7_tech_1x_201209.lef \
   $(foreach vt,R L SL,$(B6_ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(B6_ASAP7)/lef/fakeregfile_128x64.lef
 override SLICE_GDS_CELLS := $(foreach vt,R L SL,$(B6_ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-override SLICE_SPARES_TCL := flow/spares.tcl flow/spares_b6.tcl
+override SLICE_SPARES_TCL := flow/spares_b6.tcl flow/spares_b6_plan.tcl
 export SLICE_DIE
 
 # TOP
@@ -74,9 +77,10 @@ override TOP_SLICE_DIR := $(B6_SLICE_BUILD)
 override TOP_SDC := constraints/map_engine_func.sdc
 override TOP_RTL := $(B6_TOP_RTL)
 override TOP_FLOORPLAN_TCL := flow/top_floorplan_b6.tcl
+override TOP_CTS_TCL := $(B6_TOP_CTS_TCL)
 override TOP_EARLY_OUT := build/signoff_early_top_b6
-override TOP_SPARES_TCL := flow/spares.tcl flow/spares_b6.tcl
-export SPARE_SETTINGS := flow/spares_b6.tcl
+override TOP_SPARES_TCL := flow/spares_b6.tcl flow/spares_b6_plan.tcl
+override SPARE_STEP_TCL := flow/spares_b6.tcl
 endif
 
 # TARGETS

@@ -29,13 +29,16 @@ override TOP_ROUTE_TRIM_TCL := flow/top_trim_1300_spare.tcl
 override TOP_ROUTE_TRIM_INPUTS = flow/top_scan_inputs_1300.tcl $(TOP_SDC)
 endif
 
+# The spare step's script; a design may name its own.
+SPARE_STEP_TCL ?= flow/spares.tcl
+
 # Runs the spare step of a level after its floorplan: $(1) level, $(2) build
 # folder, $(3) database that the step rewrites, $(4) the layout command,
 # $(5) log folder. The database without spares is kept beside it.
 define spare_step
 	cp $(3) $(basename $(3))_nospare.odb
 	SPARE_LEVEL=$(1) SPARE_DB_IN=$(basename $(3))_nospare.odb SPARE_DB_OUT=$(3) SPARE_PLAN=$(2)/spares.plan \
-	  $(4) -log $(5)/spares.log flow/spares.tcl > /dev/null || (tail -20 $(5)/spares.log; rm -f $(3); exit 1)
+	  $(4) -log $(5)/spares.log $(SPARE_STEP_TCL) > /dev/null || (tail -20 $(5)/spares.log; rm -f $(3); exit 1)
 	@grep -h '^spares:' $(5)/spares.log
 endef
 
