@@ -1,19 +1,19 @@
 # PORT BUDGETS OF THE SIX-BANK DERIVATIVE
-# Delays outside the slice in ps, late at SS and early at FF, at 833 ps.
-# Until the derivative's own top is routed they are release 1.0's (Slice
-# port budgets), which cover a larger top with longer trunks; they are
-# derived again from the derivative's routed top (Derivative note).
-set op_input_max 380        ;# station clock to QN, hold buffers, wire
-set op_input_min 10         ;# station clock to QN at FF, less the slices' late clock at FF
-set reset_input_max 300     ;# station reset copy and its tree to both slices
+# Delays outside the slice in ps, late at SS and early at FF, at 833 ps,
+# derived from what the derivative's routed top takes in flat timing, with
+# no buffers ahead of the slice clock pins (run b6_flat_t1). Release 1.0's
+# figures stand where the top takes close to them.
+set op_input_max 300        ;# station clock to QN, hold buffers, wire: 243.5 taken
+set op_input_min 10         ;# 14.6 taken at FF
+set reset_input_max 250     ;# station reset copy and its tree to both slices: 195.2 taken
 set reset_input_min 10
-set result_output_max 290   ;# wire, up-lane clock gate enable at the station
-set result_output_min -20
-set psum_output_max 510     ;# wire, 64-bit pair add, station setup
-set psum_output_min -10
-set scan_input_max 670      ;# engine scan input port or the other slice of the pair
+set result_output_max 270   ;# wire, up-lane clock gate enable at the station: 215.7 taken
+set result_output_min -20   ;# -9.8 taken at SS
+set psum_output_max 510     ;# wire, 64-bit pair add, station setup: 489.3 taken
+set psum_output_min -25     ;# -16.4 taken at SS
+set scan_input_max 640      ;# engine scan input port or the other slice of the pair: 606.7 taken
 set scan_input_min 40
-set scan_output_max 600     ;# engine scan output port or the other slice of the pair
+set scan_output_max 600     ;# engine scan output port or the other slice of the pair: 542.7 taken
 set scan_output_min 0
 set scan_enable_input_max 2500   ;# engine port and its untimed buffer tree
 set scan_enable_input_min 40

@@ -2,14 +2,14 @@
 # The delays outside the slice of functional mode, in ps, but for the scan
 # ports, which meet the engine's own scan ports and their budgets of shift
 # mode.
-set op_input_max 380
+set op_input_max 300
 set op_input_min 10
-set reset_input_max 300
+set reset_input_max 250
 set reset_input_min 10
-set result_output_max 290
+set result_output_max 270
 set result_output_min -20
 set psum_output_max 510
-set psum_output_min -10
+set psum_output_min -25
 set scan_input_max 4500
 set scan_input_min 40
 set scan_output_max 4300

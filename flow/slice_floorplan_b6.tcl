@@ -1,6 +1,6 @@
 # Floorplan of the six-bank derivative's slice: flow/slice_floorplan.tcl
-# with an outline sized from the netlist, spares counted, until the first
-# full pass fixes it (SLICE_DIE), in place of release 1.0's frozen one.
+# with its own outline (SLICE_DIE), which the first full pass sized from the
+# netlist with the spares counted, in place of release 1.0's frozen one.
 set build $::env(SLICE_BUILD)
 set flow_dir [file dirname [file normalize [info script]]]
 
@@ -107,14 +107,14 @@ set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
 # share of the core falls slightly as the core widens.
 #
 # OUTLINE OF THE DERIVATIVE
-# SLICE_DIE is "sized" until the first full pass fixes the outline, and then
-# the fixed "WIDTH HEIGHT" in um. Sized, the core is the 2:1 rectangle that
-# the sizing above gives, with the spare clusters counted: their number
-# follows from the row as flow/spares.tcl places them (every band position
-# north and south, two in the west band, and the channels' own), their area
-# from the masters of the plain kinds with the two ties. Its width moves in
-# sites and its height in pairs of rows.
-source $flow_dir/spares_b6.tcl
+# SLICE_DIE is the fixed "WIDTH HEIGHT" in um, or "sized". Sized, the core
+# is the 2:1 rectangle that the sizing below gives, with the spare clusters
+# counted: their number follows from the row as flow/spares_b6.tcl places
+# them (every band position north and south, two in the west band, and the
+# channels' own), their area from the masters of the plain kinds with the
+# two ties. Its width moves in sites and its height in pairs of rows. The
+# report gives the sized width beside the fixed one either way.
+source $flow_dir/spares_b6_plan.tcl
 set spare_clusters [expr {2 * (2 + $pairs + ($pairs - 1)) + 2 + $channel_clusters * $pairs}]
 set spare_cluster_area 0.0
 foreach master_name {INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L

@@ -19,15 +19,6 @@
 # builder takes them as sinks.
 set level $::env(SPARE_LEVEL)
 read_db $::env(SPARE_DB_IN)
-
-# PLAN SETTINGS
-# A design may source its own settings over these (SPARE_SETTINGS).
-set channel_clusters 1           ;# slice clusters in each channel, spread over its height
-set control_span {60.0 200.0}    ;# top: north band span of the control clusters, um
-set spine_to_top 0               ;# top: spine clusters spread up to the slices' top edge
-if {[info exists ::env(SPARE_SETTINGS)]} {
-  source $::env(SPARE_SETTINGS)
-}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -377,13 +368,11 @@ if {$level eq "slice"} {
   set quarter [expr {($row_y2 - $row_y1) / 4.0}]
   cluster west 0 $plain_kinds $west_x [expr {$row_y1 + $quarter}]
   cluster west 1 $plain_kinds $west_x [expr {$row_y2 - $quarter}]
+  set mid_y [expr {($row_y1 + $row_y2) / 2.0}]
   set index 0
   foreach x $channels {
-    for {set k 0} {$k < $channel_clusters} {incr k} {
-      set y [expr {$row_y1 + ($k + 0.5) * ($row_y2 - $row_y1) / $channel_clusters}]
-      cluster chan $index $plain_kinds $x $y
-      incr index
-    }
+    cluster chan $index $plain_kinds $x $mid_y
+    incr index
   }
 } elseif {$level eq "top"} {
   # The north band above the slices holds the engine's own logic; the spine
@@ -397,7 +386,8 @@ if {$level eq "slice"} {
   # keep out of every region.
   set slice_top [tcl::mathfunc::max {*}[lmap s $blocks {lindex $s 3}]]
   set band_rows [list [expr {$slice_top + 10.0}] [expr {$core_y2 - 10.0}]]
-  lassign $control_span control_x1 control_x2
+  set control_x1 60.0
+  set control_x2 200.0
   set count 11
   set pitch [expr {($core_x2 - $core_x1) / $count}]
   set band_x {}
@@ -436,18 +426,9 @@ if {$level eq "slice"} {
   source [file dirname [file normalize [info script]]]/top_settings.tcl
   set lane_x [expr {[um [$station xMax]] + $repeater_lane / 2.0}]
   set index 0
-  if {$spine_to_top} {
-    set count [expr {int(ceil(($slice_top - 20.0) / 20.0)) + 1}]
-    set step [expr {($slice_top - 20.0) / ($count - 1)}]
-    for {set i 0} {$i < $count} {incr i} {
-      cluster spine $index $control_kinds $lane_x [expr {10.0 + $i * $step}]
-      incr index
-    }
-  } else {
-    for {set y 10.0} {$y < $slice_top} {set y [expr {$y + 20.0}]} {
-      cluster spine $index $control_kinds $lane_x $y
-      incr index
-    }
+  for {set y 10.0} {$y < $slice_top} {set y [expr {$y + 20.0}]} {
+    cluster spine $index $control_kinds $lane_x $y
+    incr index
   }
 } else {
   error "spares: SPARE_LEVEL is $level"

@@ -33,39 +33,38 @@ stage = "layout"
 reason = "scan flops and chains are added by the layout flow after synthesis"
 
 # PORT BUDGETS
-# Release 1.0's delays outside the slice, which the derivative's slice takes
-# until its own routed top gives figures (Derivative note); shift mode's
-# constraints widen the scan ports' further. The
+# The derivative's delays outside the slice, derived from its routed top
+# (Derivative note); shift mode's constraints widen the scan ports' further. The
 # station's last buffer drives every input and its input pins load every
 # output.
 
 [[timing.port]]
 name = "op*"
-input_ns = [0.01, 0.38]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4.0
-
-[[timing.port]]
-name = "rst_n"
 input_ns = [0.01, 0.3]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "rst_n"
+input_ns = [0.01, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = "res*"
-output_ns = [-0.02, 0.29]
+output_ns = [-0.02, 0.27]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "psum*"
-output_ns = [-0.01, 0.51]
+output_ns = [-0.025, 0.51]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "scan_in*"
-input_ns = [0.04, 0.67]
+input_ns = [0.04, 0.64]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 

@@ -17,7 +17,8 @@ BENCH_FILES = $(call bench_json," ".join(d["bench"]["files"]))
 BENCH_SHORT_RUN := +test=errors_config +seed=5 +short=1 +period_ns=$(BENCH_PERIOD)
 export BENCH_SHORT_RUN
 
-$(BENCH_BUILD)/obj/bench: $(BENCH_DESIGN) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(BENCH_MODELS)
+# The design's own files are prerequisites too, since a patched copy (build/b6) may change.
+$(BENCH_BUILD)/obj/bench: $(BENCH_DESIGN) $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_FILES)
 	mkdir -p $(BENCH_BUILD)
 	taskset -c $(BENCH_CPUS) verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD --x-initial unique --x-assign unique -j $(BENCH_THREADS) \

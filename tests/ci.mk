@@ -21,6 +21,12 @@ CI_TOP_10_ONLY ?= lock,design,bench
 # check need the rebuilt base and run in make signoff.
 CI_CORE0_ONLY ?= lock,design,bench
 CI_TOP_10_SIGNOFF_ONLY ?= coverage,mutants
+# The six-bank derivative's sources run lock, design and the bench at six
+# banks here; its slice's configuration shares that bench, so it runs lock
+# and design alone. Coverage, mutants, fault cases and every layout check
+# past placement run in make signoff, after both levels are routed.
+CI_B6_ONLY ?= lock,design,bench
+CI_B6_SLICE_ONLY ?= lock,design
 
 ci-function:
 	signoff run signoff/map_slice.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_slice -j $(CI_SIGNOFF_JOBS)
@@ -36,6 +42,9 @@ ci-function:
 	$(MAKE) --no-print-directory core0-sources
 	signoff run signoff/map_engine_1300_metal_eco.toml --only $(CI_CORE0_ONLY) --out build/signoff_ci_top_1300_metal_eco \
 	  -j $(CI_SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory b6-sources
+	signoff run signoff/map_slice_b6.toml --only $(CI_B6_SLICE_ONLY) --out build/signoff_ci_slice_b6 -j $(CI_SIGNOFF_JOBS)
+	signoff run signoff/map_engine_b6.toml --only $(CI_B6_ONLY) --out build/signoff_ci_top_b6 -j $(CI_SIGNOFF_JOBS)
 
 .PHONY: ci-function
 
@@ -53,6 +62,10 @@ ci-spare-slice:
 	  SPARE_REPORT_DB=$(SPARE_SLICE_BUILD)/4_place.odb SPARE_REPORT_OUT=build/spare_report/slice_placed
 
 CI_TARGETS += ci-spare-slice
+
+# The derivative's slice through placement, with equivalence, early
+# sign-off and the floorplan check (tools/b6.mk).
+CI_TARGETS += ci-b6-slice
 
 .PHONY: ci-spare-slice
 
@@ -113,6 +126,22 @@ picture-spare: $(SPARE_TOP_BUILD)/6_final.def $(SPARE_SLICE_BUILD)/6_final.def
 	PICTURE_DEF=$(SPARE_SLICE_BUILD)/6_final.def PICTURE_WIDTH=480 PICTURE_PNG=doc/images/map_slice_1300_spare.png \
 	  $(PICTURE_RUN_SPARE)
 
+# The six-bank derivative's routed top and slice, drawn as the grade's, with
+# its spare cells in red.
+PICTURE_LEFS_B6 = $(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+  $(B6_SLICE_BUILD)/map_slice.lef
+PICTURE_RUN_B6 = QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_B6)" openroad -no_init -no_splash -exit \
+  flow/picture.tcl
+
+picture-b6: $(B6_TOP_BUILD)/6_final.def $(B6_SLICE_BUILD)/6_final.def
+	PICTURE_DEF=$(B6_TOP_BUILD)/6_final.def PICTURE_HIDE="M8 M9 V7 V8" \
+	  PICTURE_PNG=doc/images/map_engine_b6.png $(PICTURE_RUN_B6)
+	PICTURE_DEF=$(B6_SLICE_BUILD)/6_final.def PICTURE_HIDE="M5 V4" PICTURE_WIDTH=480 \
+	  PICTURE_PNG=doc/images/map_slice_b6.png $(PICTURE_RUN_B6)
+	PICTURE_DEF=$(B6_SLICE_BUILD)/6_final.def PICTURE_WIDTH=480 PICTURE_PNG=doc/images/map_slice_b6_spare.png \
+	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_B6)" PICTURE_GATES="spare_*" \
+	  openroad -gui -no_init -no_splash -exit flow/picture_spare.tcl
+
 # Release 1.4's window over both index units, with the spares that its edit
 # used in red and the nets that it routed again.
 CORE0_PICTURE_AREA := 84 298 182 320
@@ -123,7 +152,7 @@ picture-core0: build/map_engine_1300_metal_eco/6_final.def build/map_engine_1300
 	  PICTURE_PNG=doc/images/core0_region.png QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_SPARE)" \
 	  openroad -gui -no_init -no_splash -exit flow/picture_eco.tcl
 
-.PHONY: picture picture-1300 picture-spare picture-core0
+.PHONY: picture picture-1300 picture-spare picture-core0 picture-b6
 
 # SIGN-OFF
 # Both levels of release 1.0 to GDS, their comparison with the release's
@@ -205,10 +234,11 @@ B6_CHECKS = B6=1 CHECK_BUILD=$(B6_PRODUCTS) NETLIST_DIR=$(B6_PRODUCTS) \
 
 # Checks that only the derivative adds to release 1.0's: the spare reports
 # of both levels with their fault cases, and the floorplan checks of both
-# levels with theirs. Entries as in SPARE_EXTRA_CHECKS below.
+# levels with theirs, on the placed databases that they are written for.
+# Entries as in SPARE_EXTRA_CHECKS below.
 B6_EXTRA_CHECKS ?= spare-report,SPARE_REPORT_LEVEL=slice spare-report,SPARE_REPORT_LEVEL=top \
   spare-report-fault,SPARE_REPORT_LEVEL=slice spare-report-fault,SPARE_REPORT_LEVEL=top \
-  check-floorplan check-floorplan-fault check-top-floorplan,TOP_CHECK_DEF=$(B6_TOP_BUILD)/6_final.def \
+  check-floorplan check-floorplan-fault check-top-floorplan \
   check-top-floorplan-fault
 
 # Checks that only the base has, run after the grade's: each entry is a
@@ -254,9 +284,9 @@ $(CORE0_PRODUCTS):
 	ln -sfn ../signoff $@/signoff
 
 # The layouts are built one after another. Sign-off and the own checks
-# then run in three lines side by side, one for release 1.1, one for the
-# grade and one for the spare base and release 1.4, each a slice before its
-# top. The base's own checks write the base slice's views again, so the 1.4
+# then run in four lines side by side, one for release 1.1, one for the
+# grade, one for the spare base and release 1.4, and one for the six-bank
+# derivative, each a slice before its top. The base's own checks write the base slice's views again, so the 1.4
 # sign-off and checks, which read them, wait for them; the base's dry runs
 # read nothing of 1.4 and run beside it.
 signoff:
@@ -271,8 +301,11 @@ signoff:
 	$(MAKE) --no-print-directory core0-check-base
 	$(MAKE) --no-print-directory core0-synth
 	$(MAKE) --no-print-directory core0-eco
-	$(MAKE) --no-print-directory $(RELEASE_PRODUCTS) $(GRADE_PRODUCTS) $(SPARE_PRODUCTS) $(CORE0_PRODUCTS)
-	$(MAKE) --no-print-directory -j 3 --output-sync=target signoff-line-1-1 signoff-line-grade signoff-line-spare
+	$(MAKE) --no-print-directory b6-slice
+	$(MAKE) --no-print-directory b6-top
+	$(MAKE) --no-print-directory $(RELEASE_PRODUCTS) $(GRADE_PRODUCTS) $(SPARE_PRODUCTS) $(CORE0_PRODUCTS) $(B6_PRODUCTS)
+	$(MAKE) --no-print-directory -j 4 --output-sync=target signoff-line-1-1 signoff-line-grade signoff-line-spare \
+	  signoff-line-b6
 
 signoff-line-1-1:
 	@status=0; \
@@ -309,7 +342,17 @@ signoff-line-core0:
 	$(MAKE) --no-print-directory core0-checks || status=1; \
 	exit $$status
 
-.PHONY: signoff-line-1-1 signoff-line-grade signoff-line-spare signoff-line-core0
+# The six-bank derivative (release 1.5): its slice, its top, and its own
+# checks.
+signoff-line-b6:
+	@status=0; \
+	for config in map_slice_b6 map_engine_b6; do \
+	  signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory b6-checks || status=1; \
+	exit $$status
+
+.PHONY: signoff-line-1-1 signoff-line-grade signoff-line-spare signoff-line-core0 signoff-line-b6
 
 # The grade's own checks alone, on its routed levels. The issue-stage model
 # is left out: the grade's sources are those of release 1.1, which the
