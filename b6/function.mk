@@ -32,6 +32,10 @@ b6-reach-count:
 B6_MODEL_BUILD := build/model_b6
 B6_MODEL_SIZES := BANKS=6 REPLICA_BANK_STEP=4 SLICES=1
 
+# The clean run at these sizes takes 400 to 450 s on two cores of its own,
+# past model/model.mk's 300 s, so the limit of these runs is 900 s.
+B6_MODEL_LIMIT := 900
+
 # Run name, constants beyond the sizes (NAME=VALUE, commas between, or -), expected result
 B6_MODEL_RUNS := \
   issue_stage|-|pass \
@@ -60,10 +64,10 @@ $(B6_MODEL_BUILD)/$(1).result: $(B6_SOURCES)/patched b6/function.mk | model-tool
 	rumur --threads $$(MODEL_THREADS) --output $(B6_MODEL_BUILD)/$(1).c $(B6_MODEL_BUILD)/$(1).m
 	cc $$(MODEL_CFLAGS) -o $(B6_MODEL_BUILD)/$(1) $(B6_MODEL_BUILD)/$(1).c -lpthread
 	@start=$$$$(date +%s); \
-	timeout $$(MODEL_LIMIT) $(B6_MODEL_BUILD)/$(1) > $(B6_MODEL_BUILD)/$(1).log 2>&1; status=$$$$?; \
+	timeout $(B6_MODEL_LIMIT) $(B6_MODEL_BUILD)/$(1) > $(B6_MODEL_BUILD)/$(1).log 2>&1; status=$$$$?; \
 	seconds=$$$$(( $$$$(date +%s) - start )); \
 	states=$$$$(grep -o '[0-9]* states, [0-9]* rules fired' $(B6_MODEL_BUILD)/$(1).log | tail -1); \
-	if [ $$$$status -eq 124 ]; then echo "b6 model $(1): time limit of $$(MODEL_LIMIT) s reached"; exit 1; fi; \
+	if [ $$$$status -eq 124 ]; then echo "b6 model $(1): time limit of $(B6_MODEL_LIMIT) s reached"; exit 1; fi; \
 	if [ "$(3)" = "pass" ]; then \
 	  [ $$$$status -eq 0 ] && grep -q 'No error found' $(B6_MODEL_BUILD)/$(1).log \
 	    || { echo "b6 model $(1): FAIL (exit $$$$status), see $(B6_MODEL_BUILD)/$(1).log"; exit 1; }; \

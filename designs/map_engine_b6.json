@@ -59,7 +59,7 @@
       "+test=resets +seed=9",
       "+test=random_start +seed=10 +verilator+rand+reset+2",
       "+test=sweep +seed=11",
-      "+test=deferral_chain +seed=12"
+      "+test=deferral_chain +seed=12 +then=map_each"
     ]
   },
   "spec": "doc/plan.rst",

@@ -122,3 +122,8 @@ fails = "bench"
 [[fault]]
 patch = "b6/cases/core0_bench_gap.patch"
 fails = "bench"
+
+# Survivor 12 of the derivative's draw, which only map_each fails.
+[[fault]]
+patch = "b6/cases/b6_map_write_bit2.patch"
+fails = "bench"

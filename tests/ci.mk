@@ -233,13 +233,14 @@ B6_CHECKS = B6=1 CHECK_BUILD=$(B6_PRODUCTS) NETLIST_DIR=$(B6_PRODUCTS) \
   LATENCY_FIGURES="fa_latency_cycles sr_latency_cycles shared_sum_latency_cycles"
 
 # Checks that only the derivative adds to release 1.0's: the spare reports
-# of both levels with their fault cases, and the floorplan checks of both
-# levels with theirs, on the placed databases that they are written for.
+# of both levels with their fault cases, the floorplan checks of both levels
+# with theirs, on the placed databases that they are written for, the reach
+# of the bench's runs at six banks, and the issue-stage model at six banks.
 # Entries as in SPARE_EXTRA_CHECKS below.
 B6_EXTRA_CHECKS ?= spare-report,SPARE_REPORT_LEVEL=slice spare-report,SPARE_REPORT_LEVEL=top \
   spare-report-fault,SPARE_REPORT_LEVEL=slice spare-report-fault,SPARE_REPORT_LEVEL=top \
   check-floorplan check-floorplan-fault check-top-floorplan \
-  check-top-floorplan-fault
+  check-top-floorplan-fault b6-reach b6-model
 
 # Checks that only the base has, run after the grade's: each entry is a
 # target, with its own variables joined to it by commas
