@@ -7,15 +7,18 @@ CI_SIGNOFF_JOBS ?= 8
 
 # The sources that ship are those of release 1.1, which the grade and its
 # spare base share, so their coverage and mutants run on the ECO's
-# configuration, and the configurations of the grade and the base add lock,
-# design and the bench at 769 ps. The top of 1.0 keeps lock, design and
-# bench here; its coverage and mutants left CI for the grade's slice flow and
-# run in make signoff (CI_TOP_10_ONLY).
+# configuration, and the grade's top adds lock, design and the bench at 769
+# ps. A slice's bench is its top's, the same files and runs, so the bench
+# runs once for each pair: in the 1.0 slice's configuration, with coverage
+# and mutants, and in the grade's top. The 1.0 top and the grade's slice run
+# lock and design here; the 1.0 top's coverage and mutants left CI for the
+# grade's slice flow and run in make signoff (CI_TOP_10_SIGNOFF_ONLY).
 CI_GRADE_ONLY ?= lock,design,bench
+CI_GRADE_SLICE_ONLY ?= lock,design
 # The base's RTL and bench are the grade's, whose configurations run the
 # bench above, so the base's run lock and design alone.
 CI_SPARE_ONLY ?= lock,design
-CI_TOP_10_ONLY ?= lock,design,bench
+CI_TOP_10_ONLY ?= lock,design
 # Release 1.4's patched RTL, model and bench run lock, design and the bench
 # here. Its coverage, mutants and fault cases, equivalence and every layout
 # check need the rebuilt base and run in make signoff.
@@ -33,7 +36,7 @@ ci-function:
 	signoff run signoff/map_engine.toml --only $(CI_TOP_10_ONLY) --out build/signoff_ci_top -j $(CI_SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory eco-sources
 	signoff run signoff/map_engine_eco.toml --only $(CI_SIGNOFF_ONLY) --out build/signoff_ci_eco -j $(CI_SIGNOFF_JOBS)
-	signoff run signoff/map_slice_1300.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_slice_1300 -j $(CI_SIGNOFF_JOBS)
+	signoff run signoff/map_slice_1300.toml --only $(CI_GRADE_SLICE_ONLY) --out build/signoff_ci_slice_1300 -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/map_engine_1300.toml --only $(CI_GRADE_ONLY) --out build/signoff_ci_top_1300 -j $(CI_SIGNOFF_JOBS)
 	signoff run signoff/map_slice_1300_spare.toml --only $(CI_SPARE_ONLY) --out build/signoff_ci_slice_1300_spare \
 	  -j $(CI_SIGNOFF_JOBS)

@@ -70,9 +70,9 @@ def locate(source, hunk, name):
 
 def rewrite(path, release):
     name = path.name
-    lead, body = read_case(path)
+    preamble, body = read_case(path)
     out = [
-        lead[0],
+        preamble[0],
         f"Written by b6/cases/generate.py from tests/cases/{name} for the six-bank sources,",
         "applied after make b6-sources.",
         "",
