@@ -33,6 +33,10 @@ B6_TOP_BUILD ?= build/map_engine_b6
 # sizes it again from the netlist, for a trial only.
 B6_SLICE_DIE ?= 119.610 61.020
 
+# The top's outline, which the floorplan derives from the slice's, as the
+# first full pass fixed it (run b6_top_b). The target check holds both.
+B6_TOP_DIE := 259.740 289.440
+
 # The slice's global route gate: the count of gcell edges at the routing
 # reserve that may pass to detailed routing. No overflow is the aim, but the
 # count beside channel 0's north mouth moves from 1 to 19 with small changes

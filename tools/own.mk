@@ -104,8 +104,12 @@ TARGET_SLICE_DEF ?= $(CHECK_BUILD)/map_slice/6_final.def
 TARGET_SLICE_SIGNOFF ?= $(CHECK_BUILD)/signoff/map_slice/report.json
 TARGET_TOP_SIGNOFF ?= $(CHECK_BUILD)/signoff/map_engine_eco/report.json
 
+# A design with outlines of its own names them in TARGET_OUTLINES
+# (--slice-die WIDTH HEIGHT --top-die WIDTH HEIGHT).
+TARGET_OUTLINES ?=
+
 check_targets = $(PIN) $(OWN_PYTHON) tests/check_targets.py --products $(CHECK_BUILD) --slice-def $(1) \
-  --slice-signoff $(2) --top-signoff $(TARGET_TOP_SIGNOFF)
+  --slice-signoff $(2) --top-signoff $(TARGET_TOP_SIGNOFF) $(TARGET_OUTLINES)
 
 check-targets:
 	@mkdir -p $(TARGET_REPORTS)
