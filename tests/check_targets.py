@@ -185,6 +185,10 @@ def main():
     parser.add_argument("--slice-def", help="slice DEF in place of map_slice/6_final.def")
     parser.add_argument("--slice-signoff", required=True, help="the slice's sign-off report.json")
     parser.add_argument("--top-signoff", required=True, help="the top's sign-off report.json")
+    parser.add_argument("--slice-die", nargs=2, type=float, default=SLICE_DIE, metavar=("WIDTH", "HEIGHT"),
+                        help="the slice's fixed outline in um, release 1.0's unless given")
+    parser.add_argument("--top-die", nargs=2, type=float, default=TOP_DIE, metavar=("WIDTH", "HEIGHT"),
+                        help="the top's fixed outline in um, release 1.0's unless given")
     args = parser.parse_args()
     products = Path(args.products)
     slice_def = Path(args.slice_def or products / "map_slice/6_final.def")
@@ -225,16 +229,18 @@ def main():
            f"die {width:.3f} x {height:.3f} um, {aspect:.3f}:1, target {SLICE_ASPECT[0]} to {SLICE_ASPECT[1]}")
     result("slice:abstract", abs(slice_width - width) < 1e-3 and abs(slice_height - height) < 1e-3,
            f"abstract {slice_width:.3f} x {slice_height:.3f} um against the die of the layout")
-    result("slice:frozen", abs(width - SLICE_DIE[0]) < 1e-3 and abs(height - SLICE_DIE[1]) < 1e-3,
-           f"die {width:.3f} x {height:.3f} um, frozen at {SLICE_DIE[0]:.3f} x {SLICE_DIE[1]:.3f}")
+    slice_die = args.slice_die
+    result("slice:frozen", abs(width - slice_die[0]) < 1e-3 and abs(height - slice_die[1]) < 1e-3,
+           f"die {width:.3f} x {height:.3f} um, frozen at {slice_die[0]:.3f} x {slice_die[1]:.3f}")
 
     # TOP OUTLINE AND CHANNELS
     width, height = top_layout.size()
     aspect = height / width
     result("top:outline", TOP_ASPECT[0] <= aspect <= TOP_ASPECT[1],
            f"die {width:.3f} x {height:.3f} um, height over width {aspect:.3f}, target {TOP_ASPECT[0]} to {TOP_ASPECT[1]}")
-    result("top:frozen", abs(width - TOP_DIE[0]) < 1e-3 and abs(height - TOP_DIE[1]) < 1e-3,
-           f"die {width:.3f} x {height:.3f} um, frozen at {TOP_DIE[0]:.3f} x {TOP_DIE[1]:.3f}")
+    top_die = args.top_die
+    result("top:frozen", abs(width - top_die[0]) < 1e-3 and abs(height - top_die[1]) < 1e-3,
+           f"die {width:.3f} x {height:.3f} um, frozen at {top_die[0]:.3f} x {top_die[1]:.3f}")
     result("top:slices", len(slices) == 2 * PAIRS, f"{len(slices)} slices placed, target {2 * PAIRS}")
     columns = {}
     for name, master, x, y, orientation in slices:

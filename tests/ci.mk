@@ -229,7 +229,7 @@ B6_CHECKS = B6=1 CHECK_BUILD=$(B6_PRODUCTS) NETLIST_DIR=$(B6_PRODUCTS) \
   OWN_CHECKS=build/own_checks_b6 OWN_SIM_BUILD=build/own_sims_b6 SDC_SLICE_GRADE=_b6 OWN_SIM_PKG=build/b6/rtl/map_pkg.sv \
   FLAT_SLICE_SIGNOFF=build/signoff/map_slice_b6 FLAT_RUN="flat timing of the six-bank derivative" \
   TARGET_SLICE_SIGNOFF=build/signoff/map_slice_b6/report.json TARGET_TOP_SIGNOFF=build/signoff/map_engine_b6/report.json \
-  TOP_VIEW_PRODUCTS=$(B6_TOP_BUILD) TOP_VIEW_OUT=$(B6_TOP_BUILD) \
+  TARGET_OUTLINES="--slice-die $(B6_SLICE_DIE) --top-die $(B6_TOP_DIE)" TOP_VIEW_PRODUCTS=$(B6_TOP_BUILD) TOP_VIEW_OUT=$(B6_TOP_BUILD) \
   HANDOFF=build/handoff_b6 HANDOFF_PERIOD=833 HANDOFF_VIEW_STEPS="views-slice views-top" \
   BENCH_DESIGN=designs/map_engine_b6.json BENCH_BUILD=build/tb_b6 FOUR_STATE_BUILD=build/tb_b6/four_state \
   BENCH_PERIOD=0.833 NETLIST_BENCH_PERIOD=0.833 LATENCY_LIMITS=signoff/map_engine_b6.limits.toml \
