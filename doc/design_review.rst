@@ -45,6 +45,20 @@ other port, a rejected CONFIG held through a re-read of the other port,
 forcing status bits 0 and 2 alone (a CONFIG's status is only 000 or 101),
 and that release 1.1's patch wildcard does not reach a folder.
 
+DR-29 and DR-30 came from a review of the plan of release 1.5, the six-bank
+derivative, against the requirements, the locked limits, the size,
+floorplan and trunk sections of the plan note, the station plan, the
+budgets, the package, the issue and index units, the slice and bank RTL,
+the top's floorplan script and the floorplan checks, without builds. It
+found sound the slice core at 56%, the slice's 362 pins on its west edge,
+the junction wire density, the top outline, the spine trunk's tracks,
+``ROW_SCALE`` = 1366 below 2,048 words, the cell ceilings, throughput, IR
+density and the latencies. It named three risks that it could not show
+failing: the descriptor table's base residue behind the CONFIG write, fewer
+supply stacks in the narrower bands, and the top's clock buffers ahead of
+the slice clock pins, sized for the eight-bank slice. The Derivative note
+gives what the first full pass showed of each.
+
 A row is closed when the test or run in its last column passes. The last
 column names the runs and their result. For DR-1 to DR-12 the bench runs are
 those of the testbench on the RTL at the commit of the README's figures. For
@@ -401,3 +415,33 @@ as the Verification notes, section Release 1.1, describe them.
      - the frozen check and flat timing of the 1.4 top with the base's
        slices, and the hand-off GDS check against the base slice's GDS (run
        release_v1_4)
+   * - DR-29
+     - Release 1.0's top floorplan script gives each request port's 98 pins
+       the north edge from 5 um to W/4 - 4.5 um at a 0.576 um pitch. The
+       group needs 55.9 um, which fits only in a top at least 261.5 um
+       wide. The derivative's top is about 260 um wide, which leaves 97
+       slots for 98 pins, so pin placement would stop at the floorplan.
+     - serious
+     - The derivative's floorplan derives the port regions from the port
+       counts and the pin pitch: each half holds its request group and then
+       its response group, each at its pin count's span, and shares out the
+       rest. Release 1.0's pitch stands where it fits, else 0.48 um. The
+       outline does not grow for pins.
+     - the derivative top's floorplan stage with no pin placement error, at
+       0.576 um with request 0 from 5.000 to 62.831 um in a top 259.740 um
+       wide, and the top floorplan check with its new port order rule
+       (every port on the north edge, in its half, groups in order) and its
+       fault case (runs b6_top_b, b6_checks_a and b6_checks_c)
+   * - DR-30
+     - The plan gave a slice core of about 118 um with a row of about 92 um
+       and a west band of about 10 um, which leaves 16 um unplaced. The
+       floorplan's rules put the row flush east with a west band of 10 um,
+       so the channels take the rest.
+     - minor
+     - Channels of about 19.2 um, a row of about 107.7 um and a west band of
+       10 um. The wider channels carry the SRAM-side logic that the 12.6 um
+       bands cannot.
+     - the slice floorplan report (channels 19.062 um, west band 10.104 um,
+       row 107.346 um, bands 12.600 and 12.660 um) and the floorplan check's
+       macro channel and west band rules (runs b6_slice_f, b6_checks_a and
+       b6_checks_c)

@@ -239,7 +239,9 @@ Storage
 -------
 
 Storage is counted in positions. The sizes follow the package parameter
-``BANKS`` (4 to 8, 8 in this design): D = floor(128 x BANKS / 3).
+``BANKS`` (4 to 8): D = floor(128 x BANKS / 3). Releases 1.0 to 1.4 have
+eight banks a slice. The six-bank derivative of release 1.5 has six, so its
+descriptors take lengths up to 256 per-CPU and 2,048 shared.
 
 .. list-table::
    :header-rows: 1
@@ -247,12 +249,23 @@ Storage is counted in positions. The sizes follow the package parameter
    * - region
      - positions
      - at BANKS = 8
+     - at BANKS = 6
    * - per-CPU, one replica for each core 0 to 15
      - D per replica
      - 341
+     - 256
    * - shared
      - 8 x D
      - 2,728
+     - 2,048
+   * - words in one slice (two replicas and a shared stripe)
+     - 3 x D
+     - 1,023
+     - 768
+   * - SRAMs of 128 x 64 bits in the engine
+     - 8 x BANKS
+     - 64
+     - 48
 
 An operation with index i on map m works at position p = base(m) + i of the
 map's region. Maps are windows onto their region: two maps whose windows

@@ -675,3 +675,258 @@ Weaknesses that stay:
 - The two mutants that read the request ahead already fail at the first
   request after reset. Whether the back-to-back pairs alone would kill them
   was not measured.
+
+Release 1.5
+-----------
+
+The six-bank derivative runs release 1.4's bench, reference model and issue
+model on release 1.4's sources, with the patches of ``b6/`` applied to a copy
+in ``build/b6`` (``make b6-sources``). ``b6/banks.patch`` sets ``BANKS`` = 6
+in the package, and the bench and the reference model take their sizes from
+there, apart from the sweep tables below.
+
+Bench at six banks
+~~~~~~~~~~~~~~~~~~
+
+The locked bench did not run unchanged. Its ``sweep`` test visits every bank
+of every slice through a shuffled table of 64 entries, written for eight
+slices of eight banks. At six banks entries 48 to 63 name slices 8 to 10, so
+run 11 fails at edge 258 with ``bench placed a shared word in the wrong
+bank``. The other eleven runs passed (``make bench`` on the unpatched
+sources, ahead of run b6_function_a).
+``b6/bench_sizes.patch`` sizes the table and the five sweep loops as
+``SLICES`` x ``BANKS`` (48) and places the second word of a pair half the
+table away. No other line of the bench changes.
+
+``b6/bench_tests.patch`` adds the test ``map_each`` (below), which follows
+``deferral_chain`` in run 12 (``+then=map_each``), so the bench keeps
+sign-off's twelve runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - run
+     - result
+   * - b6_function_a, ``map_engine_b6``
+     - bench, coverage and mutants pass: lines 530 of 530, branches 158 of
+       158, mutants 27 of 30 caught (3 proved equivalent), control mutants
+       19 of 20
+   * - b6_function_a, ``map_slice_b6``
+     - bench, coverage and mutants pass: lines 217 of 217, branches 58 of 58,
+       mutants 28 of 30 caught (1 proved equivalent), control mutants 17 of
+       20
+   * - b6_map_each_a (``make bench`` with the read-enable check, 833 ps)
+     - 12 of 12 pass with ``map_each`` in run 12: 1.9943 operations a cycle,
+       latencies 13, 15 and 13 cycles
+
+Run b6_function_a was made before ``map_each`` existed, and so were the
+sign-off runs of the second pass (b6_signoff_slice_d and b6_signoff_top_b),
+whose bench, coverage and mutants passed on the same twelve runs without
+it. Run b6_function_b repeats bench, coverage and mutants on both
+configurations with ``map_each``, and the fault cases on the top's: every
+run passes, lines and branches stay at 100%, and survivor 12 of the top's
+draw is caught.
+
+Reach at six banks
+~~~~~~~~~~~~~~~~~~
+
+The words that only six banks produce are counted by ``make b6-reach``,
+which binds ``b6/reach_monitor.sv`` into the steering of every slice and adds
+up its lines over the twelve runs with ``b6/reach_count.py``. An item without
+a hit fails, and so does a replica-1 read in a row other than w div
+``BANKS`` + D div ``BANKS`` + 1 after a carry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - hits over 12 runs (b6_reach_a)
+     - first run with a hit
+   * - a same-cycle pair in banks 5 and 0 (the residue wrap)
+     - 11,042
+     - 1
+   * - a summed read whose replica-1 word carries into the next row
+     - 21,816
+     - 1
+   * - the last per-CPU word (index 255)
+     - 427
+     - 1
+   * - the last shared word (index 2,047)
+     - 109
+     - 1
+
+No replica-1 read went to a wrong row. Runs 3 (``hot_bank``) and 12
+(``deferral_chain``) reach no wrap pair, and run 12 reaches no item at all.
+Counting run 12's log alone is the failing input: the count ends with
+``REACH FAIL`` on all four items.
+
+Fault cases
+~~~~~~~~~~~
+
+The eighteen fault cases of releases 1.1 (``eco_*``) and 1.4 (``core0_*``)
+are written again for ``build/b6`` by ``b6/cases/generate.py``, which takes
+each case from ``tests/cases/`` and places its hunks in the six-bank files,
+and fails a hunk that would apply with an offset or fuzz. They stand in the
+fault list of ``signoff/map_engine_b6.toml`` beside the new case below. The
+top's sign-off of the second pass (run b6_signoff_top_b) caught all 18,
+and run b6_function_b, with ``map_each``, caught all 19: the new case fails
+in run 12 on a LOOKUP of map 9 behind its CONFIG.
+
+Survivor 12 and ``map_each``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Survivor 12 of the top's draw inverts bit 2 of the map number that entry 9's
+valid bit is compared with. A CONFIG to map 13 then writes entry 9's valid
+bit, and a CONFIG to map 9 writes the rest of entry 9 but not its valid bit.
+The bench writes map 9 only in ``workload``, with valid = 0, which entry 9
+already holds after reset, and map 13 only in ``errors_config``. No answer
+of the twelve runs changed.
+
+``map_each`` starts from a reset, writes each of the 16 maps alone and clears
+it again, and looks up every map on both ports behind each CONFIG. A CONFIG
+whose valid bit lands in another entry is then answered with NO_MAP where OK
+is due, or with another status where NO_MAP is due. The case ``b6/cases/b6_map_write_bit2.patch`` plants
+survivor 12 in ``build/b6``, and sign-off's fault check expects the bench to
+fail it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL (``make bench``, read-enable check)
+     - all 12 runs
+   * - as is (b6_map_each_a)
+     - 12 pass
+   * - survivor 12 planted (b6_map_each_a)
+     - 11 pass; run 12 fails in ``map_each``, on the LOOKUPs of map 9
+       behind its CONFIG (``expected OK 0x0000000000000000, got NO_MAP``)
+       and behind the CONFIG of map 13 (``expected NO_MAP ..., got RANGE``)
+   * - bit 2 inverted in every entry (b6_map_each_a)
+     - 10 fail, ``sum_mix`` and ``sweep`` pass; run 12 fails in
+       ``map_each``
+
+Other survivors
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - survivor
+     - mutant
+     - outcome
+   * - top 15
+     - ``addr_valid`` of bank 0 in ``u_slice_r3`` stuck at 1 at the SRAM's
+       read enable
+     - the class of release 1.0's top survivor 16, which the read-enable
+       check of ``make bench`` catches; not rerun at six banks
+   * - top 18
+     - bit 5 of the clear sweep's row in ``u_slice_r1`` inverted
+     - the class of release 1.0's top survivor 18: the sweep visits the rows
+       in another order and still clears all 128
+   * - slice 18
+     - bank 5, bit 3 of the multiplexer that loads ``addr_row`` inverted
+     - release 1.0's slice survivor 18: not observable at the ports
+   * - slice 26
+     - bank 4, bit 6 of the reset value of ``data_row`` inverted
+     - not observable at the ports
+   * - top 108, slice 98, 101, 108
+     - ``result_write``, ``sum_write`` or ``data_write`` of one bank stuck
+       at 1
+     - the class of release 1.0's slice survivors 98, 102 and 103: a
+       LOOKUP or summed read writes back the word that it read
+
+Survivor 26 changes ``data_row`` only while ``data_valid`` is reset to 0 with
+it. The reset value moves on to ``sum_row`` and ``result_row`` beside valid
+bits that are also 0, and each of those rows reaches a forwarding compare or
+the SRAM's write enable only under its valid bit. The first edge after reset
+loads ``data_row`` from ``addr_row``, so the value is gone before any access
+arrives, and no case can show it at the engine's ports.
+
+Models at six banks
+~~~~~~~~~~~~~~~~~~~
+
+``make b6-model`` checks the issue model of release 1.4 with ``BANKS`` = 6
+and ``REPLICA_BANK_STEP`` = 4 (D mod 6) in a copy in ``build/model_b6``,
+with each planted fault of ``make model`` beside it. At two slices the clean
+run reached the 300 s limit on shared cores, so these runs keep one slice of
+six banks. The
+clean run at one slice took 442 s on two cores of its own, also past 300 s,
+and ``b6/function.mk`` gives these runs a limit of 900 s. This breaks the
+rule that a model ends within five minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (b6_model_a)
+     - expected
+     - states
+     - rules fired
+     - seconds
+     - result
+   * - ``issue_stage``
+     - pass
+     - 236,232
+     - 26,859,372
+     - 442
+     - no error found
+   * - ``issue_old_config``
+     - request starves at the issue stage
+     - 190,205
+     - 14,536,909
+     - 233
+     - caught
+   * - ``issue_bubble_flips``
+     - request starves at the issue stage
+     - 208,227
+     - 14,600,866
+     - 239
+     - caught
+   * - ``issue_no_slot_rule``
+     - two responses in one cycle of a port
+     - 110,435
+     - 2,213,203
+     - 34
+     - caught
+   * - ``issue_no_bubble``
+     - operation issued with a stale descriptor
+     - 1,280
+     - 4,864
+     - 0
+     - caught
+   * - ``issue_shared_summed``
+     - two responses in one cycle of a port
+     - 122,661
+     - 2,157,926
+     - 34
+     - caught
+
+Beyond the cuts of the issue model in the Model checking note (section What
+the models leave out), the six-bank runs leave out:
+
+- the second slice, so two requests in one bank number of two slices, which
+  must both issue, are never formed, and a rule that ignores the slice is
+  not seen
+- the row of a request, so the row multiply by ``ROW_SCALE`` (1366) and
+  the replica-1 carry are judged by the bench and ``make b6-reach`` only
+- the bank model, which has no bank count and is the same as at eight banks
+
+Weaknesses
+~~~~~~~~~~
+
+- The bench of the derivative is not the locked bench. ``sweep`` runs with
+  tables sized by ``b6/bench_sizes.patch``, and run 12 adds ``map_each``.
+- The issue model at six banks runs one slice, and its limit of 900 s is
+  past the five minutes that the models are held to.
+- Survivor 15 was not rerun at six banks with the read-enable check, so its
+  outcome rests on release 1.0's run of the same mutant.
+- ``map_each`` checks the valid bit of each entry alone. Base, length and
+  type are judged by the LOOKUPs of one map at a time over 8 words, and
+  never at the ends of the array.
+- The second pass's full sign-off ran the bench without ``map_each``; its
+  bench, coverage, mutants and fault cases with it are run b6_function_b,
+  which is not a full sign-off run.
+- No path of the six-bank logic (the row multiply, the residue arithmetic,
+  the descriptor table's base residue) has a test that targets its timing.
+  The bench runs at 833 ps in zero-delay simulation.

@@ -80,3 +80,27 @@ core0_bench_b,2026-12-24,map_engine_1300_metal_eco,bench,,,,,,,12 runs pass at 7
 core0_signoff_b,2026-12-24,map_engine_1300_metal_eco,signoff,46.6,0,6.4,,0,2969,whole sign-off with --record: SIGNOFF PASS 31 checks; frozen 10 of 10; 0 cells changed; 31 nets routed again; faults 10 of 10; targets pass
 release_v1_4a,2026-12-24,map_engine_1300_metal_eco,release,,,,,,,make signoff on 1a2852c stopped after 12 min: both checksum lists matched; make recursed on the 1.4 synthesis target
 release_v1_4,2026-12-25,map_engine_1300_metal_eco,release,26.8,0,7.4,,0,,make signoff on 1430989 exit 0 in 2:45:11 8.9 GB: SIGNOFF PASS on all seven configurations; every own check passed; 1.0 and 1.3 checksums matched; 31 nets routed again; 0 cells changed
+b6_slice_a,2026-12-25,map_slice_b6,5_2_route,-2.3,-2.3,11.9,6,0,4130,six banks first build; sized die 119.502 x 61.020; 6 edges at the south mouth of channel 0 stopped the gate of 0; with the gate at 6 the router was clean; ties 20.22 um from a spare
+b6_slice_b,2026-12-25,map_slice_b6,5_1_grt,,,,51,,,trial: mouth blockages above and below every channel
+b6_slice_c,2026-12-25,map_slice_b6,5_1_grt,,,,5,,,trial: mouth blockages on each pair's pin side
+b6_slice_d,2026-12-25,map_slice_b6,5_1_grt,,,,53,,,trial: two spare clusters a channel with release 1.0's orientations
+b6_slice_e,2026-12-25,map_slice_b6,5_2_route,-3.0,-3.0,13.7,1,0,4148,two clusters a channel and pairs 0 and 2 upside down; router clean
+b6_slice_f,2026-12-25,map_slice_b6,6_final,-3.0,-3.0,13.7,1,0,4148,first full pass of the slice as committed; outline fixed 119.610 x 61.020 um 7298.6 um2; 55.9% placed 60.0% routed
+b6_signoff_slice_b,2026-12-25,map_slice_b6,signoff,-4.7,-4.7,12.7,,0,4148,SIGNOFF FAIL: lock bench coverage gatesim slack electrical record; IR 0.219%; scan_in budget 670; scan enable INVx1 slew 325 ps
+b6_top_a,2026-12-25,map_engine_b6,6_final,6.6,0,9.2,0,0,,first top on b6_slice_a; pins at 0.576 um with derived regions; spare reach 27.8 um and control 29.8 um
+b6_top_b,2026-12-25,map_engine_b6,6_final,6.6,0,9.2,0,0,2864,first full pass of the top; die 259.740 x 289.440 um 75179.1 um2 aspect 1.114; 12585 cells synthesized; spares 47 clusters
+b6_flat_a,2026-12-25,map_engine_b6,flat,14.0,0,-1.6,,,,flat SS setup 14.0 hold 26.9; FF hold -1.6; spread 36.3 SS 46.4 FF against 30; op0 early FF -0.3 against 10
+b6_checks_a,2026-12-25,map_engine_b6,checks,,,,,,,scan shift 4 and 20 chains pass; latencies 13 15 13; station wires pass; spare reach 16.42 and 23.76 um pass; floorplan checks pass on the placed DEFs
+b6_top_t1,2026-12-25,map_engine_b6,6_final,6.4,0,6.9,0,0,2764,trial without the buffers ahead of the slice clock pins
+b6_flat_t1,2026-12-25,map_engine_b6,flat,14.0,0,6.7,,,,trial: spread 22.0 SS 29.9 FF; psum early SS -16.4 against -10; budgets derived from it
+b6_slice_g,2026-12-25,map_slice_b6,5_1_grt,16.1,0,,19,,,derived budgets and scan enable INVx2; 11236 cells; 19 edges at channel 0's north mouth
+b6_slice_h,2026-12-25,map_slice_b6,5_1_grt,,,,3,,,trials on b6_slice_g's netlist: INVx1 kept 9; mouths 4 um 3; 10% 16; 5 um deep 4
+b6_slice_i,2026-12-25,map_slice_b6,5_1_grt,,,,4,,,trials: 4 um and 5 deep 13; 4 um 20% 12; 3 um 4; 5 um 14
+b6_slice_j,2026-12-25,map_slice_b6,6_final,16.0,0,13.9,3,0,4115,derived budgets and 4 um mouths; router clean; 56% placed 60% routed
+b6_top_c,2026-12-25,map_engine_b6,6_final,6.1,0,6.4,0,0,2770,on b6_slice_j without slice clock buffers
+b6_flat_b,2026-12-25,map_engine_b6,flat,16.0,0,6.4,,,,spread 46.1 SS 21.8 FF; res1 early SS -21.4 against -20; psum early SS -33.1 against -25
+b6_signoff_slice_d,2026-12-25,map_slice_b6,signoff,19.4,0,13.7,,0,4115,second pass with --record: SIGNOFF PASS 27 checks; IR 0.443%; mutants 28 of 30 and 17 of 20
+b6_signoff_top_a,2026-12-25,map_engine_b6,signoff,73.7,0,9.1,,0,2864,first pass: SIGNOFF FAIL 29 passed; failed levels (slice FAIL) and record; faults 18 of 18; IR 1.15%
+b6_signoff_top_b,2026-12-25,map_engine_b6,signoff,38.7,0,5.6,,0,2774,second pass with --record: SIGNOFF PASS 30 checks; faults 18 of 18; IR 1.16%
+b6_checks_c,2026-12-25,map_engine_b6,checks,,,,,,,own checks of the second pass: all pass but flat timing (b6_flat_b); target check passes with the derivative's outlines
+b6_function_b,2026-12-25,map_engine_b6,function,,,,,,,bench coverage mutants on both configurations and faults on the top's with map_each: all pass; survivor 12 caught; faults 19 of 19
