@@ -265,4 +265,6 @@ CI (run ci_b6)
 --------------
 
 ``.ci/run`` on 3308562 passed 9 of 9 steps in 31 min 56 s on four CPUs
-beside sign-off runs. RESULT_CI_RUN
+beside sign-off runs. With each shared bench run once (the 1.0 top and the
+grade's slice take lock and design), it passed 9 of 9 in 28 min 46 s on
+f371a2f, on four CPUs beside the function runs.

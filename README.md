@@ -12,11 +12,38 @@ hardened slice `map_slice`, placed eight times, and the top `map_engine`, at
 1.2 GHz (releases 1.0 and 1.1) and as a 1.3 GHz grade (release 1.2), which
 release 1.3 builds again with spare cells as the base for metal-only ECOs.
 Release 1.4 changes the function in metal alone on that base: only core 0
-may write the descriptor table.
+may write the descriptor table. Release 1.5, under way, is a derivative at
+the planned memory: six banks a slice, 48 SRAMs and the specification's own
+capacity, with release 1.4's function synthesized from RTL, at 1.2 GHz in
+smaller outlines.
 
 ![Routed top of the 1.3 GHz grade without the supply mesh: eight slices around the spine, the north band with the ports](doc/images/map_engine_1300.png)
 
 ## Status
+
+Release 1.5, the six-bank derivative, has had its first full pass at both
+levels and a second one, and is not yet released (Derivative note,
+`doc/derivative_b6.rst`). Both outlines are fixed by the first pass (runs
+b6_slice_f and b6_top_b):
+
+| level | width x height | `die_area_um2` | utilization | aspect |
+|---|---|---|---|---|
+| `map_slice_b6` | 119.610 x 61.020 um | 7,298.6 | 55.9% placed, 60% routed | 1.960 (core 2.00) |
+| `map_engine_b6` | 259.740 x 289.440 um | 75,179.1 | 21% of the rows | 1.114, taller than wide |
+
+The first pass, with release 1.0's slice budgets, failed sign-off on the
+slice's scan input budget, a scan enable slew and the bench's 64-bank sweep
+tables, and at the top only on the slice's verdict. The second pass, with
+the slice's port budgets derived from the first top and no buffers ahead of
+the slice clock pins, gave SIGNOFF PASS on `map_slice_b6` (27 checks, run
+b6_signoff_slice_d) and on `map_engine_b6` (30 checks, run
+b6_signoff_top_b). The derivative's own flat timing fails on the clock
+spread at the slices' clock pins (46.1 ps at SS against 30) and on the
+early figures of two slice outputs at SS, and the slice's global route
+leaves 3 gcell edges at the routing reserve; `signoff/pending` lists each,
+so the derivative is not signed off. Every other own check passed, the
+latencies on the routed netlist are 13, 15 and 13 cycles and throughput
+1.9943.
 
 Release 1.4 is commit 1430989, built by run release_v1_4. Only core 0 may
 write the descriptor table: a CONFIG from cores 1 to 15 answers
@@ -128,6 +155,22 @@ ten fault cases, and every own check on the 1.4 top with the base's slices
 throughput, the four-state run, station wires, the targets, the spare report
 with the used spares and the hand-off in `build/handoff_1300_metal_eco`).
 
+Closed for release 1.5's first step: the derivative's sources, bench and
+models at six banks with the reach of every six-bank case, synthesis and
+both floorplans with their outlines fixed, placement within 5% of the period
+at both levels, the first full pass and a second one at both levels through
+routing, GDS and sign-off, the slice's port budgets derived from the
+derivative's top, scan shift, the latencies on the routed netlist, the
+spare reports, the floorplan checks, the hand-off views and the four-state
+run (Derivative note).
+
+Open for release 1.5: the clock spread at the slices' clock pins and the
+two early budgets that follow from it in flat timing, the slice's 3 gcell
+edges at the routing reserve, the bench patches that the derivative needs
+(the locked bench's sweep tables hold 64 banks), the slice's IR drop at
+0.443% of 0.5%, and the one-slice cut of the six-bank model (Derivative
+note, section Open).
+
 Open, as `signoff/pending` and the Release note list them:
 
 - Release 1.4 took four of the control band's SLVT AO22s, and 61
@@ -184,6 +227,8 @@ Open, as `signoff/pending` and the Release note list them:
   why, its paths, Vt mix, power and IR drop
 - `doc/spares.rst`: the spare clusters of release 1.3, their plan, figures
   and capacity, how to make a metal-only ECO, and release 1.4's change
+- `doc/derivative_b6.rst`: the six-bank derivative of release 1.5, its
+  capacity, cell counts, floorplans, spares, budgets and first full pass
 - `doc/release.rst`: releases 1.0 to 1.4
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something
@@ -194,7 +239,7 @@ Everything is rebuilt from this checkout by make, into `build/`:
 
 | target | what it does |
 |---|---|
-| `make ci` | the test command: lock and design of every configuration and the bench of all but the spare base's, whose bench is the grade's, coverage and mutants of the slice and of the 1.1 sources that ship, both 1.2 GHz levels and the slices of the grade and of the spare base through placement with equivalence and early sign-off, the base slice's spare report, and the floorplan checks |
+| `make ci` | the test command: lock and design of every configuration and each distinct bench once (the 1.0 slice's, the 1.1 sources', the grade's, release 1.4's and the derivative's), coverage and mutants of the 1.0 slice and of the 1.1 sources that ship, both 1.2 GHz levels and the slices of the grade, of the spare base and of the derivative through placement with equivalence and early sign-off, the base slice's spare report, and the floorplan checks |
 | `make gds-slice views-slice` | the slice to GDS and its timing views |
 | `make gds-top` | the top to GDS, with the slices merged |
 | `make flat-timing`, `make station-wires`, `make check-targets` | flat timing across both levels with the slice budgets and spine segments, the spine's routed wires, and the targets that sign-off does not measure |
@@ -211,7 +256,10 @@ Everything is rebuilt from this checkout by make, into `build/`:
 | `make core0-checks`, `make core0-check CHECK=TARGET` | release 1.4's own checks on its top with the base's slices, or one of them |
 | `make picture`, `make picture-1300`, `make picture-spare`, `make picture-core0` | the layout pictures in `doc/images` |
 | `make doc-tables-1300` | copies the grade's flat timing and station wire tables from `build/own_checks_1300` into `doc/generated`, which the station plan and budget notes include (`DOC_TABLES_RUN` names the run) |
-| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, both levels of the grade and of the spare base, release 1.4's ECO, then in three lines side by side sign-off on the three slices and the four tops, coverage and mutants of the 1.0 top, and the own checks of release 1.1, of the grade, of the base with its dry runs and of release 1.4 |
+| `make b6`, `make B6=1 TARGET` | release 1.5, the six-bank derivative: its sources in `build/b6` and both levels to GDS in `build/map_slice_b6` and `build/map_engine_b6`; any stage target on the derivative |
+| `make b6-checks`, `make b6-check CHECK=TARGET` | the derivative's own checks on its routed levels, with the spare reports and floorplan checks of both levels, or one of them |
+| `make b6-unit-slack`, `make b6-reach`, `make b6-model`, `make picture-b6` | the derivative's slack into the units that the bank count reaches (`B6_UNIT_STAGE`), the reach of the bench's runs at six banks, the issue-stage model at six banks, and its layout pictures |
+| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, both levels of the grade and of the spare base, release 1.4's ECO, the six-bank derivative, then in four lines side by side sign-off on the four slices and the five tops, coverage and mutants of the 1.0 top, and the own checks of release 1.1, of the grade, of the base with its dry runs, of release 1.4 and of the derivative |
 
 The test command is `make ci`. CI runs `.ci/run`, which installs its
 packages and calls it. To keep CI near 20 minutes with the grade's slice
@@ -220,12 +268,27 @@ those sources no longer ship, since release 1.1's patched copy replaces
 them, and `make signoff` still runs both. The grade's sources are those of
 release 1.1, whose coverage and mutants CI keeps. The spare base's slice
 runs through placement with its spare report, and its configurations run
-lock and design only, since its RTL and bench are the grade's. With it,
-Release 1.4's configuration runs lock, design and the patched bench on the
-1.4 sources; its coverage, mutants, fault cases, equivalence and layout
-checks need the rebuilt base and are left to `make signoff`. `.ci/run` passed all 8 steps in 24 min 38 s on 1a2852c with an empty HOME,
-pinned to three CPUs beside the release run; the bench of 1.4 took about
-3 minutes of it. The later commits change only the sign-off target and
+lock and design only, since its RTL and bench are the grade's. Release
+1.4's configuration runs lock, design and the patched bench on the 1.4
+sources; its coverage, mutants, fault cases, equivalence and layout checks
+need the rebuilt base and are left to `make signoff`.
+
+Release 1.5 adds lock, design and the bench at six banks on the
+derivative's top configuration, lock and design on its slice's, whose
+bench is the same, and the derivative's slice through placement with
+equivalence, early sign-off and the floorplan check. Its coverage,
+mutants and fault cases (about 45 minutes at the top), its reach count and
+its six-bank model (about 12 minutes) are left to `make signoff` for their
+time, and every check past placement because it needs both levels routed.
+With
+these steps `.ci/run` took 31 min 56 s on 3308562 (9 of 9 steps passed,
+four CPUs beside sign-off runs), so each bench that a slice's
+configuration shares with its top's now runs once: the 1.0 top and the
+grade's slice run lock and design alone, since the 1.0 slice's and the
+grade top's configurations run the same bench. With that, `.ci/run`
+passed 9 of 9 steps in 28 min 46 s on f371a2f with an empty HOME, on four
+CPUs beside sign-off runs, against 24 min 38 s on three CPUs before the
+derivative; the later commits change the target check, its settings and
 documents.
 
 The tools needed are the `signoff` command, which is the project's sign-off,
