@@ -37,7 +37,8 @@ and b6_top_c.
        slack, electrical, record
      - SIGNOFF FAIL, 29 passed; failed: levels (the slice's verdict), record
    * - second (b6_signoff_slice_d, b6_signoff_top_b)
-     - SIGNOFF PASS, 27 passed
+     - SIGNOFF PASS, 27 passed; again with ``map_each`` in the bench and the
+       recorded figures compared, 28 passed (b6_signoff_slice_e)
      - SIGNOFF PASS, 30 passed
 
 The own checks of the second pass (run b6_checks_c) passed but flat
@@ -222,9 +223,12 @@ the netlist of the derived budgets left 19 edges with the grade's 2 um
 mouth blockages and 3 with 4 um ones (runs b6_slice_g to b6_slice_i), and
 the router ended with no violation on every run that was routed.
 
-IR drop in the slice was 0.219% of the supply (limit 0.5) in run
-b6_signoff_slice_b, so the fewer supply stacks in the 12.6 um bands cost
-little: release 1.3's slice had 0.27%.
+IR drop in the slice was 0.219% of the supply (limit 0.5) in the first
+pass (run b6_signoff_slice_b) and 0.443% in the second (run
+b6_signoff_slice_d), with the same grid and a placement moved by the
+derived budgets and the wider mouth blockages; release 1.3's slice had
+0.27%. The fewer supply stacks in the 12.6 um bands leave little margin
+once the cells crowd a rail end, so closure watches the bands' stacks.
 
 Top floorplan
 -------------
@@ -262,7 +266,7 @@ Top floorplan
 Each half of the north edge holds, from its corner avoidance of 5 um to
 15 um short of the centre, its request group (98 pins, 55.9 um at 0.576
 um) and then its response group (81 pins, 46.1 um), 4 um apart, with the
-8.8 um left shared between them. Request 0 runs from 5.000 to 62.831 um and
+3.9 um left shared between them. Request 0 runs from 5.000 to 62.831 um and
 response 0 from 66.831 to 114.870 um; the east half is the mirror. Release
 1.0's pitch fits, so the 0.48 um one was not needed.
 

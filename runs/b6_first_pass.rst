@@ -261,6 +261,20 @@ and the top's fault check caught all 19 cases, the new one in run 12.
 ``make bench`` with the read-enable check passed all 12
 runs, and the four-state run passed.
 
+b6_signoff_slice_e: the slice's sign-off again
+----------------------------------------------
+
+A dry run of ``make signoff`` that was stopped after five minutes had
+started the sign-off lines, and emptied the slice's sign-off folder of run
+b6_signoff_slice_d. The slice was signed off again on the same databases,
+now with ``map_each`` in the bench and without ``--record``, so that its
+figures are compared with the recorded ones:
+
+::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS map_slice_b6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 CI (run ci_b6)
 --------------
 

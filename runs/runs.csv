@@ -104,3 +104,4 @@ b6_signoff_top_a,2026-12-25,map_engine_b6,signoff,73.7,0,9.1,,0,2864,first pass:
 b6_signoff_top_b,2026-12-25,map_engine_b6,signoff,38.7,0,5.6,,0,2774,second pass with --record: SIGNOFF PASS 30 checks; faults 18 of 18; IR 1.16%
 b6_checks_c,2026-12-25,map_engine_b6,checks,,,,,,,own checks of the second pass: all pass but flat timing (b6_flat_b); target check passes with the derivative's outlines
 b6_function_b,2026-12-25,map_engine_b6,function,,,,,,,bench coverage mutants on both configurations and faults on the top's with map_each: all pass; survivor 12 caught; faults 19 of 19
+b6_signoff_slice_e,2026-12-25,map_slice_b6,signoff,19.4,0,13.7,,0,4115,sign-off again after a stopped dry run emptied its folder; map_each in the bench; SIGNOFF PASS 28 checks; record 20 of 20 within the recorded figures
