@@ -66,3 +66,9 @@ max = 16
 [[goal]]
 figure = "bench_sr_latency_cycles"
 max = 19
+
+# Outline at RTL freeze: 259.740 x 289.440 um
+[[goal]]
+figure = "die_area_um2"
+min = 75178.4
+max = 75179.9

@@ -23,3 +23,9 @@ top_supply_layer = "M5"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 1.2 }
+
+# Outline at RTL freeze: 119.610 x 61.020 um
+[[goal]]
+figure = "die_area_um2"
+min = 7297.9
+max = 7299.3
