@@ -277,6 +277,31 @@ check-top-floorplan-fault: $(TOP_BUILD)/3_place.def
 	  fi; \
 	done
 
+# The same check on the routed top, where hold repair has put buffers into
+# the chains, and its case that cuts a slice off them.
+TOP_ROUTED_DEF ?= $(TOP_BUILD)/6_final.def
+
+check-top-floorplan-routed: $(TOP_ROUTED_DEF)
+	@mkdir -p $(TOP_LOGS)
+	@echo "tests/check_top_floorplan.tcl on $(TOP_ROUTED_DEF) > $(TOP_LOGS)/check_top_floorplan_routed.log"
+	@CHECK_DEF=$(TOP_ROUTED_DEF) CHECK_SETTINGS=$(TOP_BUILD)/floorplan.settings $(TOP_CHECK) \
+	  > $(TOP_LOGS)/check_top_floorplan_routed.log 2>&1; status=$$?; \
+	  grep -E '^(PASS scan|FAIL|check_top_floorplan|Error)' $(TOP_LOGS)/check_top_floorplan_routed.log; exit $$status
+
+check-top-floorplan-routed-fault: $(TOP_ROUTED_DEF)
+	@mkdir -p $(TOP_FAULTS)
+	CHECK_LEFS="$(TOP_TECH_LEF) $(TOP_CELL_LEFS) $(SLICE_LEF)" CHECK_DEF=$(TOP_ROUTED_DEF) \
+	  CHECK_OUT=$(TOP_FAULTS)/top_scan_hold_break.def $(PIN) openroad -exit -no_init -no_splash \
+	  tests/cases/top_scan_hold_break.tcl > $(TOP_FAULTS)/top_scan_hold_break_edit.log
+	@grep top_scan_hold_break: $(TOP_FAULTS)/top_scan_hold_break_edit.log
+	@CHECK_DEF=$(TOP_FAULTS)/top_scan_hold_break.def CHECK_SETTINGS=$(TOP_BUILD)/floorplan.settings $(TOP_CHECK) \
+	  > $(TOP_FAULTS)/top_scan_hold_break.log 2>&1; \
+	  if ! grep "^FAIL scan:chain0:" $(TOP_FAULTS)/top_scan_hold_break.log; then \
+	    echo "top_scan_hold_break: the check did not fail scan:chain0"; exit 1; \
+	  fi
+
+.PHONY: check-top-floorplan-routed check-top-floorplan-routed-fault
+
 clean-top:
 	rm -rf $(TOP_BUILD)/*.sha $(TOP_BUILD)/*.odb $(TOP_BUILD)/*.def $(TOP_BUILD)/*.v $(TOP_BUILD)/*.gds \
 	  $(TOP_BUILD)/*.spef $(TOP_BUILD)/synth_stages $(TOP_BUILD)/eqcheck $(TOP_REPORTS) \
