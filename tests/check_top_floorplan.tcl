@@ -310,45 +310,54 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc chain_loads {net {depth 0}} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set pin [[$iterm getMTerm] getName]
-    set master [$inst getMaster]
-    if {[$master isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> k]} {
-      lappend found [list $inst $k]
-    } elseif {$pin eq "SI"} {
-      lappend found [list $inst SI]
-    } elseif {$depth < 8 && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+# Hold repair strings buffers onto the scan inputs of a routed top, so the
+# trace passes any number of buffers and inverters, and stops only at a net
+# that it has passed before.
+proc through_buffers {net} {
+  set seen [dict create $net 1]
+  set nets [list $net]
+  set index 0
+  while {$index < [llength $nets]} {
+    set current [lindex $nets $index]
+    incr index
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
       foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend found {*}[chain_loads [$output getNet] [expr {$depth + 1}]]
+        set next [$output getNet]
+        if {[$output isOutputSignal] && $next ne "NULL" && ![dict exists $seen $next]} {
+          dict set seen $next 1
+          lappend nets $next
         }
+      }
+    }
+  }
+  return $nets
+}
+
+proc chain_loads {net} {
+  set found {}
+  foreach each [through_buffers $net] {
+    foreach iterm [$each getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[([0-9]+)\]$} $pin -> k]} {
+        lappend found [list $inst $k]
+      } elseif {$pin eq "SI"} {
+        lappend found [list $inst SI]
       }
     }
   }
   return $found
 }
 
-proc reaches_port {net port_net {depth 0}} {
-  if {$net eq $port_net} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {$depth < 8 && [$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $port_net [expr {$depth + 1}]]} {
-          return 1
-        }
-      }
-    }
-  }
-  return 0
+proc reaches_port {net port_net} {
+  expr {$port_net in [through_buffers $net]}
 }
 
 set chained 0

@@ -237,13 +237,14 @@ B6_CHECKS = B6=1 CHECK_BUILD=$(B6_PRODUCTS) NETLIST_DIR=$(B6_PRODUCTS) \
 
 # Checks that only the derivative adds to release 1.0's: the spare reports
 # of both levels with their fault cases, the floorplan checks of both levels
-# with theirs, on the placed databases that they are written for, the reach
+# with theirs, on the placed databases that they are written for, the top's
+# check again on its routed database with a case of its own, the reach
 # of the bench's runs at six banks, and the issue-stage model at six banks.
 # Entries as in SPARE_EXTRA_CHECKS below.
 B6_EXTRA_CHECKS ?= spare-report,SPARE_REPORT_LEVEL=slice spare-report,SPARE_REPORT_LEVEL=top \
   spare-report-fault,SPARE_REPORT_LEVEL=slice spare-report-fault,SPARE_REPORT_LEVEL=top \
   check-floorplan check-floorplan-fault check-top-floorplan \
-  check-top-floorplan-fault b6-reach b6-model
+  check-top-floorplan-fault check-top-floorplan-routed check-top-floorplan-routed-fault b6-reach b6-model
 
 # Checks that only the base has, run after the grade's: each entry is a
 # target, with its own variables joined to it by commas
