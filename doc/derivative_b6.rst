@@ -6,9 +6,9 @@ six banks a slice, 48 SRAMs, and the specification's own capacity, in
 smaller outlines at the same clock (833 ps) and targets as release 1.0. It
 carries the function of release 1.4, release 1.1's SUM_LOOKUP on a shared
 map and CONFIG from core 0 only, synthesized from RTL. This note covers its
-first step: synthesis, the two floorplans, the first full pass at both
-levels, and the outlines that it fixed. Closure and the release follow once
-the outlines are locked as goals.
+first step (synthesis, the two floorplans, the first full pass at both
+levels and the outlines that it fixed) and its closure against the outlines
+locked as goals. The release follows.
 
 ``make b6`` builds both levels into ``build/map_slice_b6`` and
 ``build/map_engine_b6`` (``make B6=1 TARGET`` runs any stage target of
@@ -414,6 +414,57 @@ against flat timing at both corners. The second pass also misses the early
 figures of two slice outputs at SS (``res1`` -21.4 ps against -20,
 ``psum`` -33.1 ps against -25), which follow from the same early clock.
 
+Clock balance
+-------------
+
+Flat timing holds the stations' registers of a pair and the two slices'
+port registers within 30 ps of each other at SS and at FF. The slice's
+registers hang from its clock pin through its own tree, which passes SLVT
+clock gates and long wires and scales from FF to SS about as the top's
+wire-heavy branch to the pin does (1.55 and 1.56 times), while the
+stations' branches pass the RTL's RVT ``ICGx1`` gates and more cells (1.67
+times). A pin balanced at one corner is therefore about 20 ps off at the
+other, early at SS and late at FF (run b6_flat_b), and a fixed buffer
+ahead of it, as in release 1.0, moves both corners the same way.
+
+The derivative's clock tree stage does two things:
+
+- The stations' 35 clock gates take the slice's threshold (``ICGx1`` SLVT)
+  before the tree is built, which takes about 8 ps of the difference out of
+  the stations' branches.
+- After the tree, each pair's two slice pins get the branches, out of a
+  set that keeps the builder's wires (its leaf, a leaf of their own of
+  another kind or size in its place, a cell in front of the pin), whose
+  delays at SS and FF leave the smallest foreseen spread. The slice's
+  registers are taken at the middle of its view's clock tree paths at the
+  slew on its pin, so the branch follows the slice's views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing, SS / FF (ps)
+     - before (b6_flat_b)
+     - balanced (b6_balance_e)
+   * - clock spread, both modes
+     - 46.1 / 21.8
+     - 25.6 / 21.9
+   * - stations' own spread in a pair, SS
+     - 18.6 to 24.8
+     - 8.4 to 18.7
+   * - setup SS / hold FF
+     - +16.0 / +6.4
+     - +3.1 / +9.6
+   * - ``res1`` early at SS, west / east (budget -20)
+     - -21.4 / -21.6
+     - +1.3 / +5.1
+   * - ``psum`` early at SS, west / east (budget -25)
+     - -33.1 / -35.4
+     - -24.2 / -20.7
+
+Flat setup at SS fell to +3.1 ps on a functional-mode path from a spare
+flop to ``scan_out[19]``, whose output delay counts from a register clock
+inside ``u_slice_r3``, which the balance brought 9 ps earlier.
+
 Expected tight paths
 --------------------
 
@@ -488,31 +539,96 @@ afterwards:
      - 1.114 (height over width)
      - b6_top_b
 
+Closure
+-------
+
+Closure changed the top's clock tree stage alone (section Clock balance);
+the slice is the second pass's (run b6_slice_j). The figures below are
+those of runs b6_balance_e (the top's layout), b6_signoff_slice_f,
+b6_signoff_top_d and b6_checks_d, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - slice
+     - top
+     - flat
+   * - sign-off verdict
+     - SIGNOFF PASS, 29 checks, outline goal met
+     - SIGNOFF PASS, 30 checks, outline and bench goals met, faults 19 of 19
+     - four sessions pass
+   * - setup at SS / hold at FF, sign-off or flat
+     - +19.4 / +13.7
+     - +43.1 / +9.5
+     - +3.1 / +9.6
+   * - setup / hold, routed in the flow
+     - +16.0 / +13.9
+     - +7.7 / +9.6
+     -
+   * - clock spread at the slices, SS / FF (30 at most)
+     -
+     -
+     - 25.6 / 21.9
+   * - global route, edges at the reserve
+     - 3
+     - none
+     -
+   * - static IR drop (limits 0.5, 1.5 and 2.0%)
+     - 0.443%
+     - 1.157%
+     - 1.60% summed
+   * - SLVT share of cells
+     - 11.0% (1,646 of 14,987)
+     - 11.2%
+     -
+   * - spares' worst reach (20 and 25 um)
+     - 16.52 um
+     - 23.65 um, control kinds 16.09 um
+     -
+
+Latencies on the routed netlist at 833 ps are 13, 15 and 13 cycles and the
+bench's throughput 1.9943 operations a cycle. Scan shift passed through the
+4 slice chains and the 20 top chains (29,107 scan flops in all), and the
+hand-off views, the station wires, the target check, the four-state run,
+both spare reports, both floorplan checks (the top's also on its routed
+database), the reach count and the six-bank model passed with their fault
+cases. Every slice port stays inside its derived budget at SS and FF in
+both modes:
+
+.. include:: generated/b6_budgets.rst
+
+The station plan's segments and the stations' routed wires on the routed
+derivative top:
+
+.. include:: generated/b6_segments.rst
+
+.. include:: generated/b6_wires_layers.rst
+
+.. include:: generated/b6_wires_regions.rst
+
 Open
 ----
 
-What the first step leaves for closure, each in ``signoff/pending`` where
-it is a miss:
+What closure leaves, each in ``signoff/pending`` where it is a miss:
 
-- The clock spread at the slices' port registers is 46.1 ps at SS against
-  30 ps (21.8 ps at FF), and with release 1.0's buffers it was 46.4 ps at
-  FF. The top's tree must be balanced against flat timing at both corners.
-  The early figures of ``res1`` and ``psum`` at SS (-21.4 and -33.1 ps
-  against -20 and -25) follow from it.
-- The slice's global route leaves 3 gcell edges at the routing reserve
-  beside channel 0's north mouth, and the count moves with small changes of
-  the netlist. The router ends with no violation.
+- The slice's global route leaves 3 gcell edges at the routing reserve at
+  bank 1's north-west corner. Three placement changes missed, and supply
+  stacks at the halo rail ends took the same tracks (runs b6_slice_g1 to
+  b6_slice_g7). The router ends with no violation.
+- The slice's IR drop stays 0.443% of 0.5%, at a clock buffer on a halo
+  rail end in channel 0. Stacks there cost the route reserve, so the grid
+  stays as it is.
+- Flat setup at SS is +3.1 ps, on a spare flop's path to ``scan_out[19]``
+  against the ports' reference clock inside ``u_slice_r3``. Flat hold at
+  FF is +9.6 ps and ``psum``'s early figure has 0.8 ps to spare.
 - The locked bench did not run unchanged at six banks: its sweep test holds
   64 banks in its tables, and ``b6/bench_sizes.patch`` sizes them from the
   package. ``map_each`` was added for mutant survivor 12 (Verification
   notes, section Release 1.5).
-- The slice's IR drop rose from 0.219% to 0.443% of its 0.5% between the
-  passes, with the same grid, so closure keeps an eye on the bands' supply
-  stacks.
-- Hold at the top is thin: +6.4 ps in the flow and flat at FF.
 - The issue-stage model runs at six banks with one slice and a limit of
   900 s, past the project's five minutes (Verification notes).
-- The top floorplan check reads the placed database; on the routed one its
-  scan chain trace stops at the hold buffers of the scan inputs.
+- The release run, one ``make signoff`` from a clean checkout that builds
+  releases 1.0 to 1.4 and the derivative, has not been made.
 - Release 1.4's open items about the SRAM's typical-only view, DRC in
   sign-off's windows only and the missing LVS device deck stand.

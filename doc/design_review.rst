@@ -59,6 +59,9 @@ supply stacks in the narrower bands, and the top's clock buffers ahead of
 the slice clock pins, sized for the eight-bank slice. The Derivative note
 gives what the first full pass showed of each.
 
+DR-31 to DR-33 came from the closure of release 1.5, from flat timing, the
+slice's congestion report and the routed top's scan chains.
+
 A row is closed when the test or run in its last column passes. The last
 column names the runs and their result. For DR-1 to DR-12 the bench runs are
 those of the testbench on the RTL at the commit of the README's figures. For
@@ -445,3 +448,36 @@ as the Verification notes, section Release 1.1, describe them.
        row 107.346 um, bands 12.600 and 12.660 um) and the floorplan check's
        macro channel and west band rules (runs b6_slice_f, b6_checks_a and
        b6_checks_c)
+   * - DR-31
+     - The slice's own tree, through SLVT clock gates and long wires, scales
+       less from FF to SS than the top's branches to the stations, which
+       pass the RTL's RVT ``ICGx1`` gates. A slice pin balanced at one corner
+       leaves its port registers about 20 ps early at SS and late at FF, and
+       a fixed buffer ahead of the pin moves both corners alike.
+     - serious
+     - The derivative's top swaps the stations' gates to ``ICGx1`` SLVT
+       before the tree, and gives each slice pin the branch that its views
+       and both corners call for after it (``flow/top_clock_balance_b6.tcl``).
+     - flat timing with each slice's parasitics at SS and FF in both modes,
+       spread 25.6 and 21.9 ps against 30, the slice budgets and the
+       station plan (runs b6_balance_c to b6_balance_f)
+   * - DR-32
+     - Every data wire of a bank that leaves its channel northwards turns
+       at the SRAM's corner, so the corner's gcells sit at the routing
+       reserve however the band's cells are spread, and extra supply stacks
+       beside the SRAMs take the same tracks.
+     - minor
+     - No change: fences for the write side, wider or full mouth blockages
+       and stacks at the halo rail ends all left as many edges or more. The
+       flow's gate stays at 3 edges and the router must end clean.
+     - the slice's global route report and router violation count (runs
+       b6_slice_g1 to b6_slice_g7)
+   * - DR-33
+     - The top floorplan check traced a scan chain through eight buffers or
+       inverters at most, while hold repair strings buffers onto the chains
+       of a routed top, so a longer string would read as a broken chain.
+     - minor
+     - The trace passes any number of buffers and inverters, and the check
+       runs on the derivative's routed top too.
+     - the check on the routed top and its case
+       ``tests/cases/top_scan_hold_break.tcl`` (run b6_scan_trace)

@@ -819,8 +819,9 @@ Other survivors
    * - top 15
      - ``addr_valid`` of bank 0 in ``u_slice_r3`` stuck at 1 at the SRAM's
        read enable
-     - the class of release 1.0's top survivor 16, which the read-enable
-       check of ``make bench`` catches; not rerun at six banks
+     - the class of release 1.0's top survivor 16: the read-enable check
+       of ``make bench`` fails all 12 runs on it, each first at edge 16
+       (run b6_survivor15), and sign-off still counts it
    * - top 18
      - bit 5 of the clear sweep's row in ``u_slice_r1`` inverted
      - the class of release 1.0's top survivor 18: the sweep visits the rows
@@ -919,8 +920,6 @@ Weaknesses
   tables sized by ``b6/bench_sizes.patch``, and run 12 adds ``map_each``.
 - The issue model at six banks runs one slice, and its limit of 900 s is
   past the five minutes that the models are held to.
-- Survivor 15 was not rerun at six banks with the read-enable check, so its
-  outcome rests on release 1.0's run of the same mutant.
 - ``map_each`` checks the valid bit of each entry alone. Base, length and
   type are judged by the LOOKUPs of one map at a time over 8 words, and
   never at the ends of the array.

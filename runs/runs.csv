@@ -105,3 +105,21 @@ b6_signoff_top_b,2026-12-25,map_engine_b6,signoff,38.7,0,5.6,,0,2774,second pass
 b6_checks_c,2026-12-25,map_engine_b6,checks,,,,,,,own checks of the second pass: all pass but flat timing (b6_flat_b); target check passes with the derivative's outlines
 b6_function_b,2026-12-25,map_engine_b6,function,,,,,,,bench coverage mutants on both configurations and faults on the top's with map_each: all pass; survivor 12 caught; faults 19 of 19
 b6_signoff_slice_e,2026-12-25,map_slice_b6,signoff,19.4,0,13.7,,0,4115,sign-off again after a stopped dry run emptied its folder; map_each in the bench; SIGNOFF PASS 28 checks; record 20 of 20 within the recorded figures
+b6_balance_c,2026-12-25,map_engine_b6,6_final,4.6,0,5.0,0,0,2981,slice pins balanced after the tree with branches up to two buffers up the tree; flat spread 42.5 SS / 30.9 FF; res0 res1 scan_out late budgets missed
+b6_balance_d,2026-12-25,map_engine_b6,6_final,5.5,0,9.8,0,0,2868,stations' clock gates ICGx1 SLVT before the tree and branches as b6_balance_c; flat spread 32.6 SS / 23.7 FF; the long new wires read 17 ps apart between the slices of a pair
+b6_balance_f,2026-12-25,map_engine_b6,6_final,43.9,0,9.6,0,0,2792,stations' clock gates SLVT and the builder's branches; flat spread 28.8 SS / 22.8 FF; budgets met
+b6_balance_e,2026-12-25,map_engine_b6,6_final,7.7,0,9.6,0,0,2781,stations' clock gates SLVT and branches on the builder's wires (committed); flat spread 25.6 SS / 21.9 FF; flat setup 3.1 SS hold 9.6 FF; budgets met; make b6-top gave the same netlist
+b6_slice_g2,2026-12-25,map_slice_b6,5_1_grt,20.6,,,196,,,each bank's write-data registers fenced into the half channel that its pins face
+b6_slice_g3,2026-12-25,map_slice_b6,5_1_grt,15.9,,,4,,,one 50% blockage over each channel's whole north mouth
+b6_slice_g7,2026-12-25,map_slice_b6,5_1_grt,14.8,,,3,,,b6_slice_j's blockages and full blockages 1.2 um either side of each pin-side north corner
+b6_slice_g1,2026-12-25,map_slice_b6,5_1_grt,14.9,,,8,,,84 halo rail ends drawn to a stack beside the SRAM for the IR drop; the edges moved to bank 1's south corner
+b6_slice_g5,2026-12-25,map_slice_b6,5_1_grt,15.6,,,12,,,38 halo rail ends without a stack within 4.1 um drawn to the first strap beside the SRAM
+b6_slice_g4,2026-12-25,map_slice_b6,5_1_grt,17.4,,,12,,,the same 38 rail ends drawn to a strap at least 4 um in from the pin edge
+b6_slice_g6,2026-12-25,map_slice_b6,5_1_grt,15.1,,,8,,,14 halo rail ends without a stack within 6 um; four edges beside the new stacks under bank 1
+b6_survivor15,2026-12-25,map_engine_b6,bench,,,,,,,top survivor 15 (ren_in of bank 0 in u_slice_r3 held high) in a scratch copy: make bench with the read-enable check fails 12 of 12; as is 12 pass
+b6_scan_trace,2026-12-25,map_engine_b6,checks,,,,,,,top floorplan check on the routed DEFs of releases 1.0 1.2 1.3 and the derivative: all pass; its case cuts u_slice_l0 after 6 hold buffers and fails scan:chain0
+b6_signoff_slice_f,2026-12-25,map_slice_b6,signoff,19.4,0,13.7,,0,4115,with the outline goal: SIGNOFF PASS 29 checks; die_area_um2 7298.6; IR 0.443%; record passes
+b6_signoff_top_c,2026-12-25,map_engine_b6,signoff,,,,,,,stopped: started while the slice's sign-off had emptied its folder, so levels power and ir had no slice report; started again as b6_signoff_top_d
+b6_signoff_top_d,2026-12-25,map_engine_b6,signoff,43.1,0,9.5,,0,2785,closure top (netlist of b6_balance_e) with --record: SIGNOFF PASS 30 checks; outline throughput and latency goals met; faults 19 of 19; IR 1.157%
+b6_checks_d,2026-12-25,map_engine_b6,checks,,,,,,,own checks of the closure: all pass; flat spread 25.6 SS / 21.9 FF; budgets met; summed IR 1.60%; top floorplan check on the routed top and its case
+ci16,2026-12-25,ci,ci,,,,,,,.ci/run on 1009a2f with an empty HOME: 9 of 9 steps in 23 min 34 s on eight CPUs

@@ -21,29 +21,39 @@ smaller outlines.
 
 ## Status
 
-Release 1.5, the six-bank derivative, has had its first full pass at both
-levels and a second one, and is not yet released (Derivative note,
-`doc/derivative_b6.rst`). Both outlines are fixed by the first pass (runs
-b6_slice_f and b6_top_b):
+Release 1.5, the six-bank derivative, is closed at both levels and not yet
+released (Derivative note, `doc/derivative_b6.rst`): the release run, one
+`make signoff` from a clean checkout that builds releases 1.0 to 1.4 and
+the derivative, has not been made. Both outlines are fixed by the first
+pass (runs b6_slice_f and b6_top_b) and are goals of the locked limits:
 
 | level | width x height | `die_area_um2` | utilization | aspect |
 |---|---|---|---|---|
 | `map_slice_b6` | 119.610 x 61.020 um | 7,298.6 | 55.9% placed, 60% routed | 1.960 (core 2.00) |
 | `map_engine_b6` | 259.740 x 289.440 um | 75,179.1 | 21% of the rows | 1.114, taller than wide |
 
-The first pass, with release 1.0's slice budgets, failed sign-off on the
-slice's scan input budget, a scan enable slew and the bench's 64-bank sweep
-tables, and at the top only on the slice's verdict. The second pass, with
-the slice's port budgets derived from the first top and no buffers ahead of
-the slice clock pins, gave SIGNOFF PASS on `map_slice_b6` (27 checks, run
-b6_signoff_slice_d) and on `map_engine_b6` (30 checks, run
-b6_signoff_top_b). The derivative's own flat timing fails on the clock
-spread at the slices' clock pins (46.1 ps at SS against 30) and on the
-early figures of two slice outputs at SS, and the slice's global route
-leaves 3 gcell edges at the routing reserve; `signoff/pending` lists each,
-so the derivative is not signed off. Every other own check passed, the
-latencies on the routed netlist are 13, 15 and 13 cycles and throughput
-1.9943.
+Closure balanced the top's clock at the slices against flat timing at both
+corners: the stations' clock gates take the slice's SLVT threshold before
+the tree, and each slice clock pin gets the branch that its views call for
+at SS and FF (`flow/top_clock_balance_b6.tcl`). Sign-off gave SIGNOFF PASS
+on `map_slice_b6` (29 checks with the outline goal, run
+b6_signoff_slice_f) and on `map_engine_b6` (30 checks with the outline,
+throughput and latency goals and 19 of 19 fault cases, run
+b6_signoff_top_d), and every own check passed (run b6_checks_d):
+
+| figure | slice | top | flat |
+|---|---|---|---|
+| setup at SS / hold at FF | +19.4 / +13.7 ps | +43.1 / +9.5 ps | +3.1 / +9.6 ps |
+| clock spread at the slices, SS / FF (30 ps) | | | 25.6 / 21.9 ps |
+| global route edges at the reserve | 3 | none | |
+| static IR drop | 0.443% (0.5%) | 1.157% (1.5%) | 1.60% summed (2%) |
+| SLVT share | 11.0% | 11.2% | |
+| spares' worst reach | 16.52 um (20) | 23.65 um (25) | |
+
+The latencies on the routed netlist at 833 ps are 13, 15 and 13 cycles and
+throughput 1.9943. The slice's 3 gcell edges at the routing reserve stay in
+`signoff/pending` after three placement changes that missed (run record
+`runs/b6_closure.rst`).
 
 Release 1.4 is commit 1430989, built by run release_v1_4. Only core 0 may
 write the descriptor table: a CONFIG from cores 1 to 15 answers
@@ -155,20 +165,22 @@ ten fault cases, and every own check on the 1.4 top with the base's slices
 throughput, the four-state run, station wires, the targets, the spare report
 with the used spares and the hand-off in `build/handoff_1300_metal_eco`).
 
-Closed for release 1.5's first step: the derivative's sources, bench and
-models at six banks with the reach of every six-bank case, synthesis and
-both floorplans with their outlines fixed, placement within 5% of the period
-at both levels, the first full pass and a second one at both levels through
-routing, GDS and sign-off, the slice's port budgets derived from the
-derivative's top, scan shift, the latencies on the routed netlist, the
-spare reports, the floorplan checks, the hand-off views and the four-state
-run (Derivative note).
+Closed for release 1.5: the derivative's sources, bench and models at six
+banks with the reach of every six-bank case, both floorplans with their
+outlines as goals, sign-off of both levels, flat timing at SS and FF in both
+modes with the clock spread and every slice port inside its derived budget,
+the station plan and budget tables on the routed top, scan shift through
+all 24 chains, the latencies on the routed netlist, the bench with the
+read-enable check (which also fails all 12 runs on top survivor 15), the
+four-state run, the target check, both spare reports, both floorplan
+checks (the top's also on its routed database) and the hand-off views
+(Derivative note, section Closure).
 
-Open for release 1.5: the clock spread at the slices' clock pins and the
-two early budgets that follow from it in flat timing, the slice's 3 gcell
-edges at the routing reserve, the bench patches that the derivative needs
-(the locked bench's sweep tables hold 64 banks), the slice's IR drop at
-0.443% of 0.5%, and the one-slice cut of the six-bank model (Derivative
+Open for release 1.5: the release run, the slice's 3 gcell edges at the
+routing reserve, the bench patches that the derivative needs (the locked
+bench's sweep tables hold 64 banks), thin margins (slice IR drop 0.443% of
+0.5%, flat setup +3.1 ps at SS, the partial sum's early figure 0.8 ps
+inside its budget), and the one-slice cut of the six-bank model (Derivative
 note, section Open).
 
 Open, as `signoff/pending` and the Release note list them:
@@ -257,7 +269,8 @@ Everything is rebuilt from this checkout by make, into `build/`:
 | `make picture`, `make picture-1300`, `make picture-spare`, `make picture-core0` | the layout pictures in `doc/images` |
 | `make doc-tables-1300` | copies the grade's flat timing and station wire tables from `build/own_checks_1300` into `doc/generated`, which the station plan and budget notes include (`DOC_TABLES_RUN` names the run) |
 | `make b6`, `make B6=1 TARGET` | release 1.5, the six-bank derivative: its sources in `build/b6` and both levels to GDS in `build/map_slice_b6` and `build/map_engine_b6`; any stage target on the derivative |
-| `make b6-checks`, `make b6-check CHECK=TARGET` | the derivative's own checks on its routed levels, with the spare reports and floorplan checks of both levels, or one of them |
+| `make b6-checks`, `make b6-check CHECK=TARGET` | the derivative's own checks on its routed levels, with the spare reports and floorplan checks of both levels (the top's also on its routed database), or one of them |
+| `make doc-tables-b6` | copies the derivative's flat timing and station wire tables from `build/own_checks_b6` into `doc/generated` for the Derivative note (`B6_DOC_TABLES_RUN` names the run) |
 | `make b6-unit-slack`, `make b6-reach`, `make b6-model`, `make picture-b6` | the derivative's slack into the units that the bank count reaches (`B6_UNIT_STAGE`), the reach of the bench's runs at six banks, the issue-stage model at six banks, and its layout pictures |
 | `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, both levels of the grade and of the spare base, release 1.4's ECO, the six-bank derivative, then in four lines side by side sign-off on the four slices and the five tops, coverage and mutants of the 1.0 top, and the own checks of release 1.1, of the grade, of the base with its dry runs, of release 1.4 and of the derivative |
 
