@@ -288,4 +288,10 @@ the target check (summed IR 1.60% against 2%) and its case, both spare
 reports (worst reach 16.52 and 23.65 um) with their cases, both floorplan
 checks with theirs, the top's on its routed database, the reach count and
 the six-bank model. ``.ci/run`` passed 9 of 9 steps in 23 min 34 s on
-1009a2f with an empty HOME, on eight CPUs beside the top's sign-off.
+1009a2f with an empty HOME, on eight CPUs beside the top's sign-off, and in
+26 min 56 s on 6668704 on four CPUs and two for the benches (run ci17).
+
+A clean clone of 6668704 built the derivative with ``make b6`` into an
+empty folder (run b6_rehearsal_a): both levels' routed netlists and DEFs
+equal those signed off above, and the slice's global route again leaves 3
+edges at the reserve.

@@ -123,3 +123,5 @@ b6_signoff_top_c,2026-12-25,map_engine_b6,signoff,,,,,,,stopped: started while t
 b6_signoff_top_d,2026-12-25,map_engine_b6,signoff,43.1,0,9.5,,0,2785,closure top (netlist of b6_balance_e) with --record: SIGNOFF PASS 30 checks; outline throughput and latency goals met; faults 19 of 19; IR 1.157%
 b6_checks_d,2026-12-25,map_engine_b6,checks,,,,,,,own checks of the closure: all pass; flat spread 25.6 SS / 21.9 FF; budgets met; summed IR 1.60%; top floorplan check on the routed top and its case
 ci16,2026-12-25,ci,ci,,,,,,,.ci/run on 1009a2f with an empty HOME: 9 of 9 steps in 23 min 34 s on eight CPUs
+ci17,2026-12-25,ci,ci,,,,,,,.ci/run on 6668704 with an empty HOME: 9 of 9 steps in 26 min 56 s on four CPUs and two for the benches
+b6_rehearsal_a,2026-12-25,map_engine_b6,6_final,7.7,0,9.6,0,0,2781,make b6 from a clean clone of 6668704: both levels' netlists and DEFs equal the signed-off ones

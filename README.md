@@ -301,8 +301,9 @@ grade's slice run lock and design alone, since the 1.0 slice's and the
 grade top's configurations run the same bench. With that, `.ci/run`
 passed 9 of 9 steps in 28 min 46 s on f371a2f with an empty HOME, on four
 CPUs beside sign-off runs, against 24 min 38 s on three CPUs before the
-derivative; the later commits change the target check, its settings and
-documents.
+derivative. After release 1.5's closure, `.ci/run` passed 9 of 9 steps
+in 26 min 56 s on 6668704 with an empty HOME, on four CPUs (two for the
+benches) beside a clean build of the derivative.
 
 The tools needed are the `signoff` command, which is the project's sign-off,
 the OpenROAD tools, Verilator, rumur for `make model` and therefore for
