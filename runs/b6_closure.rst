@@ -107,6 +107,15 @@ the set keeps the builder's wires.
      - +3.1 / +9.6
      - all met
 
+Flat timing needs both levels' routed netlists and parasitics, so it was
+not run before routing. At global route we read the top's own clock report
+instead, which takes the slices' registers at the middle of the view's
+tree and the stations' capture latencies on min paths: for run
+b6_balance_e it read a worst spread of 30.3 and 13.2 ps after the tree,
+54.0 and 28.1 ps at global route and 30.4 and 13.9 ps routed (SS and FF),
+against flat timing's 25.6 and 21.9 ps, so that report only ranks ideas
+and flat timing on the routed top judges them.
+
 Both modes give the same spread. Run b6_balance_e is the committed stage:
 pairs 0 and 2 keep the builder's leaf, pair 1 takes a leaf of its own for
 each slice (``BUFx16f`` SLVT and ``BUFx12f`` LVT) with an SLVT ``BUFx2`` in
