@@ -8,8 +8,8 @@ synchronous to ``clk`` (0.833 ns in functional mode). This page states what is
 seen at the ports and in the descriptor table, fully enough to build a
 reference model from.
 
-This page describes release 1.1. Where it differs from release 1.0, one line
-says what release 1.0 did.
+This page describes release 1.4 and the six-bank derivative of release 1.5.
+Where an earlier release differed, one line says what it did.
 
 Ports
 -----
@@ -391,12 +391,17 @@ cycle. It is not visible at the ports, which is why same-cycle order is free.
 Throughput
 ----------
 
-Each port accepts one request per cycle. With both ports busy under random
-traffic, at most one request in 48 collides on a bank and is deferred within
-the bank without a stall. The engine then sustains at least 1.984 operations
-per cycle (2.38 G operations per second at 1.2 GHz), measured over both ports.
-Each summed read costs its port one issue slot two cycles later, and each
-CONFIG costs both ports about two cycles. A SUM_LOOKUP on a shared map costs
+Each port accepts one request per cycle. Outside reset and the clear sweep,
+``reqN_ready`` is low at an edge only when the stage-1 register and the
+one-entry skid buffer both held a request after the edge before, which happens
+only while the port's request at the issue stage waits. With both ports
+presenting LOOKUP, UPDATE and FETCH_ADD requests in every cycle, spread evenly
+over the positions of both regions, at most one request in 48 collides on a
+bank and is deferred within the bank without a stall. The engine then sustains
+at least 1.984 operations per cycle (2.38 G operations per second at 1.2 GHz),
+measured over both ports. Each summed read costs its port one issue slot two
+cycles later, and each CONFIG that writes the table costs both ports about two
+cycles, and a rejected one about one. A SUM_LOOKUP on a shared map costs
 no slot and uses one bank, like a LOOKUP. In release 1.0 it cost no slot and
 used no bank, because it answered NOT_PERCPU.
 
@@ -424,6 +429,8 @@ Edges are counted here at rising edges of ``clk``.
   and an invalid table.
 - ``rspN_valid`` stays low after a reset until the response to the first
   request accepted after it.
+- Every output is undefined until the first reset, and after scan shift until
+  the reset that follows it.
 
 Scan
 ----

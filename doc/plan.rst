@@ -527,15 +527,19 @@ set by the deferrals issued in the previous cycle.
   execute after the first in every bank that they share. Sharing a bank with a
   first request that runs now means a deferral. Sharing a bank with a first
   request that is itself deferred would need two cycles, so the second
-  request waits at the issue stage for a cycle.
+  request waits at the issue stage for a cycle. A second request beside a
+  first that waits for the slot rule is checked against the reservations
+  alone.
 - A summed read reserves bank(p) and bank(D + p) in all eight slices, and is
   checked against the reservations in all of them. Only one summed read
   issues in a cycle, so a summed read that is second behind another waits.
 - A request other than a summed read waits if its port issued a summed read
-  two cycles earlier, because both responses would fall in one cycle.
+  two cycles earlier (the slot rule), because both responses would fall in one
+  cycle.
 - A CONFIG issues when its port holds priority, or when the other port
   presents no request at the issue stage. It issues alone, and the other
-  port's request waits that cycle. Unless it is rejected, it writes the
+  port's request waits that cycle. A CONFIG that waits for the slot rule does
+  not hold the other port's request. Unless it is rejected, it writes the
   descriptor table at the end of its issue cycle. In the cycle after such a
   write nothing issues, and both ports read the descriptors again for the
   requests in their issue stage, so every request issued after the CONFIG
@@ -544,7 +548,8 @@ set by the deferrals issued in the previous cycle.
   with a value of 0.
 
 A waiting request holds its port, and the requests behind it wait too. The
-port's ready falls once the skid buffer behind the stage-1 register fills.
+port's ready falls once the one-entry skid buffer behind the stage-1 register
+fills.
 With these rules every access to one bank executes in issue order, which is
 the engine's order as the Interface document states it in section Order and
 collisions.
@@ -1000,8 +1005,8 @@ also needs a deferral in the previous cycle into that same bank. Under random
 non-summed traffic that is of the order of (1/64)\ :sup:`3` of cycles.
 
 A summed read costs its port the issue slot two cycles later, and a CONFIG
-costs both ports about two cycles, so the sustained rate depends on how often
-they come. A SUM_LOOKUP of a shared map costs what a LOOKUP costs. It uses a
+costs both ports cycles (Interface, section Throughput), so the sustained rate
+depends on how often they come. A SUM_LOOKUP of a shared map costs what a LOOKUP costs. It uses a
 bank, so a summed read on the other port can now be deferred or wait a cycle
 behind it, where in release 1.0 it issued beside an error (Design review,
 DR-16). The workload run measures it (``ops_per_cycle`` from
