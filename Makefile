@@ -242,6 +242,7 @@ include tools/flow.mk
 -include tools/spare_report.mk
 -include tools/metal_eco.mk
 -include tools/release_1_4.mk
+-include tools/reset_taps.mk
 
 ifneq ($(wildcard tools/top.mk),)
 clean: clean-top

@@ -601,7 +601,7 @@ scan flip-flop has one.
    * - sync1 to sync3
      - never reset
      - sync3 high from edge 2
-   * - ``reqN_ready`` (cleared from sync2)
+   * - ``reqN_ready`` (cleared while sync2 or sync3 is low)
      - A + 2
      - set at edge 140
    * - top logic (from sync3)
@@ -619,7 +619,10 @@ scan flip-flop has one.
 
 Ready is cleared one edge ahead of the rest of the top, so no handshake
 completes into a stage-1 register that is being reset, and no port accepts a
-transfer while the logic behind it is in reset. Stations hold their valids low
+transfer while the logic behind it is in reset. It stays clear while sync3 is
+low too, because a reset that sync1 takes low at one edge leaves sync2 high
+again at the edge where ``sweep_done`` is cleared from sync3, and ready would
+load the old ``sweep_done`` there. Stations hold their valids low
 during reset, so no operation reaches a slice in reset. Reset drops every
 operation in flight without a response.
 
@@ -643,7 +646,10 @@ take either value at the first and last edge of a pulse, but a pulse low at 3
 consecutive edges is sampled low cleanly at least at the middle one. From that
 one edge the low level passes down the synchronizer, the station reset
 register and the slice's reset registers, so every register sees the
-synchronous reset at least once. One edge of reset clears every valid, the
+synchronous reset at least once. Apart from ready, every register that a tap
+clears loads only from logic cleared by the same tap or an earlier one, or,
+like the stations' up lanes and pair sum, is held at zero until the slices'
+own reset has acted. One edge of reset clears every valid, the
 skid buffers, the tag lines, the reservations, the priority bit, the table and
 both counters. A reset that arrives during a clear sweep restarts the sweep
 and the ready count from the beginning.

@@ -127,3 +127,9 @@ fails = "bench"
 [[fault]]
 patch = "b6/cases/b6_map_write_bit2.patch"
 fails = "bench"
+
+# The reset tap mend undone: ready rises inside the clear sweep after a reset
+# that the first synchronizer register takes low at one edge.
+[[fault]]
+patch = "b6/cases/reset_taps_ready.patch"
+fails = "bench"

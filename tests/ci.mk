@@ -145,13 +145,13 @@ picture-b6: $(B6_TOP_BUILD)/6_final.def $(B6_SLICE_BUILD)/6_final.def
 	  QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_B6)" PICTURE_GATES="spare_*" \
 	  openroad -gui -no_init -no_splash -exit flow/picture_spare.tcl
 
-# Release 1.4's window over both index units, with the spares that its edit
-# used in red and the nets that it routed again.
+# Release 1.4's window over both index units and the ready registers, with
+# the spares that its edits used in red and the nets that they routed again.
 CORE0_PICTURE_AREA := 84 298 182 320
 
 picture-core0: build/map_engine_1300_metal_eco/6_final.def build/map_engine_1300_metal_eco/rerouted_nets.txt
 	PICTURE_DEF=$(CORE0_BUILD)/6_final.def PICTURE_NETS=$(CORE0_BUILD)/rerouted_nets.txt \
-	  PICTURE_GATES="$$(sed -n 's/^use //p' $(CORE0_EDIT))" PICTURE_AREA="$(CORE0_PICTURE_AREA)" PICTURE_WIDTH=900 \
+	  PICTURE_GATES="$$(sed -n 's/^use //p' $(CORE0_EDIT) $(RESET_EDIT))" PICTURE_AREA="$(CORE0_PICTURE_AREA)" PICTURE_WIDTH=900 \
 	  PICTURE_PNG=doc/images/core0_region.png QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS_SPARE)" \
 	  openroad -gui -no_init -no_splash -exit flow/picture_eco.tcl
 
@@ -305,7 +305,7 @@ signoff:
 	$(MAKE) --no-print-directory spare-top
 	$(MAKE) --no-print-directory core0-check-base
 	$(MAKE) --no-print-directory core0-synth
-	$(MAKE) --no-print-directory core0-eco
+	$(MAKE) --no-print-directory reset-eco
 	$(MAKE) --no-print-directory b6-slice
 	$(MAKE) --no-print-directory b6-top
 	$(MAKE) --no-print-directory $(RELEASE_PRODUCTS) $(GRADE_PRODUCTS) $(SPARE_PRODUCTS) $(CORE0_PRODUCTS) $(B6_PRODUCTS)
@@ -394,7 +394,7 @@ spare-extra-checks:
 # Release 1.4's own checks, on the ECO's top with the base's slices: the
 # grade's checks, then the changed paths and the spare report with its
 # fault cases.
-CORE0_EXTRA_CHECKS ?= core0-paths core0-spare-report core0-spare-report-fault
+CORE0_EXTRA_CHECKS ?= reset-paths reset-spare-report reset-spare-report-fault
 
 core0-checks: $(CORE0_PRODUCTS)
 	@status=0; \

@@ -1,5 +1,6 @@
-# Setup and hold at the register inputs that a metal-only edit moved, one
-# corner a session, on a routed top with its extracted parasitics.
+# Setup and hold at the inputs that a metal-only edit moved, through a moved
+# gate input to its register, one corner a session, on a routed top with its
+# extracted parasitics.
 set corner $::env(METAL_PATHS_CORNER)
 foreach lib $::env(METAL_PATHS_LIBS) {
   read_liberty $lib
@@ -31,12 +32,16 @@ foreach load $loads {
   lassign $load name pin
   set inst [$block findInst $name]
   if {$inst eq "NULL"} {
-    error "metal_paths: no register $name"
+    error "metal_paths: no instance $name"
   }
   set sta_pin [sta::db_to_sta_pin [$inst findITerm $pin]]
+  set where -to
+  if {![[$inst getMaster] isSequential]} {
+    set where -through
+  }
   set slacks {}
   foreach delay {max min} {
-    set paths [find_timing_paths -to $sta_pin -path_delay $delay]
+    set paths [find_timing_paths $where $sta_pin -path_delay $delay]
     if {![llength $paths]} {
       error "metal_paths: no timed $delay path to $name/$pin"
     }
@@ -47,6 +52,6 @@ foreach load $loads {
   set worst_hold [expr {min($worst_hold, $hold)}]
   puts $out [format "%-48s setup %7.1f  hold %7.1f" $name/$pin $setup $hold]
 }
-puts $out [format "worst at %s over %d moved register inputs: setup %.1f ps, hold %.1f ps" \
+puts $out [format "worst at %s over %d moved inputs: setup %.1f ps, hold %.1f ps" \
   $corner [llength $loads] $worst_setup $worst_hold]
 close $out

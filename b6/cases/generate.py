@@ -14,6 +14,7 @@ CONTEXT = 3
 GROUPS = [
     ("eco_", "build/eco/"),
     ("core0_", "build/eco_config_core0/"),
+    ("reset_", "build/eco_config_core0/"),
 ]
 
 
