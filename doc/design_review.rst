@@ -62,6 +62,9 @@ gives what the first full pass showed of each.
 DR-31 to DR-33 came from the closure of release 1.5, from flat timing, the
 slice's congestion report and the routed top's scan chains.
 
+DR-34 came from a simulation of the minimum reset, a pulse of three edges
+whose first and last edge the first synchronizer register resolves high.
+
 A row is closed when the test or run in its last column passes. The last
 column names the runs and their result. For DR-1 to DR-12 the bench runs are
 those of the testbench on the RTL at the commit of the README's figures. For
@@ -481,3 +484,20 @@ as the Verification notes, section Release 1.1, describe them.
        runs on the derivative's routed top too.
      - the check on the routed top and its case
        ``tests/cases/top_scan_hold_break.tcl`` (run b6_scan_trace)
+   * - DR-34
+     - A reset that sync1 takes low at one edge clears the ready registers
+       from sync2 one edge before ``sweep_done`` is cleared from sync3, and
+       at that edge ready loads the old ``sweep_done``. Both ports take a
+       request inside the reset, the write of one is lost and a row of the
+       clear sweep is never written.
+     - serious
+     - Ready stays clear while sync2 or sync3 is low, in the RTL of the
+       derivative and as a metal-only edit of two spare gates on release
+       1.4's top. No other register is cleared from one tap and loads from
+       logic cleared by a later one.
+     - ``+test=reset_minimum`` with sync1 low at one, two and three edges,
+       failing before the mend and passing after it on release 1.4's
+       sources and the derivative's, and the fault case
+       ``tests/cases/reset_taps_ready.patch``; flat timing of both mended
+       tops (runs reset_bench_a, reset_eco_a, reset_flat_a and
+       reset_flat_b)

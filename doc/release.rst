@@ -1,3 +1,138 @@
+Reset tap mend (after release 1.5)
+==================================
+
+A reset that sync1 takes low at one edge, which a legal pulse of three
+edges gives when its first and last edge resolve high, was not a full reset
+in releases 1.4 and 1.5: ready rose again inside the reset and the clear
+sweep, and both ports took a request there (Design review, DR-34). Since
+commit 628a9d8 the ready registers stay clear while sync2 or sync3 is low
+(Plan, section Reset). The mend is part of release 1.4's sources, which the
+derivative takes, and ``+test=reset_minimum`` checks it at the end of both
+``resets`` runs.
+
+- Release 1.4's top takes it as a second metal-only edit of two spare gates,
+  applied with release 1.4's edit to the base's top in one stage (Spare
+  note, section Reset tap mend on release 1.4's top): 12 spares used, 39
+  nets routed again, no cell added, removed, moved or resized.
+- The derivative's top takes it from RTL. Its slice is byte for byte that
+  of release 1.5.
+
+What was run on it, in one build (run record ``runs/reset_taps.rst``):
+
+- the test before and after the mend on both sources (run reset_bench_a):
+  it fails without the mend on release 1.4's and the derivative's sources,
+  and all twelve runs pass with it,
+- the metal-only stage on release 1.4's top (reset_eco_a) and flat timing
+  of it with the base's slices (reset_flat_b): setup +26.8 ps at SS, hold
+  +7.4 ps at FF, spread 29.9 and 15.7 ps, as release 1.4,
+- sign-off of ``map_slice_1300_spare`` (SIGNOFF PASS, 29 passed) and of
+  ``map_engine_1300_metal_eco`` on the mended top (run
+  reset_signoff_top14_a), of which frozen, equivalence with the mended
+  RTL, slack, IR and the bench with the new test had passed when this was
+  written,
+- the derivative's top from synthesis (b6_reset_a) and its flat timing
+  (reset_flat_a): setup +16.0 ps at SS, hold +7.0 ps at FF, spread 23.2 and
+  24.1 ps; its slice, byte for byte release 1.5's, passed sign-off again
+  (29 passed, run b6_reset_signoff_slice_a, with the bench as it was before
+  the test).
+
+Not yet run on the mended tops: sign-off of ``map_engine_b6`` (a run was
+stopped at its layout checks to free memory for the release run), the
+derivative's other own checks, and release 1.4's own checks other than flat
+timing.
+
+No release run has been made on the mend. Release 1.4 as released builds at
+1430989, and the derivative without the mend at 2081b3d; the tree keeps
+release 1.4's own stage and changed paths (``core0-eco`` and
+``core0-paths`` in ``tools/release_1_4.mk``) outside the build and CI.
+
+Release 1.5
+===========
+
+Release 1.5 of Battambang-MAP is to be commit 2081b3d. Its release run,
+release_v1_5, did not pass as a whole (below), so it is not yet released.
+It is a derivative at the planned memory: six banks a slice,
+48 SRAMs and the specification's own capacity, with release 1.4's function
+synthesized from RTL, at 1.2 GHz in outlines of 7,298.6 um2 (slice) and
+75,179.1 um2 (top), both goals of its locked limits (Derivative note,
+``doc/derivative_b6.rst``). Releases 1.0 to 1.4 are built beside it
+unchanged.
+
+What was run
+------------
+
+A clean clone of the commit, with ``build/`` linked to an empty folder, ran
+``make signoff THREADS=4 CPUS=4-7 SIGNOFF_JOBS=4`` on eleven CPUs (run
+release_v1_5, ``runs/release_v1_5.rst``). That one command:
+
+- rebuilt releases 1.0 to 1.4 as for release 1.4, matched the nine
+  checksums of release 1.0 and the eight of release 1.3, and applied the
+  1.4 edit to a copy of the base's top,
+- built both levels of the derivative from synthesis to GDS and views,
+- ran sign-off on the four slices and the five tops in four lines side by
+  side, and coverage and mutants on the 1.0 top's configuration,
+- ran every own check on the design after the 1.1 ECO, on the grade, on the
+  base with its dry runs, on the 1.4 top, and on the derivative: flat
+  timing in both modes at SS and FF with its budgets and station plan,
+  station wires, scan shift through 4 slice and 20 top chains, the
+  latencies on the routed netlist at 833 ps, the bench with the read-enable
+  check, the four-state run, the targets, the hand-off in
+  ``build/handoff_b6``, both spare reports and both floorplan checks with
+  their fault cases, the reach count and the six-bank model.
+
+The clone lay outside the folder that holds the locked files, so sign-off
+found no lock to compare and lists lock as not applicable in every verdict;
+``signoff lock`` on a clone of the same commit beside the locked files
+passed (0 of 110 locked files changed). The checksums of release 1.0 (9 of
+9) and release 1.3 (8 of 8) matched. Eight configurations had passed
+sign-off when the Release note was written:
+
+.. code-block:: text
+
+  SIGNOFF PASS map_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_slice_1300: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_slice_1300_spare: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_slice_b6: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS map_engine_1300: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS map_engine_1300_spare: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS map_engine_eco: 31 passed; not applicable: lock, antenna, rebuilt
+  SIGNOFF PASS map_engine_b6: 30 passed; not applicable: lock, frozen, antenna, rebuilt
+
+The derivative at sign-off and in flat timing gave the figures of its
+closure runs: slice setup +19.4 ps at SS and hold +13.7 ps at FF, top
++43.1 and +9.5 ps, IR drop 0.443% in the slice and 1.157% at the top,
+throughput 1.9943 and latencies 13, 15 and 13 cycles; flat setup +3.1 ps at
+SS and hold +9.6 ps at FF, clock spread 25.6 ps at SS and 21.9 ps at FF,
+every session passed.
+
+The run fails as a whole. Release 1.1's line ends with ``make model``, and
+rumur, which the README lists among the tools needed, was not installed on
+the machine: ``model: rumur not found (Debian package rumur)``. rumur was
+installed while the run went on, before the derivative's line reached its
+own six-bank model.
+
+What is delivered
+-----------------
+
+The derivative's hand-off is ``build/handoff_b6/``: GDS, LEF, Liberty at
+each corner, netlist, SPEF and constraints of both levels, with
+``SHA256SUMS``. The earlier releases' are as for release 1.4.
+
+What stays open
+---------------
+
+Everything that release 1.4 left open stands, with these for release 1.5:
+
+- The reset fault of DR-34, mended since (above).
+- The slice's global route leaves 3 gcell edges at the routing reserve at
+  bank 1's north-west corner (row ``b6_slice_route_overflow``); the router
+  ends with no violation.
+- Thin margins: the slice's IR drop 0.443% of 0.5%, flat setup +3.1 ps at
+  SS, and ``psum``'s early figure 0.8 ps inside its budget.
+- The bench at six banks needs the patches of ``b6/`` (the locked bench's
+  sweep tables hold 64 banks), and the issue-stage model runs at six banks
+  with one slice (Verification notes, section Release 1.5).
+
 Release 1.4
 ===========
 

@@ -334,9 +334,10 @@ and filled top, with the base's slice folder for the slice views and GDS
 
 .. figure:: images/core0_region.png
 
-   Both index units' region (x = 84 to 182 um, y = 298 to 320 um) after the
-   edit: the used spares in red and the 31 nets routed again in cyan
-   (``make picture-core0``).
+   Both index units' region (x = 84 to 182 um, y = 298 to 320 um) after
+   release 1.4's edit and the reset tap mend: the used spares in red and
+   the 39 nets routed again in cyan (``make picture-core0``, run
+   reset_eco_a).
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +415,27 @@ NOR2s and 2 of its 44 LVT NAND2s. With those four AO22s gone, 61 of the
 beyond 25 um of a free SLVT AO22 (worst 32.18 um); every other kind keeps
 its reach. A later change there would take an LVT AO22 or AO21, or SLVT
 AO22s from clusters farther off.
+
+Reset tap mend on release 1.4's top
+-----------------------------------
+
+The ready registers must stay clear while sync2 or sync3 is low (Plan,
+section Reset). In metal this is a second edit of two gates:
+``eco/config_core0/reset_taps_derive.py`` finds the gate that drives each
+ready register's D pin and its input on sync2, in either polarity, and
+moves that input to a spare that joins both taps, a NAND2 of the taps where
+the gate reads the inverted tap (port 0's AOI211) and a NOR2 of the inverted
+taps where it reads the tap itself (port 1's OA211). Copies of a tap through
+buffers and inverters count as the tap, and the spares of release 1.4's edit
+are left alone. Both gates come from ``spare_ctrl17`` (``nand1`` and
+``nor1``), 10.4 and 13.3 um from the gates that they feed.
+
+``make reset-eco`` derives the edit again and compares it with the
+committed ``eco/config_core0/reset_taps_edit.tcl``, then runs the stage
+once on the base's copy with both edits, so sign-off's frozen check starts
+from the base as for release 1.4. Run reset_eco_a: 12 spares used, 6 loads
+moved, 39 nets routed again (at most 60), no router violation and no cell
+added, removed, moved or resized. The moved ready inputs keep 224.0 and
+322.6 ps of setup at SS, and 89.2 and 73.3 ps of hold at FF, at the flow's
+parasitics (``make reset-paths``, which times a moved gate input through
+its gate). The picture above shows both edits.

@@ -41,7 +41,8 @@ Bench runs
        reset, maps that overlap
    * - ``test=resets,seed=6`` and ``seed=9``
      - reset alone and in the middle of traffic, at the minimum length and at
-       random phases, and an access at edge 141 after each release
+       random phases, and an access at edge 141 after each release; since
+       the reset tap mend, then ``reset_minimum`` (below)
    * - ``test=random_start,seed=7`` and ``seed=10``
      - the same from a random start state
    * - ``test=mixed,seed=8``
@@ -53,6 +54,23 @@ Bench runs
      - in every slice and bank, from each port, a same-word pair and then
        four accesses of that word on that port alone, each deferred behind
        the one before
+
+Minimum reset
+-------------
+
+``reset_minimum`` (``eco/config_core0/reset_taps_bench.patch``) stands for
+a pulse of three edges that sync1 takes low at one edge, at two and at all
+three: ``rst_n`` is low at one, two and three rising edges, and only this
+test lifts the bench's check of the minimum length for the shorter two.
+Before each pulse every map is valid and slice 0 holds known words, and
+from the fall of ready port 0 holds a CONFIG and port 1 an UPDATE. Neither
+may be taken before edge 141 after the release, where both must be; no
+response may appear from A + 4 until a request taken at 141 can answer;
+afterwards every other map answers NO_MAP and every word reads 0. It fails
+on release 1.4's and the derivative's sources without the mend and passes
+with it (run record ``runs/reset_taps.rst``). Only slice 0 holds non-zero
+words before a pulse, so a row left uncleared in another slice would go
+unseen.
 
 SRAM read enables
 -----------------

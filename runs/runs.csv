@@ -125,3 +125,14 @@ b6_checks_d,2026-12-25,map_engine_b6,checks,,,,,,,own checks of the closure: all
 ci16,2026-12-25,ci,ci,,,,,,,.ci/run on 1009a2f with an empty HOME: 9 of 9 steps in 23 min 34 s on eight CPUs
 ci17,2026-12-25,ci,ci,,,,,,,.ci/run on 6668704 with an empty HOME: 9 of 9 steps in 26 min 56 s on four CPUs and two for the benches
 b6_rehearsal_a,2026-12-25,map_engine_b6,6_final,7.7,0,9.6,0,0,2781,make b6 from a clean clone of 6668704: both levels' netlists and DEFs equal the signed-off ones
+b6_reset_a,2026-12-25,map_engine_b6,6_final,8.2,0,7.0,0,0,2814,make b6 with the reset tap mend: slice byte for byte release 1.5's; top synthesized and laid out again (flow setup at SS and hold at FF)
+reset_bench_a,2026-12-25,map_engine,bench,,,,,,,+test=reset_minimum before and after the reset tap mend: fails on release 1.4's and the derivative's sources without it (ready high at A + 4 and the slice's sweep assertion); 12 of 12 runs pass with it on both
+reset_eco_a,2026-12-25,map_engine_1300_metal_eco,metal_eco,,,,,0,,release 1.4's edit and the reset tap edit in one metal-only stage on the base's copy: 12 spares; 6 loads moved; 39 nets routed again; no cell change; router clean
+b6_reset_signoff_slice_a,2026-12-25,map_slice_b6,signoff,19.4,0,13.7,,0,2388,SIGNOFF PASS 29 on the unchanged slice; bench as before the new test
+reset_signoff_slice14_a,2026-12-25,map_slice_1300_spare,signoff,,,,,,,stopped: lock failed while locked design and case files were edited in the working tree; the tree was put back
+reset_signoff_slice14_b,2026-12-25,map_slice_1300_spare,signoff,28.0,0,9.7,,0,,SIGNOFF PASS 29: the base's slice again; views for the mended 1.4 top's sign-off
+b6_reset_signoff_top_a,2026-12-25,map_engine_b6,signoff,,,,,,,killed by the kernel's out-of-memory killer beside the release run's four top sign-offs
+b6_reset_signoff_top_b,2026-12-25,map_engine_b6,signoff,,,,,,,stopped after lock; size; structure; design and lvs passed; to give CPUs and memory to the release run and CI
+reset_flat_a,2026-12-25,map_engine_b6,flat,16.0,0,7.0,,,,flat timing of the derivative's mended top: 4 of 4 sessions pass; spread 23.2 SS / 24.1 FF
+reset_flat_b,2026-12-25,map_engine_1300_metal_eco,flat,26.8,0,7.4,,,,flat timing of release 1.4's mended top with the base's slices: 4 of 4 sessions pass; spread 29.9 SS / 15.7 FF
+ci18,2026-12-25,ci,ci,,,,,,,.ci/run on 628a9d8 with an empty HOME: 9 of 9 steps in 1 h 43 min 5 s on four CPUs beside the release run

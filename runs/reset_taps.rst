@@ -1,0 +1,146 @@
+Reset tap mend
+==============
+
+A legal reset pulse of three edges may reach sync1 as one low edge, when
+the first and last edge resolve high. In release 1.4 and the six-bank
+derivative of release 1.5 such a reset was not a full reset: the ready
+registers were cleared from sync2 (``ready_reset_n``) and ``sweep_done``
+from sync3 (``engine_reset_n``), one edge later. With sync1 low at edge A
+alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - before the mend
+     - after it
+   * - A + 2
+     - both ready registers cleared from sync2, sync3 low
+     - the same
+   * - A + 3
+     - ``sweep_done`` cleared, but ready, free of sync2, loads the old
+       ``sweep_done`` = 1
+     - ready held clear by sync3
+   * - A + 4
+     - ready high: both ports take a request inside the reset
+     - ready low until edge 141 after the release
+
+A CONFIG taken there answered OK in the middle of the clear sweep, an
+UPDATE answered with the pre-reset word of another index and its write was
+lost, a row of the sweep was never written, and the slice's assertion that
+the sweep and an operation never claim one bank in one cycle fired. We read
+the other reset taps too: the stations' ``results_open`` and the slices'
+two reset registers gate or clear logic that loads only from the same or an
+earlier tap, and the up lanes and pair sum are held at zero until the
+slices' own reset has acted, so ready is the only register that changes.
+The mend holds ready clear while sync2 or sync3 is low
+(``eco/config_core0/reset_taps_ingress.patch``).
+
+Run reset_bench_a (the test, before and after)
+----------------------------------------------
+
+``+test=reset_minimum`` (``eco/config_core0/reset_taps_bench.patch``)
+drives ``rst_n`` low at one, two and three edges, each with both ports
+holding a request from the fall of ready, and checks that neither is taken
+before edge 141 after the release, that no response appears before the
+first request taken after it, and that every descriptor is invalid and
+every word 0 afterwards. It ran chained behind ``+test=sum_mix +seed=4``
+in the full run list of each design, on sources with and without the mend:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sources
+     - without the mend
+     - with it
+   * - release 1.4, 769 ps
+     - FAIL: ``req0_ready high at edge 2288; reset sampled low at 2284,
+       released at 2285`` (the same for port 1), then the assertion in
+       ``u_slice_l0.u_steer.g_bank[0]``
+     - 12 of 12 runs PASS
+   * - six-bank derivative, 833 ps
+     - FAIL: ``req0_ready high at edge 2160; reset sampled low at 2156,
+       released at 2157`` (the same for port 1), then the assertion in
+       ``u_slice_l0.u_steer.g_bank[2]``
+     - 12 of 12 runs PASS
+
+Every other run passed on both sources without the mend. The assertion
+stops the simulator, so the test's own checks print only with
+``+verilator+error+limit+1000``. On release 1.4's sources they then show
+responses at A + 5 and A + 7, the UPDATE of index 200 answering 0x4d0 (the
+pre-reset word of index 232), both held requests taken at edge 3 after the
+release instead of 141, and index 32 still reading 0x408 (1032) after the
+clear sweep; none comes from the two- or three-edge pulses. The descriptor
+check, which the real fault never fails, was seen failing on a planted
+fault that keeps map 9's valid bit through reset (9 mismatches).
+
+The test now runs at the end of ``+test=resets``, seeds 6 and 9, since
+release 1.4's run list is locked: at six banks those runs grow to 15,542
+and 15,573 edges, and all 12 runs pass. Its weaknesses, found by reading:
+only slice 0 holds non-zero words before each pulse, so an uncleared row
+in slices 1 to 7 would go unseen; map 3's state just after the reset is
+seen only through the held UPDATE; and ``slice_steer``'s own checks arm
+only after six consecutive low edges of the slice's reset, so they may
+never arm after a random start with a three-edge first reset.
+
+Run reset_eco_a (release 1.4's top)
+-----------------------------------
+
+``make reset-eco`` on the base's copy: ``reset_taps_derive.py`` found each
+ready register's D driver and the input that carries sync2, and took two
+spares of control cluster 17, 10.4 and 13.3 um from the gates:
+
+::
+
+  port 0  spare_ctrl17_nand1  NAND2x1_ASAP7_75t_L  NAND of both taps into AOI211x1_ASAP7_75t_SL pin B
+  port 1  spare_ctrl17_nor1   NOR2x1_ASAP7_75t_L   NOR of both inverted taps into OA211x2_ASAP7_75t_L pin C
+  spares used 12
+  loads moved 6
+  router violations 0
+  cell changes 0
+  nets routed again: 39 with wires, 0 removed, 39 in all
+
+The moved ready inputs at the flow's parasitics: setup 224.0 ps at SS and
+hold 89.2 ps at FF for port 0, 322.6 and 73.3 ps for port 1.
+
+The derivative's top was built again from synthesis with the mend
+(``make b6``, run b6_reset_a): its slice is byte for byte that of release
+1.5, and the top's flow figures moved from +7.7 / +9.6 ps to +8.2 / +7.0 ps
+(setup at SS / hold at FF, routed).
+
+Flat timing of the mended tops
+------------------------------
+
+``make b6-check CHECK=flat-timing`` on the derivative's mended top with its
+slice's sign-off views (run reset_flat_a), and ``make core0-check
+CHECK=flat-timing`` on release 1.4's mended top with the base's slices (run
+reset_flat_b). All four sessions of each passed with every slice port
+inside its budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - setup at SS
+     - hold at FF
+     - clock spread, SS / FF
+   * - derivative, release 1.5 (run b6_checks_d)
+     - +3.1 ps
+     - +9.6 ps
+     - 25.6 / 21.9 ps
+   * - derivative, mended (reset_flat_a)
+     - +16.0 ps
+     - +7.0 ps
+     - 23.2 / 24.1 ps
+   * - release 1.4 (run release_v1_4)
+     - +26.8 ps
+     - +7.4 ps
+     - 29.9 / 15.7 ps
+   * - release 1.4, mended (reset_flat_b)
+     - +26.8 ps
+     - +7.4 ps
+     - 29.9 / 15.7 ps
+
+The derivative's top moved more than the edit: synthesis of the mended RTL
+gave a new netlist, which the flow placed and routed again, while release
+1.4's top kept every cell in place.

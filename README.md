@@ -12,20 +12,26 @@ hardened slice `map_slice`, placed eight times, and the top `map_engine`, at
 1.2 GHz (releases 1.0 and 1.1) and as a 1.3 GHz grade (release 1.2), which
 release 1.3 builds again with spare cells as the base for metal-only ECOs.
 Release 1.4 changes the function in metal alone on that base: only core 0
-may write the descriptor table. Release 1.5, under way, is a derivative at
-the planned memory: six banks a slice, 48 SRAMs and the specification's own
-capacity, with release 1.4's function synthesized from RTL, at 1.2 GHz in
-smaller outlines.
+may write the descriptor table. Release 1.5 is a derivative at the planned
+memory: six banks a slice, 48 SRAMs and the specification's own capacity,
+with release 1.4's function synthesized from RTL, at 1.2 GHz in smaller
+outlines. Since release 1.5, release 1.4's top and the derivative carry the
+reset tap mend, which makes a reset that the synchronizer's first register
+takes low at one edge a full reset (Design review, DR-34).
 
 ![Routed top of the 1.3 GHz grade without the supply mesh: eight slices around the spine, the north band with the ports](doc/images/map_engine_1300.png)
 
 ## Status
 
 Release 1.5, the six-bank derivative, is closed at both levels and not yet
-released (Derivative note, `doc/derivative_b6.rst`): the release run, one
-`make signoff` from a clean checkout that builds releases 1.0 to 1.4 and
-the derivative, has not been made. Both outlines are fixed by the first
-pass (runs b6_slice_f and b6_top_b) and are goals of the locked limits:
+released (Derivative note, `doc/derivative_b6.rst`). Its release run,
+release_v1_5, one `make signoff` from a clean checkout of 2081b3d, rebuilt
+releases 1.0 to 1.4, matched the checksums of releases 1.0 and 1.3, built
+the derivative at both levels, and gave SIGNOFF PASS on all nine
+configurations, but the issue-stage model of release 1.1's line failed
+because rumur was not installed on the machine, so the run fails as a whole
+(Release note, section Release 1.5). Both outlines are goals of the
+locked limits:
 
 | level | width x height | `die_area_um2` | utilization | aspect |
 |---|---|---|---|---|
@@ -35,11 +41,8 @@ pass (runs b6_slice_f and b6_top_b) and are goals of the locked limits:
 Closure balanced the top's clock at the slices against flat timing at both
 corners: the stations' clock gates take the slice's SLVT threshold before
 the tree, and each slice clock pin gets the branch that its views call for
-at SS and FF (`flow/top_clock_balance_b6.tcl`). Sign-off gave SIGNOFF PASS
-on `map_slice_b6` (29 checks with the outline goal, run
-b6_signoff_slice_f) and on `map_engine_b6` (30 checks with the outline,
-throughput and latency goals and 19 of 19 fault cases, run
-b6_signoff_top_d), and every own check passed (run b6_checks_d):
+at SS and FF (`flow/top_clock_balance_b6.tcl`). Release 1.5's figures, from
+run release_v1_5:
 
 | figure | slice | top | flat |
 |---|---|---|---|
@@ -54,6 +57,21 @@ The latencies on the routed netlist at 833 ps are 13, 15 and 13 cycles and
 throughput 1.9943. The slice's 3 gcell edges at the routing reserve stay in
 `signoff/pending` after three placement changes that missed (run record
 `runs/b6_closure.rst`).
+
+Release 1.4 and release 1.5 as released hold a reset fault: a reset that
+sync1 takes low at one edge, which a legal pulse of three edges may give,
+let ready rise inside the reset and the clear sweep, so both ports took a
+request there (Design review, DR-34). Since commit 628a9d8 the ready
+registers stay clear while sync2 or sync3 is low: in release 1.4's top as a
+second metal-only edit of two spare gates on the base, applied with release
+1.4's edit in one stage (12 spares used, 39 nets routed again, no cell
+changed), and in the derivative's top from RTL; the derivative's slice is
+unchanged. Flat timing of both mended tops passed (runs reset_flat_a and
+reset_flat_b), release 1.4's mended top passed frozen, equivalence, slack
+and the bench with the new test in a sign-off run still going when this
+was written (run reset_signoff_top14_a), and the
+derivative's mended top has not yet been signed off. No release run has
+been made on the mend (run record `runs/reset_taps.rst`).
 
 Release 1.4 is commit 1430989, built by run release_v1_4. Only core 0 may
 write the descriptor table: a CONFIG from cores 1 to 15 answers
@@ -176,8 +194,11 @@ four-state run, the target check, both spare reports, both floorplan
 checks (the top's also on its routed database) and the hand-off views
 (Derivative note, section Closure).
 
-Open for release 1.5: the release run, the slice's 3 gcell edges at the
-routing reserve, the bench patches that the derivative needs (the locked
+Open for release 1.5: a release run that passes as a whole (run
+release_v1_5 failed only the issue-stage model, for want of rumur), the
+reset fault of DR-34 in the derivative as closed (mended since, with
+sign-off of the mended top and its own checks still to run), the slice's 3
+gcell edges at the routing reserve, the bench patches that the derivative needs (the locked
 bench's sweep tables hold 64 banks), thin margins (slice IR drop 0.443% of
 0.5%, flat setup +3.1 ps at SS, the partial sum's early figure 0.8 ps
 inside its budget), and the one-slice cut of the six-bank model (Derivative
@@ -241,7 +262,7 @@ Open, as `signoff/pending` and the Release note list them:
   and capacity, how to make a metal-only ECO, and release 1.4's change
 - `doc/derivative_b6.rst`: the six-bank derivative of release 1.5, its
   capacity, cell counts, floorplans, spares, budgets and first full pass
-- `doc/release.rst`: releases 1.0 to 1.4
+- `doc/release.rst`: releases 1.0 to 1.5 and the reset tap mend
 - `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that
   decided something
 
@@ -264,7 +285,8 @@ Everything is rebuilt from this checkout by make, into `build/`:
 | `make spare` | the spare base of release 1.3 at both levels to GDS, in `build/map_slice_1300_spare` and `build/map_engine_1300_spare`; `make GRADE=1300 SPARE=1 TARGET` runs any stage target on the base |
 | `make spare-checks` | the own checks on the base's routed levels, the spare report of each level and its fault cases, and the metal-only dry runs with their sign-off and flat timing |
 | `make spare-report`, `make metal-eco-slice`, `make metal-eco-top` | the spare report of one level (`SPARE_REPORT_LEVEL`), and the metal-only ECO stage of each level with the edit in `METAL_SLICE_EDIT` or `METAL_TOP_EDIT` |
-| `make core0` | release 1.4: the patched sources, the check of the rebuilt base against release 1.3's checksums, the patched RTL's synthesis, the derived edit and its check, the metal-only stage on a copy of the base's top in `build/map_engine_1300_metal_eco`, and the changed paths before and after |
+| `make core0` | release 1.4 as released at 1430989: the patched sources, the check of the rebuilt base against release 1.3's checksums, the patched RTL's synthesis, the derived edit and its check, the metal-only stage on a copy of the base's top in `build/map_engine_1300_metal_eco`, and the changed paths before and after; since the reset tap mend the sources include it, so only the targets below rebuild the top that ships |
+| `make reset-edit`, `make reset-eco`, `make reset-paths` | the reset tap mend on release 1.4's top: its derived edit and check, the metal-only stage with release 1.4's edit and the mend's in one run on the base's copy, and the changed paths of both edits |
 | `make core0-checks`, `make core0-check CHECK=TARGET` | release 1.4's own checks on its top with the base's slices, or one of them |
 | `make picture`, `make picture-1300`, `make picture-spare`, `make picture-core0` | the layout pictures in `doc/images` |
 | `make doc-tables-1300` | copies the grade's flat timing and station wire tables from `build/own_checks_1300` into `doc/generated`, which the station plan and budget notes include (`DOC_TABLES_RUN` names the run) |
@@ -272,7 +294,7 @@ Everything is rebuilt from this checkout by make, into `build/`:
 | `make b6-checks`, `make b6-check CHECK=TARGET` | the derivative's own checks on its routed levels, with the spare reports and floorplan checks of both levels (the top's also on its routed database), or one of them |
 | `make doc-tables-b6` | copies the derivative's flat timing and station wire tables from `build/own_checks_b6` into `doc/generated` for the Derivative note (`B6_DOC_TABLES_RUN` names the run) |
 | `make b6-unit-slack`, `make b6-reach`, `make b6-model`, `make picture-b6` | the derivative's slack into the units that the bank count reaches (`B6_UNIT_STAGE`), the reach of the bench's runs at six banks, the issue-stage model at six banks, and its layout pictures |
-| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, both levels of the grade and of the spare base, release 1.4's ECO, the six-bank derivative, then in four lines side by side sign-off on the four slices and the five tops, coverage and mutants of the 1.0 top, and the own checks of release 1.1, of the grade, of the base with its dry runs, of release 1.4 and of the derivative |
+| `make signoff` | release 1.0 at both levels from a clean build to GDS, the ECO of release 1.1, both levels of the grade and of the spare base, release 1.4's ECO with the reset tap mend, the six-bank derivative, then in four lines side by side sign-off on the four slices and the five tops, coverage and mutants of the 1.0 top, and the own checks of release 1.1, of the grade, of the base with its dry runs, of release 1.4 and of the derivative |
 
 The test command is `make ci`. CI runs `.ci/run`, which installs its
 packages and calls it. To keep CI near 20 minutes with the grade's slice
@@ -303,10 +325,14 @@ passed 9 of 9 steps in 28 min 46 s on f371a2f with an empty HOME, on four
 CPUs beside sign-off runs, against 24 min 38 s on three CPUs before the
 derivative. After release 1.5's closure, `.ci/run` passed 9 of 9 steps
 in 26 min 56 s on 6668704 with an empty HOME, on four CPUs (two for the
-benches) beside a clean build of the derivative.
+benches) beside a clean build of the derivative. With the reset tap mend
+it passed 9 of 9 steps in 1 h 43 min 5 s on 628a9d8 (empty HOME, four
+CPUs), beside a release run and two sign-off runs that kept every CPU
+busy.
 
 The tools needed are the `signoff` command, which is the project's sign-off,
 the OpenROAD tools, Verilator, rumur for `make model` and therefore for
-`make signoff` (Debian package `rumur`), and the synthesis,
+`make signoff` (Debian package `rumur`, which must be installed before
+`make signoff` starts), and the synthesis,
 layout, simulation and equivalence tools that `tools/README.rst` lists with
 their versions and the steps that each runs.
