@@ -27,19 +27,25 @@ What was run on it, in one build (run record ``runs/reset_taps.rst``):
   +7.4 ps at FF, spread 29.9 and 15.7 ps, as release 1.4,
 - sign-off of ``map_slice_1300_spare`` (SIGNOFF PASS, 29 passed) and of
   ``map_engine_1300_metal_eco`` on the mended top (run
-  reset_signoff_top14_a), of which frozen, equivalence with the mended
-  RTL, slack, IR and the bench with the new test had passed when this was
-  written,
+  reset_signoff_top14_a), which passed frozen, equivalence with the
+  mended RTL, slack (setup +46.4 ps at SS, hold +6.4 ps at FF), IR,
+  gatesim, coverage and the bench with the new test before the session's
+  end stopped it in DRC, so it has no verdict,
 - the derivative's top from synthesis (b6_reset_a) and its flat timing
   (reset_flat_a): setup +16.0 ps at SS, hold +7.0 ps at FF, spread 23.2 and
   24.1 ps; its slice, byte for byte release 1.5's, passed sign-off again
   (29 passed, run b6_reset_signoff_slice_a, with the bench as it was before
-  the test).
+  the test),
+- the derivative's mended top's own checks that fitted: station wires, the
+  routed floorplan check, the latencies on the routed netlist (13, 15 and
+  13 cycles) and scan shift through its 20 chains (runs reset_checks_a and
+  reset_checks_b).
 
-Not yet run on the mended tops: sign-off of ``map_engine_b6`` (a run was
-stopped at its layout checks to free memory for the release run), the
+Not yet run on the mended tops, or stopped without a verdict: sign-off of
+both mended tops (``map_engine_b6`` twice stopped, once by the kernel for
+want of memory; ``map_engine_1300_metal_eco`` stopped in DRC), the
 derivative's other own checks, and release 1.4's own checks other than flat
-timing.
+timing, station wires and the latencies.
 
 No release run has been made on the mend. Release 1.4 as released builds at
 1430989, and the derivative without the mend at 2081b3d; the tree keeps
@@ -84,8 +90,8 @@ The clone lay outside the folder that holds the locked files, so sign-off
 found no lock to compare and lists lock as not applicable in every verdict;
 ``signoff lock`` on a clone of the same commit beside the locked files
 passed (0 of 110 locked files changed). The checksums of release 1.0 (9 of
-9) and release 1.3 (8 of 8) matched. Eight configurations had passed
-sign-off when the Release note was written:
+9) and release 1.3 (8 of 8) matched. Eight configurations passed
+sign-off:
 
 .. code-block:: text
 
@@ -109,7 +115,12 @@ The run fails as a whole. Release 1.1's line ends with ``make model``, and
 rumur, which the README lists among the tools needed, was not installed on
 the machine: ``model: rumur not found (Debian package rumur)``. rumur was
 installed while the run went on, before the derivative's line reached its
-own six-bank model.
+own six-bank model. The session's end then stopped the run after about
+5 h 50 min, with sign-off of ``map_engine_1300_metal_eco`` in DRC, the
+derivative's own checks at the bench and the top dry run's sign-off still
+going, so those have no verdict and the run no exit code. Release 1.1's
+line had passed every own check but the model, and the grade's line every
+one; the spare base's line and the derivative's were still running.
 
 What is delivered
 -----------------

@@ -144,3 +144,27 @@ inside its budget:
 The derivative's top moved more than the edit: synthesis of the mended RTL
 gave a new netlist, which the flow placed and routed again, while release
 1.4's top kept every cell in place.
+
+Own checks of the mended tops
+-----------------------------
+
+Run reset_checks_a: the station wires of both mended tops and the top
+floorplan check on the derivative's routed mended top passed
+(``check_top_floorplan: all checks passed``). Run reset_checks_b, on the
+derivative's mended top: the latencies on the routed netlist at 833 ps are
+13, 15 and 13 cycles (83 s), and scan shift passed through the 20 top
+chains with 29,107 flops, none off a chain (209 s).
+
+Sign-off runs
+-------------
+
+The base's slice passed sign-off again in this build (run
+reset_signoff_slice14_b, 29 passed), for the views that release 1.4's top
+reads; a first run (reset_signoff_slice14_a) was stopped because locked
+design and case files had been edited in the working tree, which its lock
+check failed, and those edits were put back. The derivative's slice passed
+too (b6_reset_signoff_slice_a). Of the derivative's mended top, one
+sign-off run was killed by the kernel when memory ran out beside the
+release run's four top sign-offs (b6_reset_signoff_top_a), and the next was
+stopped after its first checks to leave CPUs and memory to the release run
+and CI (b6_reset_signoff_top_b).

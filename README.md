@@ -27,10 +27,13 @@ Release 1.5, the six-bank derivative, is closed at both levels and not yet
 released (Derivative note, `doc/derivative_b6.rst`). Its release run,
 release_v1_5, one `make signoff` from a clean checkout of 2081b3d, rebuilt
 releases 1.0 to 1.4, matched the checksums of releases 1.0 and 1.3, built
-the derivative at both levels, and gave SIGNOFF PASS on all nine
-configurations, but the issue-stage model of release 1.1's line failed
-because rumur was not installed on the machine, so the run fails as a whole
-(Release note, section Release 1.5). Both outlines are goals of the
+the derivative at both levels, and gave SIGNOFF PASS on the eight
+configurations that finished, `map_slice_b6` and `map_engine_b6` among
+them, with the derivative's closure figures. It fails as a whole: the
+issue-stage model of release 1.1's line failed because rumur was not
+installed on the machine, and the run was stopped at the end of the
+session with release 1.4's top sign-off and the derivative's own checks
+still running (Release note, section Release 1.5). Both outlines are goals of the
 locked limits:
 
 | level | width x height | `die_area_um2` | utilization | aspect |
@@ -68,9 +71,11 @@ second metal-only edit of two spare gates on the base, applied with release
 changed), and in the derivative's top from RTL; the derivative's slice is
 unchanged. Flat timing of both mended tops passed (runs reset_flat_a and
 reset_flat_b), release 1.4's mended top passed frozen, equivalence, slack
-and the bench with the new test in a sign-off run still going when this
-was written (run reset_signoff_top14_a), and the
-derivative's mended top has not yet been signed off. No release run has
+(setup +46.4 ps at SS, hold +6.4 ps at FF), IR, gatesim and the bench with
+the new test in a sign-off run that the session's end stopped in DRC (run
+reset_signoff_top14_a), and the derivative's mended top passed flat
+timing, the latencies on its routed netlist and scan shift but has not
+been signed off. No release run has
 been made on the mend (run record `runs/reset_taps.rst`).
 
 Release 1.4 is commit 1430989, built by run release_v1_4. Only core 0 may
