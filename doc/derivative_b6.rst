@@ -629,7 +629,7 @@ What closure leaves, each in ``signoff/pending`` where it is a miss:
   notes, section Release 1.5).
 - The issue-stage model runs at six banks with one slice and a limit of
   900 s, past the project's five minutes (Verification notes).
-- Release 1.5 as released holds the reset fault of DR-34. The mend changes
+- The derivative as closed at 2081b3d holds the reset fault of DR-34. The mend changes
   only the top (run record ``runs/reset_taps.rst``).
 - Release 1.4's open items about the SRAM's typical-only view, DRC in
   sign-off's windows only and the missing LVS device deck stand.

@@ -1,9 +1,9 @@
-Reset tap mend (after release 1.5)
-==================================
+Reset tap mend
+==============
 
 A reset that sync1 takes low at one edge, which a legal pulse of three
 edges gives when its first and last edge resolve high, was not a full reset
-in releases 1.4 and 1.5: ready rose again inside the reset and the clear
+in release 1.4 and the derivative as closed: ready rose again inside the reset and the clear
 sweep, and both ports took a request there (Design review, DR-34). Since
 commit 628a9d8 the ready registers stay clear while sync2 or sync3 is low
 (Plan, section Reset). The mend is part of release 1.4's sources, which the

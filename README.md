@@ -61,7 +61,7 @@ throughput 1.9943. The slice's 3 gcell edges at the routing reserve stay in
 `signoff/pending` after three placement changes that missed (run record
 `runs/b6_closure.rst`).
 
-Release 1.4 and release 1.5 as released hold a reset fault: a reset that
+Release 1.4, and the derivative as closed at 2081b3d, hold a reset fault: a reset that
 sync1 takes low at one edge, which a legal pulse of three edges may give,
 let ready rise inside the reset and the clear sweep, so both ports took a
 request there (Design review, DR-34). Since commit 628a9d8 the ready
