@@ -29,8 +29,9 @@ What was run on it, in one build (run record ``runs/reset_taps.rst``):
   ``map_engine_1300_metal_eco`` on the mended top (run
   reset_signoff_top14_a), which passed frozen, equivalence with the
   mended RTL, slack (setup +46.4 ps at SS, hold +6.4 ps at FF), IR,
-  gatesim, coverage and the bench with the new test before the session's
-  end stopped it in DRC, so it has no verdict,
+  gatesim, coverage and the bench with the new test before it was stopped
+  in DRC, to give its CPUs to the own checks below before the session's
+  end, so it has no verdict,
 - the derivative's top from synthesis (b6_reset_a) and its flat timing
   (reset_flat_a): setup +16.0 ps at SS, hold +7.0 ps at FF, spread 23.2 and
   24.1 ps; its slice, byte for byte release 1.5's, passed sign-off again
@@ -39,13 +40,16 @@ What was run on it, in one build (run record ``runs/reset_taps.rst``):
 - the derivative's mended top's own checks that fitted: station wires, the
   routed floorplan check, the latencies on the routed netlist (13, 15 and
   13 cycles) and scan shift through its 20 chains (runs reset_checks_a and
-  reset_checks_b).
+  reset_checks_b), and the same latencies at 769 ps, scan shift, station
+  wires and the spare report over both edits (37 of 37, fault cases
+  failing as they must) on release 1.4's mended top (reset_checks_c and
+  reset_checks_d).
 
 Not yet run on the mended tops, or stopped without a verdict: sign-off of
 both mended tops (``map_engine_b6`` twice stopped, once by the kernel for
 want of memory; ``map_engine_1300_metal_eco`` stopped in DRC), the
 derivative's other own checks, and release 1.4's own checks other than flat
-timing, station wires and the latencies.
+timing, station wires, the latencies, scan shift and the spare report.
 
 No release run has been made on the mend. Release 1.4 as released builds at
 1430989, and the derivative without the mend at 2081b3d; the tree keeps

@@ -153,7 +153,14 @@ floorplan check on the derivative's routed mended top passed
 (``check_top_floorplan: all checks passed``). Run reset_checks_b, on the
 derivative's mended top: the latencies on the routed netlist at 833 ps are
 13, 15 and 13 cycles (83 s), and scan shift passed through the 20 top
-chains with 29,107 flops, none off a chain (209 s).
+chains with 29,107 flops, none off a chain (209 s). Run reset_checks_c, on
+release 1.4's mended top with the base's slices: latencies 13, 15 and 13
+cycles on the routed netlist at 769 ps, and scan shift through the 20 top
+chains with 35,126 flops; the derivative's slice chains passed again too.
+Run reset_checks_d: the spare report on release 1.4's mended top passed 37
+of 37 items with the 12 used spares of both edits, and its fault cases
+failed the items that they must (``flop:chain``, ``place:location``,
+``connections:ties``, ``connections:used``).
 
 Sign-off runs
 -------------
@@ -167,4 +174,10 @@ too (b6_reset_signoff_slice_a). Of the derivative's mended top, one
 sign-off run was killed by the kernel when memory ran out beside the
 release run's four top sign-offs (b6_reset_signoff_top_a), and the next was
 stopped after its first checks to leave CPUs and memory to the release run
-and CI (b6_reset_signoff_top_b).
+and CI (b6_reset_signoff_top_b). Release 1.4's mended top (run
+reset_signoff_top14_a, with ``--record``) passed lock, frozen (10 of 10),
+equivalence with the mended RTL (6 of 6), slack (36 of 36; setup +46.4 ps
+at SS into ``u_ingress0.count[0]`` from ``req0_valid``, hold +6.4 ps at FF),
+IR, gatesim, coverage and the bench with the new test, and was stopped in
+DRC (124 of 198 windows) to give its CPUs to the checks above before the
+session's end; it has no verdict and wrote no record.

@@ -139,4 +139,6 @@ ci18,2026-12-25,ci,ci,,,,,,,.ci/run on 628a9d8 with an empty HOME: 9 of 9 steps 
 reset_checks_a,2026-12-25,map_engine_b6,checks,,,,,,,station wires of both mended tops and the top floorplan check on the derivative's routed mended top: all pass
 reset_checks_b,2026-12-25,map_engine_b6,checks,,,,,,,derivative's mended top: latencies on the routed netlist 13/15/13 at 833 ps; scan shift through 20 top chains (29107 flops): pass
 release_v1_5,2026-12-25,release,signoff,,,,,,,make signoff on 2081b3d: checksums of 1.0 and 1.3 matched; 8 configurations SIGNOFF PASS (map_slice_b6 29 figures of closure; map_engine_b6 30); make model failed (rumur not installed); stopped by the session's end with map_engine_1300_metal_eco in DRC
-reset_signoff_top14_a,2026-12-25,map_engine_1300_metal_eco,signoff,46.4,0,6.4,,,,mended release 1.4 top with --record: frozen; equiv; slack; IR; gatesim; coverage and bench pass; stopped in DRC by the session's end (no verdict)
+reset_signoff_top14_a,2026-12-25,map_engine_1300_metal_eco,signoff,46.4,0,6.4,,,,mended release 1.4 top with --record: frozen; equiv; slack; IR; gatesim; coverage and bench pass; stopped in DRC (124 of 198 windows) before the session's end (no verdict)
+reset_checks_c,2026-12-25,map_engine_1300_metal_eco,checks,,,,,,,release 1.4's mended top: latencies 13/15/13 on the routed netlist at 769 ps; scan shift through 20 top chains (35126 flops): pass
+reset_checks_d,2026-12-25,map_engine_1300_metal_eco,checks,,,,,,,spare report on release 1.4's mended top: 37 of 37 with 12 used spares; its four fault cases fail as they must

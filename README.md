@@ -61,22 +61,23 @@ throughput 1.9943. The slice's 3 gcell edges at the routing reserve stay in
 `signoff/pending` after three placement changes that missed (run record
 `runs/b6_closure.rst`).
 
-Release 1.4, and the derivative as closed at 2081b3d, hold a reset fault: a reset that
-sync1 takes low at one edge, which a legal pulse of three edges may give,
-let ready rise inside the reset and the clear sweep, so both ports took a
-request there (Design review, DR-34). Since commit 628a9d8 the ready
-registers stay clear while sync2 or sync3 is low: in release 1.4's top as a
-second metal-only edit of two spare gates on the base, applied with release
-1.4's edit in one stage (12 spares used, 39 nets routed again, no cell
-changed), and in the derivative's top from RTL; the derivative's slice is
-unchanged. Flat timing of both mended tops passed (runs reset_flat_a and
-reset_flat_b), release 1.4's mended top passed frozen, equivalence, slack
-(setup +46.4 ps at SS, hold +6.4 ps at FF), IR, gatesim and the bench with
-the new test in a sign-off run that the session's end stopped in DRC (run
-reset_signoff_top14_a), and the derivative's mended top passed flat
-timing, the latencies on its routed netlist and scan shift but has not
-been signed off. No release run has
-been made on the mend (run record `runs/reset_taps.rst`).
+Release 1.4, and the derivative as closed at 2081b3d, hold a reset fault:
+a reset that sync1 takes low at one edge, which a legal pulse of three
+edges may give, let ready rise inside the reset and the clear sweep, so
+both ports took a request there (Design review, DR-34). Since commit
+628a9d8 the ready registers stay clear while sync2 or sync3 is low: in
+release 1.4's top as a second metal-only edit of two spare gates on the
+base, applied with release 1.4's edit in one stage (12 spares used, 39
+nets routed again, no cell changed), and in the derivative's top from RTL;
+the derivative's slice is unchanged. On both mended tops flat timing, the
+latencies on the routed netlist, scan shift and station wires passed
+(runs reset_flat_a, reset_flat_b and reset_checks_a to reset_checks_d).
+Neither mended top has a sign-off verdict yet: release 1.4's passed frozen,
+equivalence, slack (setup +46.4 ps at SS, hold +6.4 ps at FF), IR, gatesim
+and the bench with the new test before its run was stopped in DRC to free
+CPUs before the session's end (run reset_signoff_top14_a), and no run on
+the derivative's got past its first checks. No release run has been made
+on the mend (run record `runs/reset_taps.rst`).
 
 Release 1.4 is commit 1430989, built by run release_v1_4. Only core 0 may
 write the descriptor table: a CONFIG from cores 1 to 15 answers
