@@ -160,7 +160,9 @@ chains with 35,126 flops; the derivative's slice chains passed again too.
 Run reset_checks_d: the spare report on release 1.4's mended top passed 37
 of 37 items with the 12 used spares of both edits, and its fault cases
 failed the items that they must (``flop:chain``, ``place:location``,
-``connections:ties``, ``connections:used``).
+``connections:ties``, ``connections:used``). Run reset_checks_e: the
+spare report on the derivative's routed mended top passed 36 of 36 items,
+and its fault cases failed theirs.
 
 Sign-off runs
 -------------

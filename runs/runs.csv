@@ -142,3 +142,4 @@ release_v1_5,2026-12-25,release,signoff,,,,,,,make signoff on 2081b3d: checksums
 reset_signoff_top14_a,2026-12-25,map_engine_1300_metal_eco,signoff,46.4,0,6.4,,,,mended release 1.4 top with --record: frozen; equiv; slack; IR; gatesim; coverage and bench pass; stopped in DRC (124 of 198 windows) before the session's end (no verdict)
 reset_checks_c,2026-12-25,map_engine_1300_metal_eco,checks,,,,,,,release 1.4's mended top: latencies 13/15/13 on the routed netlist at 769 ps; scan shift through 20 top chains (35126 flops): pass
 reset_checks_d,2026-12-25,map_engine_1300_metal_eco,checks,,,,,,,spare report on release 1.4's mended top: 37 of 37 with 12 used spares; its four fault cases fail as they must
+reset_checks_e,2026-12-25,map_engine_b6,checks,,,,,,,spare report on the derivative's routed mended top: 36 of 36; its fault cases fail as they must
