@@ -120,7 +120,7 @@ rumur, which the README lists among the tools needed, was not installed on
 the machine: ``model: rumur not found (Debian package rumur)``. rumur was
 installed while the run went on, before the derivative's line reached its
 own six-bank model. The session's end then stopped the run after about
-5 h 50 min, with sign-off of ``map_engine_1300_metal_eco`` in DRC, the
+5 h 35 min, with sign-off of ``map_engine_1300_metal_eco`` in DRC, the
 derivative's own checks at the bench and the top dry run's sign-off still
 going, so those have no verdict and the run no exit code. Release 1.1's
 line had passed every own check but the model, and the grade's line every

@@ -19,7 +19,7 @@ What it showed is in the Release note, section Release 1.5: the checksums
 of releases 1.0 and 1.3 matched, sign-off passed on the eight
 configurations that finished, and the derivative's figures equal those of
 its closure runs (b6_signoff_slice_f, b6_signoff_top_d, b6_checks_d). The
-session's end stopped it after about 5 h 50 min, with the sign-off of
+session's end stopped it after about 5 h 35 min, with the sign-off of
 ``map_engine_1300_metal_eco`` in DRC, the top dry run's sign-off, and the
 derivative's own checks at the bench still going.
 
