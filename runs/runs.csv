@@ -143,3 +143,10 @@ reset_signoff_top14_a,2026-12-25,map_engine_1300_metal_eco,signoff,46.4,0,6.4,,,
 reset_checks_c,2026-12-25,map_engine_1300_metal_eco,checks,,,,,,,release 1.4's mended top: latencies 13/15/13 on the routed netlist at 769 ps; scan shift through 20 top chains (35126 flops): pass
 reset_checks_d,2026-12-25,map_engine_1300_metal_eco,checks,,,,,,,spare report on release 1.4's mended top: 37 of 37 with 12 used spares; its four fault cases fail as they must
 reset_checks_e,2026-12-25,map_engine_b6,checks,,,,,,,spare report on the derivative's routed mended top: 36 of 36; its fault cases fail as they must
+b6_reset_signoff_slice_b,2026-12-26,map_slice_b6,signoff,19.4,0,13.7,,,,derivative's slice with the bench and its reset test and --record: SIGNOFF PASS 28 passed; the 18 figures written equal the committed ones
+release_v1_5b,2026-12-26,release,signoff,,,,,,,make signoff on 34c09e9 beside the locked files: checksums of 1.0 (9/9) and 1.3 (8/8) matched; both mended tops byte for byte those of the mend's build; map_slice; map_slice_1300 and map_slice_1300_spare SIGNOFF PASS 29; stopped after 1 h 55 min (exit 143) with the derivative's slice and three tops in sign-off
+reset_signoff_top14_b,2026-12-26,map_engine_1300_metal_eco,signoff,,,,,,,mended release 1.4 top with --record beside release_v1_5b: every check up to goals passed (slack 36/36; drc on 198 windows; mutants; gatesim); killed by the kernel's out-of-memory killer in the fault cases: no verdict and no record
+b6_reset_signoff_top_c,2026-12-26,map_engine_b6,signoff,,,,,,,derivative's mended top with --record beside release_v1_5b: passed up to IR and gatesim; stopped in DRC when free memory fell under 2.5 GB: no verdict
+reset_checks_f,2026-12-26,map_engine_b6,checks,,,,,,,own checks beside release_v1_5b: the derivative's bench compiler was killed by the kernel for want of memory; those and release 1.4's (still writing views) were stopped
+reset_signoff_top14_c,2026-12-26,map_engine_1300_metal_eco,signoff,,,,,,,mended release 1.4 top with --record beside the derivative's: every check up to goals passed (drc on 198 windows in 4027 s); killed by the kernel's out-of-memory killer in the fault cases while both tops' fault cases and own checks ran: no verdict and no record
+b6_reset_signoff_top_d,2026-12-26,map_engine_b6,signoff,29.6,0,6.1,,0,2818.2,derivative's mended top with --record: SIGNOFF PASS 30 passed (faults 20 of 20); IR 1.157%; 11 more synthesized cells (12548); record moved from +43.1/+9.5 ps

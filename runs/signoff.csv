@@ -84,19 +84,19 @@ map_engine_b6,bench_shared_sum_latency_cycles,13
 map_engine_b6,bench_sr_latency_cycles,15
 map_engine_b6,bench_steady_end_ns,3569.4
 map_engine_b6,bench_steady_start_ns,237.4
-map_engine_b6,cell_area_um2,2785.33
+map_engine_b6,cell_area_um2,2818.21
 map_engine_b6,core_area_um2,75038.9
 map_engine_b6,die_area_um2,75179.1
 map_engine_b6,excepted_endpoints,4
 map_engine_b6,exceptions,6
-map_engine_b6,hold_slack_ns,0.009496
+map_engine_b6,hold_slack_ns,0.006088
 map_engine_b6,max_delays_ns,0.833
 map_engine_b6,period_ns,0.833
-map_engine_b6,power_mw,119.584
-map_engine_b6,setup_slack_ns,0.04313
-map_engine_b6,synth_cells,12537
+map_engine_b6,power_mw,119.681
+map_engine_b6,setup_slack_ns,0.029562
+map_engine_b6,synth_cells,12548
 map_engine_b6,timed_endpoints,19156
-map_engine_b6,wire_length_um,250981
+map_engine_b6,wire_length_um,251384
 map_engine_eco,bench_fa_latency_cycles,13
 map_engine_eco,bench_ops_per_cycle,1.9943
 map_engine_eco,bench_shared_sum_latency_cycles,13
