@@ -8,14 +8,15 @@ carries the function of release 1.4, release 1.1's SUM_LOOKUP on a shared
 map and CONFIG from core 0 only, synthesized from RTL. This note covers its
 first step (synthesis, the two floorplans, the first full pass at both
 levels and the outlines that it fixed) and its closure against the outlines
-locked as goals. Run release_v1_5 built the release (Release note).
+locked as goals. Run release_v1_5 was the first release run of the
+closure (Release note).
 
 ``make b6`` builds both levels into ``build/map_slice_b6`` and
 ``build/map_engine_b6`` (``make B6=1 TARGET`` runs any stage target of
 either level), and ``signoff/map_slice_b6.toml`` and
 ``signoff/map_engine_b6.toml`` sign them off with the locked limits of the
 derivative. The sources are those of release 1.4 (``make core0-sources``), which
-since release 1.5 include the reset tap mend (Design review, DR-34), with
+since 628a9d8 include the reset tap mend (Design review, DR-34), with
 the patches of ``b6/`` applied to a copy in ``build/b6``: ``BANKS`` = 6
 in the package, the testbench's sweep tables sized from the package, and
 one more testbench case, ``map_each`` (Verification notes, section Release
@@ -629,7 +630,9 @@ What closure leaves, each in ``signoff/pending`` where it is a miss:
   notes, section Release 1.5).
 - The issue-stage model runs at six banks with one slice and a limit of
   900 s, past the project's five minutes (Verification notes).
-- The derivative as closed at 2081b3d holds the reset fault of DR-34. The mend changes
-  only the top (run record ``runs/reset_taps.rst``).
+- The derivative as closed at 2081b3d holds the reset fault of DR-34. The
+  mend changes only the top; this note's figures are the closure's, and
+  the mended top's are in the Release note, section Reset tap mend (run
+  record ``runs/reset_taps.rst``).
 - Release 1.4's open items about the SRAM's typical-only view, DRC in
   sign-off's windows only and the missing LVS device deck stand.

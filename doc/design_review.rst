@@ -498,6 +498,7 @@ as the Verification notes, section Release 1.1, describe them.
      - ``+test=reset_minimum`` with sync1 low at one, two and three edges,
        failing before the mend and passing after it on release 1.4's
        sources and the derivative's, and the fault case
-       ``tests/cases/reset_taps_ready.patch``; flat timing of both mended
-       tops (runs reset_bench_a, reset_eco_a, reset_flat_a and
-       reset_flat_b)
+       ``tests/cases/reset_taps_ready.patch``; flat timing, sign-off and
+       the own checks of both mended tops (runs reset_bench_a,
+       reset_eco_a, reset_flat_a, reset_flat_b, reset_signoff_top14_d,
+       b6_reset_signoff_top_d, reset_checks_g and reset_checks_h)

@@ -15,53 +15,79 @@ derivative takes, and ``+test=reset_minimum`` checks it at the end of both
   note, section Reset tap mend on release 1.4's top): 12 spares used, 39
   nets routed again, no cell added, removed, moved or resized.
 - The derivative's top takes it from RTL. Its slice is byte for byte that
-  of release 1.5.
+  of the closure at 2081b3d, signed off again since its bench holds the
+  new test.
 
-What was run on it, in one build (run record ``runs/reset_taps.rst``):
+Both changed tops, and the derivative's slice for its bench with the new
+test, were signed off again in one build, which a clean clone of 34c09e9
+rebuilt byte for byte (run record ``runs/reset_taps.rst``; run
+release_v1_5b in ``runs/release_v1_5.rst``):
 
-- the test before and after the mend on both sources (run reset_bench_a):
-  it fails without the mend on release 1.4's and the derivative's sources,
-  and all twelve runs pass with it,
-- the metal-only stage on release 1.4's top (reset_eco_a) and flat timing
-  of it with the base's slices (reset_flat_b): setup +26.8 ps at SS, hold
-  +7.4 ps at FF, spread 29.9 and 15.7 ps, as release 1.4,
-- sign-off of ``map_slice_1300_spare`` (SIGNOFF PASS, 29 passed) and of
-  ``map_engine_1300_metal_eco`` on the mended top (run
-  reset_signoff_top14_a), which passed frozen, equivalence with the
-  mended RTL, slack (setup +46.4 ps at SS, hold +6.4 ps at FF), IR,
-  gatesim, coverage and the bench with the new test before it was stopped
-  in DRC, to give its CPUs to the own checks below before the session's
-  end, so it has no verdict,
-- the derivative's top from synthesis (b6_reset_a) and its flat timing
-  (reset_flat_a): setup +16.0 ps at SS, hold +7.0 ps at FF, spread 23.2 and
-  24.1 ps; its slice, byte for byte release 1.5's, passed sign-off again
-  (29 passed, run b6_reset_signoff_slice_a, with the bench as it was before
-  the test),
-- the derivative's mended top's own checks that fitted: station wires, the
-  routed floorplan check, the latencies on the routed netlist (13, 15 and
-  13 cycles) and scan shift through its 20 chains (runs reset_checks_a and
-  reset_checks_b), and the same latencies at 769 ps, scan shift, station
-  wires and the spare report over both edits (37 of 37, fault cases
-  failing as they must) on release 1.4's mended top (reset_checks_c and
-  reset_checks_d).
+.. code-block:: text
 
-Not yet run on the mended tops, or stopped without a verdict: sign-off of
-both mended tops (``map_engine_b6`` twice stopped, once by the kernel for
-want of memory; ``map_engine_1300_metal_eco`` stopped in DRC), the
-derivative's other own checks, and release 1.4's own checks other than flat
-timing, station wires, the latencies, scan shift and the spare report.
+  SIGNOFF PASS map_slice_b6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS map_engine_1300_metal_eco: 31 passed; not applicable: antenna, rebuilt, record
+  SIGNOFF PASS map_engine_b6: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
-No release run has been made on the mend. Release 1.4 as released builds at
-1430989, and the derivative without the mend at 2081b3d; the tree keeps
-release 1.4's own stage and changed paths (``core0-eco`` and
-``core0-paths`` in ``tools/release_1_4.mk``) outside the build and CI.
+Each ran with ``--record``, which writes the run's figures to
+``runs/signoff.csv`` in place of comparing them, so record is listed as not
+applicable. The derivative's slice's figures did not move. Its top, built
+again from the mended netlist (11 more synthesized cells), moved from +43.1
+to +29.6 ps of setup at SS, on a path from an index unit into the issue
+unit's lane pairs, and from +9.5 to +6.1 ps of hold at FF, at a pair
+station's scan input; its IR drop stays 1.157%. Release 1.4's mended top
+kept its figures within a picosecond (setup +46.4 ps at SS, hold +6.4 ps
+at FF, IR drop 1.43%) and passed frozen (10 of 10) and its ten fault
+cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - sign-off, setup at SS / hold at FF
+     - flat, setup at SS / hold at FF
+     - clock spread, SS / FF
+   * - release 1.4 (release_v1_4)
+     - +46.6 / +6.4 ps
+     - +26.8 / +7.4 ps
+     - 29.9 / 15.7 ps
+   * - release 1.4, mended (reset_signoff_top14_d, reset_checks_g)
+     - +46.4 / +6.4 ps
+     - +26.8 / +7.4 ps
+     - 29.9 / 15.7 ps
+   * - derivative at 2081b3d (release_v1_5)
+     - +43.1 / +9.5 ps
+     - +3.1 / +9.6 ps
+     - 25.6 / 21.9 ps
+   * - derivative, mended (b6_reset_signoff_top_d, reset_checks_h)
+     - +29.6 / +6.1 ps
+     - +16.0 / +7.0 ps
+     - 23.2 / 24.1 ps
+
+Every own check passed on both mended tops (runs reset_checks_g and
+reset_checks_h): flat timing in both modes at SS and FF with every slice
+port inside its budget, station wires, scan shift through 4 slice and 20
+top chains, the latencies on the routed netlist (13, 15 and 13 cycles, at
+769 ps and at 833 ps), the bench with the read-enable check and the new
+test, the four-state run, the targets, the hand-off views, each with its
+fault cases; on release 1.4's top also the moved paths and the spare
+report over both edits, and on the derivative's both spare reports, both
+floorplan checks, the reach count and the six-bank model.
+
+The test's weaknesses are listed in the Verification notes, section Minimum
+reset. The tree keeps release 1.4's own stage and changed paths
+(``core0-eco`` and ``core0-paths`` in ``tools/release_1_4.mk``) outside the
+build and CI: release 1.4 as released builds at 1430989, and the
+derivative without the mend at 2081b3d.
 
 Release 1.5
 ===========
 
-Release 1.5 of Battambang-MAP is to be commit 2081b3d. Its release run,
-release_v1_5, did not pass as a whole (below), so it is not yet released.
-It is a derivative at the planned memory: six banks a slice,
+Release 1.5 of Battambang-MAP is not yet released. The derivative as
+closed at 2081b3d holds the reset fault of DR-34, so the release is to be
+made on a commit that carries the reset tap mend (above). Its first
+release run, release_v1_5 on 2081b3d, did not pass as a whole, and the
+second, release_v1_5b on 34c09e9, was stopped (below). It is a derivative at the planned memory: six banks a slice,
 48 SRAMs and the specification's own capacity, with release 1.4's function
 synthesized from RTL, at 1.2 GHz in outlines of 7,298.6 um2 (slice) and
 75,179.1 um2 (top), both goals of its locked limits (Derivative note,
@@ -126,6 +152,20 @@ going, so those have no verdict and the run no exit code. Release 1.1's
 line had passed every own check but the model, and the grade's line every
 one; the spare base's line and the derivative's were still running.
 
+The second run, release_v1_5b, made the same command from a clean clone of
+34c09e9, which carries the mend, beside the locked files and with rumur
+installed, on fifteen CPUs (``runs/release_v1_5.rst``). The layouts of
+every release and their views took 27 minutes; the checksums of release
+1.0 (9 of 9) and 1.3 (8 of 8) matched again, and both mended tops came out
+byte for byte as in the build that was signed off for the mend. It was
+stopped after 1 h 55 min with ``map_slice``, ``map_slice_1300`` and
+``map_slice_1300_spare`` signed off (SIGNOFF PASS, 29 passed each, lock
+applicable): from the slices' times, the spare base's line, which signs
+off release 1.4's top only after the base's top and its own checks, would
+have ended past the session, and the run's memory left no room for the
+mended tops' own sign-off beside it. A release run needs the machine to
+itself, from the session's start.
+
 What is delivered
 -----------------
 
@@ -138,12 +178,14 @@ What stays open
 
 Everything that release 1.4 left open stands, with these for release 1.5:
 
-- The reset fault of DR-34, mended since (above).
+- A release run on the mended commit that passes as a whole.
 - The slice's global route leaves 3 gcell edges at the routing reserve at
   bank 1's north-west corner (row ``b6_slice_route_overflow``); the router
   ends with no violation.
-- Thin margins: the slice's IR drop 0.443% of 0.5%, flat setup +3.1 ps at
-  SS, and ``psum``'s early figure 0.8 ps inside its budget.
+- Thin margins: the slice's IR drop 0.443% of 0.5%; at 2081b3d flat setup
+  +3.1 ps at SS and ``psum``'s early figure 0.8 ps inside its budget, and
+  on the mended top +16.0 ps and 12.0 ps (``op0``'s early figure at FF,
+  run reset_checks_h).
 - The bench at six banks needs the patches of ``b6/`` (the locked bench's
   sweep tables hold 64 banks), and the issue-stage model runs at six banks
   with one slice (Verification notes, section Release 1.5).

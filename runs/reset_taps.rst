@@ -183,3 +183,84 @@ at SS into ``u_ingress0.count[0]`` from ``req0_valid``, hold +6.4 ps at FF),
 IR, gatesim, coverage and the bench with the new test, and was stopped in
 DRC (124 of 198 windows) to give its CPUs to the checks above before the
 session's end; it has no verdict and wrote no record.
+
+Sign-off and own checks, in the same build
+------------------------------------------
+
+The next runs used the same build, whose mended tops a clean clone of
+34c09e9 then rebuilt byte for byte (run release_v1_5b, ``runs/release_v1_5.rst``).
+
+The derivative's slice was signed off again with ``--record``, for its
+bench, which now holds the test (run b6_reset_signoff_slice_b): SIGNOFF
+PASS, 28 passed, and the 18 figures written equal the committed ones.
+
+Beside release_v1_5b, which held four top sign-offs, two runs did not end.
+Release 1.4's mended top (reset_signoff_top14_b) passed every check up to
+the goals, DRC on 198 windows among them, and the kernel's out-of-memory
+killer ended it in the fault cases. The derivative's mended top
+(b6_reset_signoff_top_c) was stopped in DRC when free memory fell under
+2.5 GB, and the own checks started beside them were stopped after the
+kernel had killed the derivative's bench compiler (reset_checks_f). The
+release run was then stopped too, and both tops were signed off again side
+by side (runs reset_signoff_top14_c and b6_reset_signoff_top_d, ``-j 6``
+each). The kernel ended release 1.4's run once more in its fault cases
+(six of ten had finished), while the derivative's fault cases and both own
+checks ran beside it, and it was started a third time (run
+reset_signoff_top14_d, ``-j 8``):
+
+.. code-block:: text
+
+  SIGNOFF PASS map_engine_b6: 30 passed; not applicable: frozen, antenna, rebuilt, record
+  SIGNOFF PASS map_engine_1300_metal_eco: 31 passed; not applicable: antenna, rebuilt, record
+
+Both ran with ``--record``, which writes the figures to
+``runs/signoff.csv`` in place of comparing them. The derivative's top
+passed its 20 fault cases, the new ``reset_taps_ready`` among them, and
+its figures moved with the new netlist (11 more synthesized cells,
+12,548): setup at SS from +43.1 to +29.6 ps, on a path from port 1's
+index unit into the issue unit's lane pairs, hold at FF from +9.5 to +6.1
+ps, at a pair station's scan input, cell area from 2,785.3 to 2,818.2
+um2, power from 119.58 to 119.68 mW, and IR drop 1.157% as before.
+Sign-off's mutant draw left survivors 16, 18 and 108, the classes of the
+closure's top survivors 15, 18 and 108 (Verification notes, section Other
+survivors). Release 1.4's mended top passed frozen (10 of 10, from the base),
+equivalence with the netlist of the mended RTL and its ten fault cases;
+its figures stayed within a picosecond: setup +46.4 ps at SS (into
+``u_ingress0.count[0]`` from ``req0_valid``), hold +6.4 ps at FF, IR drop
+1.43%, and wire length 271,833 um against 271,781. The netlist of the
+mended RTL, which equivalence reads, has 12,854 cells against 12,645.
+
+The own checks ran as ``make core0-checks`` and ``make b6-checks``, with
+the target check and its fault case, which read the top's sign-off
+report, run after the sign-off (runs reset_checks_g and reset_checks_h):
+
+Release 1.4's mended top with the base's slices (run reset_checks_g,
+44 min): the hand-off views in ``build/handoff_1300_metal_eco`` and its
+eleven fault cases; flat timing in four sessions, setup +26.8 ps at SS and
+hold +7.4 ps at FF with spread 29.9 and 15.7 ps, as release 1.4, and its
+two fault cases; station wires and their fault case; scan shift through 4
+slice chains (3,881 flops) and 20 top chains; the latencies on the routed
+netlist at 769 ps, 13, 15 and 13 cycles, with the check failing both
+edited logs; the bench, 12 of 12 runs with the read-enable check; the
+four-state run; the moved inputs of both edits (worst over the six at SS:
+setup 54.6 ps, hold 130.7 ps; at FF: setup 363.3 ps, hold 63.0 ps, flow
+parasitics); the spare report, 37 of 37 with 12 used spares, and its four
+fault cases, each failing its item; and the targets (SLVT 15.0% slice, 9.2% top, 14.4% assembled; summed IR drop 1.70%) with their two fault cases.
+
+The derivative's mended top (run reset_checks_h, 1 h 25 min): the hand-off views in
+``build/handoff_b6`` and their fault cases; flat timing in four sessions,
+setup +16.0 ps at SS and hold +7.0 ps at FF with spread 23.2 and 24.1 ps
+(as run reset_flat_a), every slice port inside its budget with 12.0 ps
+left at the least (``op0``'s early figure at FF at the east slices), and
+its two fault cases; station wires and their fault case; scan shift
+through 4 slice and 20 top chains; the latencies at 833 ps, 13, 15 and 13
+cycles, and their fault cases; the bench, 12 of 12 runs with the
+read-enable check (``resets`` with the test, 2.22 and 2.02 s); the
+four-state run; the slice's spare report (29 passed, the control kinds
+measured at the top only) and the top's (36 of 36; worst reach 23.65 um),
+with their fault cases; the floorplan check of the slice and of the top at
+placement and routed, with their fault cases; the reach count (every
+item hit); the six-bank model (236,232 states in 529 s, each of its five
+planted faults caught); and the targets
+(SLVT 11.0% slice, 12.4% top, 11.2% assembled; summed IR drop 1.60%)
+with their two fault cases.

@@ -150,3 +150,6 @@ b6_reset_signoff_top_c,2026-12-26,map_engine_b6,signoff,,,,,,,derivative's mende
 reset_checks_f,2026-12-26,map_engine_b6,checks,,,,,,,own checks beside release_v1_5b: the derivative's bench compiler was killed by the kernel for want of memory; those and release 1.4's (still writing views) were stopped
 reset_signoff_top14_c,2026-12-26,map_engine_1300_metal_eco,signoff,,,,,,,mended release 1.4 top with --record beside the derivative's: every check up to goals passed (drc on 198 windows in 4027 s); killed by the kernel's out-of-memory killer in the fault cases while both tops' fault cases and own checks ran: no verdict and no record
 b6_reset_signoff_top_d,2026-12-26,map_engine_b6,signoff,29.6,0,6.1,,0,2818.2,derivative's mended top with --record: SIGNOFF PASS 30 passed (faults 20 of 20); IR 1.157%; 11 more synthesized cells (12548); record moved from +43.1/+9.5 ps
+reset_checks_g,2026-12-26,map_engine_1300_metal_eco,checks,26.8,0,7.4,,,,make core0-checks on release 1.4's mended top (target check after its sign-off): hand-off; flat timing; station wires; scan shift; latencies 13/15/13 at 769 ps; bench 12/12; four-state; moved inputs of both edits; spare report 37/37; every fault case failing as it must
+reset_checks_h,2026-12-26,map_engine_b6,checks,16.0,0,7.0,,,,make b6-checks on the derivative's mended top (target check after its sign-off): hand-off; flat timing (least port margin 12.0 ps); station wires; scan shift; latencies 13/15/13 at 833 ps; bench 12/12; four-state; spare reports; floorplan checks; reach; six-bank model (529 s); targets; every fault case failing as it must
+reset_signoff_top14_d,2026-12-26,map_engine_1300_metal_eco,signoff,46.4,0,6.4,,0,2968.6,mended release 1.4 top with --record: SIGNOFF PASS 31 passed (frozen 10/10; faults 10/10; drc on 198 windows); IR 1.43%; the mended RTL's netlist has 12854 cells against 12645

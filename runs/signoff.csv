@@ -55,10 +55,10 @@ map_engine_1300_metal_eco,hold_slack_ns,0.006437
 map_engine_1300_metal_eco,max_delays_ns,0.769
 map_engine_1300_metal_eco,period_ns,0.769
 map_engine_1300_metal_eco,power_mw,160.39
-map_engine_1300_metal_eco,setup_slack_ns,0.046555
-map_engine_1300_metal_eco,synth_cells,12645
+map_engine_1300_metal_eco,setup_slack_ns,0.046396
+map_engine_1300_metal_eco,synth_cells,12854
 map_engine_1300_metal_eco,timed_endpoints,19234
-map_engine_1300_metal_eco,wire_length_um,271781
+map_engine_1300_metal_eco,wire_length_um,271833
 map_engine_1300_spare,bench_fa_latency_cycles,13
 map_engine_1300_spare,bench_ops_per_cycle,1.9943
 map_engine_1300_spare,bench_shared_sum_latency_cycles,13

@@ -15,7 +15,7 @@ Release 1.4 changes the function in metal alone on that base: only core 0
 may write the descriptor table. Release 1.5 is a derivative at the planned
 memory: six banks a slice, 48 SRAMs and the specification's own capacity,
 with release 1.4's function synthesized from RTL, at 1.2 GHz in smaller
-outlines. Since release 1.5, release 1.4's top and the derivative carry the
+outlines. Since commit 628a9d8, release 1.4's top and the derivative carry the
 reset tap mend, which makes a reset that the synchronizer's first register
 takes low at one edge a full reset (Design review, DR-34).
 
@@ -24,17 +24,18 @@ takes low at one edge a full reset (Design review, DR-34).
 ## Status
 
 Release 1.5, the six-bank derivative, is closed at both levels and not yet
-released (Derivative note, `doc/derivative_b6.rst`). Its release run,
-release_v1_5, one `make signoff` from a clean checkout of 2081b3d, rebuilt
-releases 1.0 to 1.4, matched the checksums of releases 1.0 and 1.3, built
-the derivative at both levels, and gave SIGNOFF PASS on the eight
-configurations that finished, `map_slice_b6` and `map_engine_b6` among
-them, with the derivative's closure figures. It fails as a whole: the
-issue-stage model of release 1.1's line failed because rumur was not
-installed on the machine, and the run was stopped at the end of the
-session with release 1.4's top sign-off and the derivative's own checks
-still running (Release note, section Release 1.5). Both outlines are goals of the
-locked limits:
+released (Derivative note, `doc/derivative_b6.rst`). It is to be released
+on a commit that carries the reset tap mend (below). Its first release
+run, release_v1_5, one `make signoff` from a clean checkout of 2081b3d,
+rebuilt releases 1.0 to 1.4, matched the checksums of releases 1.0 and
+1.3, and gave SIGNOFF PASS on the eight configurations that finished, but
+failed as a whole: the issue-stage model of release 1.1's line failed
+because rumur was not installed, and the session's end stopped the run.
+The second, release_v1_5b on 34c09e9, matched the checksums again and
+rebuilt both mended tops byte for byte, and was stopped after 1 h 55 min
+with three slices signed off, since its line for release 1.4 would have
+ended past the session (Release note, section Release 1.5). Both outlines
+are goals of the locked limits:
 
 | level | width x height | `die_area_um2` | utilization | aspect |
 |---|---|---|---|---|
@@ -44,8 +45,8 @@ locked limits:
 Closure balanced the top's clock at the slices against flat timing at both
 corners: the stations' clock gates take the slice's SLVT threshold before
 the tree, and each slice clock pin gets the branch that its views call for
-at SS and FF (`flow/top_clock_balance_b6.tcl`). Release 1.5's figures, from
-run release_v1_5:
+at SS and FF (`flow/top_clock_balance_b6.tcl`). The derivative's figures
+at 2081b3d, from run release_v1_5 (the mended top's follow below):
 
 | figure | slice | top | flat |
 |---|---|---|---|
@@ -69,15 +70,20 @@ both ports took a request there (Design review, DR-34). Since commit
 release 1.4's top as a second metal-only edit of two spare gates on the
 base, applied with release 1.4's edit in one stage (12 spares used, 39
 nets routed again, no cell changed), and in the derivative's top from RTL;
-the derivative's slice is unchanged. On both mended tops flat timing, the
-latencies on the routed netlist, scan shift and station wires passed
-(runs reset_flat_a, reset_flat_b and reset_checks_a to reset_checks_d).
-Neither mended top has a sign-off verdict yet: release 1.4's passed frozen,
-equivalence, slack (setup +46.4 ps at SS, hold +6.4 ps at FF), IR, gatesim
-and the bench with the new test before its run was stopped in DRC to free
-CPUs before the session's end (run reset_signoff_top14_a), and no run on
-the derivative's got past its first checks. No release run has been made
-on the mend (run record `runs/reset_taps.rst`).
+the derivative's slice is unchanged. Both mended tops passed sign-off,
+`map_engine_1300_metal_eco` with 31 checks passed and `map_engine_b6` with 30 checks passed
+(runs reset_signoff_top14_d and b6_reset_signoff_top_d), and every own
+check (runs reset_checks_g and reset_checks_h), in a build that a clean
+clone of 34c09e9 rebuilt byte for byte (Release note, section Reset tap
+mend):
+
+| mended top | sign-off, setup at SS / hold at FF | flat, setup at SS / hold at FF | clock spread, SS / FF |
+|---|---|---|---|
+| release 1.4, 769 ps | +46.4 / +6.4 ps | +26.8 / +7.4 ps | 29.9 / 15.7 ps |
+| derivative, 833 ps | +29.6 / +6.1 ps | +16.0 / +7.0 ps | 23.2 / 24.1 ps |
+
+The latencies on both routed netlists stay 13, 15 and 13 cycles. No
+release run has passed on the mend yet (below).
 
 Release 1.4 is commit 1430989, built by run release_v1_4. Only core 0 may
 write the descriptor table: a CONFIG from cores 1 to 15 answers
@@ -200,15 +206,16 @@ four-state run, the target check, both spare reports, both floorplan
 checks (the top's also on its routed database) and the hand-off views
 (Derivative note, section Closure).
 
-Open for release 1.5: a release run that passes as a whole (run
-release_v1_5 failed only the issue-stage model, for want of rumur), the
-reset fault of DR-34 in the derivative as closed (mended since, with
-sign-off of the mended top and its own checks still to run), the slice's 3
-gcell edges at the routing reserve, the bench patches that the derivative needs (the locked
-bench's sweep tables hold 64 banks), thin margins (slice IR drop 0.443% of
-0.5%, flat setup +3.1 ps at SS, the partial sum's early figure 0.8 ps
-inside its budget), and the one-slice cut of the six-bank model (Derivative
-note, section Open).
+Open for release 1.5: a release run on the mended commit that passes as a
+whole (release_v1_5 on 2081b3d failed the issue-stage model for want of
+rumur and was stopped at the session's end; release_v1_5b on 34c09e9 was
+stopped after its slices), the slice's 3 gcell edges at the routing
+reserve, the bench patches that the derivative needs (the locked bench's
+sweep tables hold 64 banks), the slice's thin IR margin (0.443% of 0.5%),
+and the one-slice cut of the six-bank model (Derivative note, section
+Open). On the mended top, flat setup at SS is +16.0 ps and the smallest
+slice port budget margin 12.0 ps (`op0`'s early figure at FF at the east
+slices, run reset_checks_h).
 
 Open, as `signoff/pending` and the Release note list them:
 
