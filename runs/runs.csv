@@ -119,7 +119,7 @@ b6_slice_g6,2026-12-25,map_slice_b6,5_1_grt,15.1,,,8,,,14 halo rail ends without
 b6_survivor15,2026-12-25,map_engine_b6,bench,,,,,,,top survivor 15 (ren_in of bank 0 in u_slice_r3 held high) in a scratch copy: make bench with the read-enable check fails 12 of 12; as is 12 pass
 b6_scan_trace,2026-12-25,map_engine_b6,checks,,,,,,,top floorplan check on the routed DEFs of releases 1.0 1.2 1.3 and the derivative: all pass; its case cuts u_slice_l0 after 6 hold buffers and fails scan:chain0
 b6_signoff_slice_f,2026-12-25,map_slice_b6,signoff,19.4,0,13.7,,0,4115,with the outline goal: SIGNOFF PASS 29 checks; die_area_um2 7298.6; IR 0.443%; record passes
-b6_signoff_top_c,2026-12-25,map_engine_b6,signoff,,,,,,,stopped: started while the slice's sign-off had emptied its folder, so levels power and ir had no slice report; started again as b6_signoff_top_d
+b6_signoff_top_c,2026-12-25,map_engine_b6,signoff,,,,,,,stopped: started while the slice's sign-off had emptied its folder; so levels power and ir had no slice report; started again as b6_signoff_top_d
 b6_signoff_top_d,2026-12-25,map_engine_b6,signoff,43.1,0,9.5,,0,2785,closure top (netlist of b6_balance_e) with --record: SIGNOFF PASS 30 checks; outline throughput and latency goals met; faults 19 of 19; IR 1.157%
 b6_checks_d,2026-12-25,map_engine_b6,checks,,,,,,,own checks of the closure: all pass; flat spread 25.6 SS / 21.9 FF; budgets met; summed IR 1.60%; top floorplan check on the routed top and its case
 ci16,2026-12-25,ci,ci,,,,,,,.ci/run on 1009a2f with an empty HOME: 9 of 9 steps in 23 min 34 s on eight CPUs
