@@ -70,10 +70,10 @@ both ports took a request there (Design review, DR-34). Since commit
 release 1.4's top as a second metal-only edit of two spare gates on the
 base, applied with release 1.4's edit in one stage (12 spares used, 39
 nets routed again, no cell changed), and in the derivative's top from RTL;
-the derivative's slice is unchanged. Both mended tops passed sign-off,
-`map_engine_1300_metal_eco` with 31 checks passed and `map_engine_b6` with 30 checks passed
-(runs reset_signoff_top14_d and b6_reset_signoff_top_d), and every own
-check (runs reset_checks_g and reset_checks_h), in a build that a clean
+the derivative's slice is unchanged. Both mended tops have SIGNOFF PASS,
+`map_engine_1300_metal_eco` with 31 checks passed and `map_engine_b6`
+with 30 (runs reset_signoff_top14_d and b6_reset_signoff_top_d), and every
+own check passed (runs reset_checks_g and reset_checks_h), in a build that a clean
 clone of 34c09e9 rebuilt byte for byte (Release note, section Reset tap
 mend):
 
@@ -83,7 +83,7 @@ mend):
 | derivative, 833 ps | +29.6 / +6.1 ps | +16.0 / +7.0 ps | 23.2 / 24.1 ps |
 
 The latencies on both routed netlists stay 13, 15 and 13 cycles. No
-release run has passed on the mend yet (below).
+release run has passed on the mend yet (above).
 
 Release 1.4 is commit 1430989, built by run release_v1_4. Only core 0 may
 write the descriptor table: a CONFIG from cores 1 to 15 answers
